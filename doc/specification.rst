@@ -1,0 +1,534 @@
+=====================================
+Gangway-CHN channelizer specification
+=====================================
+
+The channelizer takes three beam streams from the converter-interface block
+and delivers three streams of 32 subchannels to the subchannel router. Four
+identical lane partitions run a 32-branch polyphase filter and a 32-point FFT.
+Three lanes are live and the fourth is a spare that shadows one live lane at a
+time and takes over a port on a remap. The block is built in IHP SG13G2 with a
+137.5 MHz core clock. Ports and registers are specified in
+``doc/interface.rst``. The plan's review is kept in ``doc/design_review.rst``.
+
+Levels
+======
+
+==============  ==========  ========================  =========================================
+Level           Module      Instances                 Contents
+==============  ==========  ========================  =========================================
+Top             channelizer 1                         port logic, coefficient store, switches,
+                                                      remap sequencer, register file, 1 macro
+Lane partition  lane        ``u_lane0`` .. ``u_lane3`` filter, FFT, reorder buffer, 3 macros
+==============  ==========  ========================  =========================================
+
+The lane is hardened once and placed four times. It is instantiated without
+parameter overrides. The number of taps per branch is the package constant
+``TAPS`` in ``rtl/chn_pkg.sv``. With one 64 x 64 coefficient macro read every
+cycle, ``TAPS`` can be 6 or 8. History macros per lane are
+``ceil(24 * TAPS / 64)``, which is 3 for both values.
+
+Every SRAM is an RM_IHPSG13_1P_64x64_c2_bm_bist (64 words of 64 bits, bit
+mask, 784.48 x 64.36 um, pins on one long edge, 5.15 ns clock to output at the
+slow corner) behind the wrapper ``sram_64x64``.
+
+Clocks, resets and modes
+========================
+
+==========================  ===========  ===========  ======================================
+Clock                       Frequency    Period       Registers
+==========================  ===========  ===========  ======================================
+``core_clk``                137.5 MHz    7.2727 ns    lanes, read side of the elastic
+                                                      buffers, deskew, switches, coefficient
+                                                      store, remap, core registers
+``rx0_clk`` .. ``rx2_clk``  68.75 MHz    14.5454 ns   write side of elastic buffer 0 .. 2
+``apb_pclk``                25 MHz       40 ns        APB slave and reset-control register
+==========================  ===========  ===========  ======================================
+
+The rx clocks are frequency-locked to the core clock but have no fixed phase,
+so every rx and APB crossing is asynchronous. There is no divided or generated
+clock. The core runs at one sample per two cycles by a sample strobe.
+
+Two modes are signed off. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
+``shift``, both are 1 and a clock multiplexer (``clock_mux``) at the root of
+each rx and APB domain selects ``core_clk``, so that every register shifts on
+the core clock pin at 40 ns. In ``shift`` the reset synchronizers are bypassed
+and the SRAMs are disabled.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released through a two-stage
+synchronizer (``reset_sync``) in each domain it reaches.
+
+======================  ==========================================================
+Reset                   What it resets
+======================  ==========================================================
+``rst_n`` (pin)         core domain, all rx domains, all lanes, core side of the
+                        APB crossing; not the APB domain
+``apb_presetn`` (pin)   APB domain alone: the APB slave, the reset-control register
+                        and the APB side of the crossing
+core soft reset         core domain, all lanes, the core side of the APB crossing, and
+                        every elastic buffer through its unit reset below
+link soft reset ``p``   elastic buffer ``p``, both sides
+======================  ==========================================================
+
+The soft-reset bits live in the APB domain (register ``RESET_CTRL``), so that
+the write that clears them never depends on the logic they reset. They are
+cleared by ``apb_presetn``.
+
+The two sides of an elastic buffer are one reset unit. The unit reset of
+buffer ``p`` is asserted by ``rst_n``, by the core soft reset or by link soft
+reset ``p``. It is synchronized into both the rx and the core domain. While
+either side is in reset, both pointers are held at zero, the read side shows
+empty and the write side accepts no sample. The write side starts writing only
+once it also sees, through a synchronizer, that the read side is out of reset.
+
+The APB crossing is one reset unit in the same way. Its unit reset is the core
+reset (``rst_n`` or the core soft reset) together with ``apb_presetn``. An
+access to a core-side register while the core side is in reset, or when the
+core side enters reset during the access, completes with ``apb_pslverr`` and
+has no effect. No port accepts a transfer while the logic behind it is in
+reset: the APB slave holds ``apb_pready`` low while the APB domain is in reset,
+and a beam port discards samples while its buffer is in reset.
+
+Each lane synchronizes its own reset input. A lane holds no free-running
+state. Every counter and pipeline in it advances only on the broadcast sample
+strobe and restarts on the broadcast frame marker, so the four lanes stay in
+lockstep whichever cycle each leaves reset.
+
+Sample timing
+=============
+
+A slot is two core cycles. The sample strobe is high in the first cycle of
+each slot and runs from the release of the core reset without stopping. The
+branch index ``b`` (0 to 31) advances once per slot. A frame is 32 samples,
+branch 0 first, and the frame marker of a beam port is on its first sample.
+
+After acquisition (below) the strobe and the branch index are common to the
+three ports and the four lanes and never stop until the next core reset.
+
+Elastic buffers
+===============
+
+Each beam port has a 16-entry buffer of 25 bits (I, Q, frame), written on
+every rx cycle and read in the core domain. Pointers are 5-bit Gray counts,
+each crossed by a two-stage synchronizer. Every Gray pointer bus is held to
+1.0 ns of arrival spread across its bits.
+
+The write side writes every sample unless the buffer is full as it sees it,
+in which case the sample is discarded.
+
+The read side works on the occupancy that it sees (synchronized write pointer
+less read pointer):
+
+============  ===============================================================
+State         Behaviour
+============  ===============================================================
+wait          no read; the port's deskew line takes an empty entry each slot;
+              moves to flow when the occupancy is 4 or more
+flow          one read per slot, at the strobe, into the deskew line; an
+              occupancy of 0 at a read moves to wait; 14 or more moves to flush
+flush         one entry discarded per cycle until the occupancy is 4 or less,
+              then flow; the deskew line takes empty entries meanwhile
+============  ===============================================================
+
+Occupancy budget
+----------------
+
+The synchronized write pointer lags by two core cycles plus up to one, which
+is at most 1.5 samples. A port therefore enters flow with 4 to 6 entries
+written. Because the rx clock is frequency-locked, the mean occupancy then
+stays where it started, and only the phase wander of the rx clock against the
+core clock moves it. The wander bound is 2 samples (29.1 ns) either way from
+the phase at which the port entered flow. The occupancy then stays between 1
+and 9 as the reader sees it, clear of both empty (0) and the flush level
+(14). Wander beyond the bound empties or overfills the buffer. The port is then
+dropped, counted in ``ALIGN_LOST`` and readmitted once it flows again. Skew
+between ports is not held in the elastic buffers, but in the deskew lines.
+
+Deskew
+======
+
+Each port has a deskew line in the core domain: a shift register of 16 entries
+of 26 bits (a valid bit, frame, I and Q) that shifts at every strobe. The
+newest entry is at age 0. The marker age of a port is the smallest age that
+holds a valid entry with its frame bit set.
+
+Acquisition
+-----------
+
+After the core reset, the deskew waits until some slot in which the smallest
+marker age over the ports that have a marker is exactly 6. If all three ports
+have a marker then, or if 128 slots have passed since the core reset was
+released, the deskew acquires: the branch index is set to 0 in this slot and
+every port whose marker age is 15 or less is admitted with its tap set to its
+marker age. A port without a marker is dropped, and comes in through
+readmission. The read point of 6 leaves room for a port that later returns up
+to six samples later than the latest port at acquisition, and the line's 16
+entries for one that returns six samples earlier than the earliest.
+
+Admitted ports
+--------------
+
+In every slot an admitted port's lane input is its line entry at its tap. The
+port is dropped in the slot in which that entry is not valid, or its frame bit
+differs from ``b == 0``. A link in reset, an empty or overfilled buffer and a
+slipped marker all end this way.
+
+A dropped port feeds zeros flagged invalid. It is readmitted in a slot with
+``b == 0`` in which its line holds a valid marker at some age; its tap becomes
+that age and the slot's entry is its first valid sample. Each drop of an
+admitted port adds one to that port's count in ``ALIGN_LOST``.
+
+Input switch
+============
+
+Each lane selects port 0, 1 or 2, or none. One port can feed two lanes. A
+lane's sample input carries I, Q, a valid flag, the frame marker (``b == 0``)
+and the strobe, through the same number of register stages from every port to
+every lane. A lane that selects none gets zeros flagged invalid. Samples are
+flagged invalid while ``CTRL.run`` is 0.
+
+The default mapping is port ``p`` to lane ``p`` with lane 3 as the spare.
+
+Coefficient store
+=================
+
+One 64 x 64 macro holds the prototype filter. Address ``{b, h}`` (branch
+``b`` in bits 5:1, half ``h`` in bit 0) holds the coefficients of ages
+``4h`` to ``4h + 3`` of branch ``b``, age ``4h + j`` in data bits
+``12j + 11 : 12j``. Coefficients are 12-bit two's complement. With
+``TAPS = 6`` half 1 holds ages 4 and 5 and its upper 24 data bits are zero.
+
+Each word holds 48 data bits and 7 check bits (SEC-DED, Hamming code with an
+overall parity bit) in bits 54:0; bits 63:55 are written as zero and not read.
+The code is defined in ``model/secded.py`` and ``rtl/secded_encode.sv`` alike:
+check bit ``k`` (0 to 5) is the even parity of the data bits whose codeword
+position has bit ``k`` set, with data bits placed in ascending order at the
+codeword positions 1 to 54 that are not powers of two, and check bit 6 is the
+even parity of the other 54 bits. Codeword bit ``i`` of the stored word is
+position ``i + 1`` for ``i`` < 54; bit 54 is the overall parity.
+
+While running, the macro is read in every cycle, half 0 of a branch in the
+cycle before the strobe of that branch's sample at the lane ports and half 1
+in the strobe cycle. The path from the macro address to the lane's
+multiplier-coefficient register is exactly four edges, as in the latency table
+below. Single-bit errors are corrected on the read path. The corrected word
+and its address are held, and that address's next access, 64 cycles later, is
+a write of the corrected word, which stores it and also goes to the lanes in
+that slot. The held correction is discarded when the datapath stops or any
+coefficient is loaded. A double-bit error passes the data bits as read and
+records the address in ``ECC_DOUBLE``.
+
+Each single-bit correction adds one to ``ECC_SINGLE``. Because the word is
+written back, one upset is counted once. A correction that is discarded before
+its write is counted again when the address is read next. Each address counts
+at most once in ``ECC_DOUBLE`` until it is loaded again (a flag per address).
+
+Coefficients are loaded from the register file only while ``CTRL.run`` is 0.
+A load while running is refused with ``apb_pslverr`` and writes nothing. The
+error-injection mask ``INJECT`` is XORed into the 55-bit codeword of every
+load while it is non-zero.
+
+Lane
+====
+
+Lane ports and timing
+---------------------
+
+=================  =====  ===================================================
+Port               Dir    Function
+=================  =====  ===================================================
+``core_clk``       in     core clock
+``rst_n``          in     lane reset, asynchronous, synchronized in the lane
+``test_mode``      in     reset bypass and SRAM disable in ``shift``
+``scan_en``        in     scan shift enable
+``scan_in[1:0]``   in     scan chain inputs
+``in_strobe``      in     first cycle of each slot
+``in_frame``       in     branch 0 of the common branch index, with the strobe
+``in_valid``       in     the sample is valid
+``in_i[11:0]``     in     sample I, two's complement
+``in_q[11:0]``     in     sample Q
+``coef_half``      in     half index of ``coef_data``
+``coef_data[47:0]`` in    coefficient half (four 12-bit values)
+``out_valid``      out    one cycle per valid output sample
+``out_frame``      out    with ``out_valid`` on bin 0
+``out_i[15:0]``    out    bin I, zero when ``out_valid`` is 0
+``out_q[15:0]``    out    bin Q, zero when ``out_valid`` is 0
+``scan_out[1:0]``  out    scan chain outputs
+=================  =====  ===================================================
+
+Every lane input is registered on the lane side, and every output comes from a
+register. Let cycle ``T`` be the cycle in which ``in_strobe`` is high with the
+sample of branch ``b`` at the lane ports. Half 0 of branch ``b`` is at
+``coef_data`` in cycle ``T + 3`` with ``coef_half`` 0, and half 1 in cycle
+``T + 4`` with ``coef_half`` 1. The lane's coefficient input register is the
+multiplier-coefficient register.
+
+The lane latency ``LANE_LATENCY`` (``rtl/chn_pkg.sv``) is the number of
+cycles from the cycle in which ``in_strobe`` and ``in_frame`` are high for
+frame ``F`` to the cycle in which ``out_valid`` would rise for bin 0 of frame
+``F``. Output sample ``k`` of a frame follows ``2k`` cycles after bin 0.
+
+History
+-------
+
+The branch histories are held in three macros addressed by branch, as one
+192-bit word of 8 taps of 24 bits (I in the low 12 bits of a tap). In each
+slot the lane reads the branch's word and writes the new sample over the
+oldest tap with the bit mask. The tap written in frame ``F`` is ``F mod TAPS``
+by the lane's own frame count, so tap ages rotate and the filter selects by
+age. The read data is registered at the macro pins.
+
+Polyphase filter
+----------------
+
+For frame ``F`` and branch ``b``, with ``x[F][b]`` the complex input sample
+and ``h[a][b]`` the coefficient of age ``a``::
+
+    acc[F][b] = sum over a = 0 .. TAPS-1 of h[a][b] * x[F-a][b]    (I and Q apart)
+    y[F][b]   = (acc[F][b] + 2^10) >> 11                          (arithmetic shift)
+
+``acc`` needs 27 bits and ``y`` fits in 16 bits without saturation, since
+``8 * 2^11 * 2^11 / 2^11 = 2^14``.
+
+FFT
+---
+
+The filter output of each frame goes through a 32-point radix-2
+decimation-in-frequency FFT in five stages, a single-path delay-feedback
+pipeline. Data is 16-bit two's complement between stages. Stage ``s`` (0 to 4)
+pairs ``a = z[g + n]`` and ``c = z[g + n + m]`` for each group start ``g``
+(a multiple of ``2m``) and ``n`` from 0 to ``m - 1``, with ``m = 16 >> s``::
+
+    z'[g + n]     = (a + c + 1) >> 1                                (I and Q apart)
+    d             = a - c                                           (17 bits)
+    p             = d * w(e),  e = n << s                           (complex, 34 bits)
+    z'[g + n + m] = sat16((p + 2^14) >> 15)
+
+The twiddle ``w(e)`` has ``round(2^14 * cos(2 pi e / 32))`` as its real part
+and ``round(-2^14 * sin(2 pi e / 32))`` as its imaginary part, rounded half
+away from zero, 16 bits each. ``sat16`` limits to -32768 .. 32767. After
+stage 4, bin ``k`` is ``z[bitreverse5(k)]``. The result is the DFT
+``X[k] = sum y[n] * exp(-2 pi j n k / 32)`` scaled by 1/32.
+
+A 32-word reorder buffer puts the bins in natural order. The lane outputs bin
+0 to 31 of a frame in 32 consecutive slots, bin 0 with ``out_frame``.
+
+Frame validity
+--------------
+
+Output frame ``F`` is valid when the input samples of frames ``F - TAPS + 1``
+to ``F`` were all valid and the branch-0 sample of frame ``F + 1`` was valid.
+``out_valid`` is then high in all 32 of its slots, and otherwise low in all
+32. The second condition catches a marker that is missing at branch 0 of frame
+``F + 1``: the slip happened inside frame ``F``, whose samples were all
+flagged valid. A drop in the middle of a frame invalidates that frame and the
+``TAPS - 1`` frames after it, while earlier frames finish intact. After a
+readmission a stream is invalid for ``TAPS - 1`` frames plus the lane latency.
+A lane that has just left reset treats every earlier frame as invalid.
+
+Output switch
+=============
+
+Each stream selects one lane. The path from the lane output register to the
+stream's port register is exactly four edges for every lane-to-port
+assignment. A stream whose lane is invalid shows ``chanP_valid`` low and zero
+data.
+
+Shadow compare and remap
+========================
+
+The shadow compare checks the spare lane's output against the output of the
+lane it shadows, bit-exact over valid, frame, I and Q, in every slot.
+
+A remap of port ``p`` (``REMAP`` register) moves the port from its lane ``k``
+to the spare lane ``s``:
+
+1. Lane ``s`` selects port ``p``, which now feeds both lanes.
+2. Fill: the sequencer waits ``TAPS + 4`` output frame boundaries.
+3. Compare: each output frame of lane ``s`` is compared with that of lane
+   ``k``. The first frame that agrees in all 32 slots, with both valid, is
+   followed by the switch.
+4. Switch: stream ``p`` selects lane ``s`` from the next output frame
+   boundary on. Lane ``k`` becomes the spare and selects no port.
+
+Both lanes give the same samples in the same cycle, so the stream loses,
+repeats or alters no sample at the switch. Without agreement within 16
+compared frames the sequencer stops, keeps the old mapping, releases the spare
+and sets ``REMAP.failed``. A forced switch (``REMAP.force``) switches at the
+next output frame boundary after the fill, without agreement.
+
+Between remaps, with ``CTRL.rotate`` set, the spare shadows the live ports in
+turn (0, 1, 2): it selects the port, fills, compares one frame and moves on. A
+frame that does not agree adds one to ``SHADOW_MISMATCH``.
+
+Requests that meet
+------------------
+
+=========================================  ============================================
+Case                                       Outcome
+=========================================  ============================================
+remap requested while a remap runs         refused with ``apb_pslverr``, no effect
+remap requested while the spare rotates    the rotation stops and the remap starts with
+                                           a fill
+core soft reset or ``rst_n`` during remap  remap abandoned, default mapping restored
+link soft reset of the remapped port       the compare cannot agree; the remap fails by
+                                           time-out or is forced
+coefficient load while running             refused with ``apb_pslverr``, no write
+CTRL.run cleared with a correction held    the correction is discarded
+=========================================  ============================================
+
+Fixed latencies
+===============
+
+The requirements hold each of these paths to at most four cycles, equal in
+every lane.
+
+=========================================  =====  ===========================================
+Path                                       Edges  Registers
+=========================================  =====  ===========================================
+coefficient read to multiplier input       4      macro address (0), read data beside the
+                                                  macro (1), corrected word (2), lane entry
+                                                  in the north band (3), lane coefficient
+                                                  register (4)
+lane output to block output                4      lane output register (0), capture south of
+                                                  the lane (1), relay (2), switch (3), port
+                                                  register (4)
+port to lane input                         fixed  the same stages from each port to each lane
+=========================================  =====  ===========================================
+
+Every lane port is registered on the lane side, so the lane and the top each
+get half of the period on a boundary path.
+
+Floorplan
+=========
+
+The die is a strip four times longer than wide, with the long edges north and
+south, the converter-interface block along the north edge and the subchannel
+router along the south edge.
+
+Sizes
+-----
+
+The lane is planned at 18,000 cells and the top at 15,000 cells of its own.
+IHP SG13G2 cells of this mix average about 19.5 um2, flip-flops 49 um2. A lane
+then holds about 351,000 um2 of cells and 151,500 um2 of macros. At 52%
+starting utilization its core is 966,000 um2, or 1,100 x 880 um. Four lanes
+with three channels of 20 um give a lane row of 4,460 um. The top's own cells
+(292,500 um2) and its coefficient macro (50,500 um2) at 52% need 660,000 um2,
+which the north band of 120 um (535,000 um2) and the south band of 100 um
+(446,000 um2) hold with the wiring they carry. The first estimate is therefore
+4,460 x 1,115 um. These figures are replaced by the counts of the first
+synthesis in ``runs/``.
+
+=============  ==========  ===================================================
+Region         Height      Contents
+=============  ==========  ===================================================
+north band     120 um      beam pins, elastic buffer ``p`` under the pins of
+                           port ``p``, deskew and input switch, coefficient
+                           macro at the centre, register file and reset
+                           synchronizers at the west end, lane-entry registers
+                           above each lane
+lane row       880 um      ``u_lane0`` .. ``u_lane3`` west to east, channels of
+                           20 um at most
+south band     100 um      capture registers, relays, switch, port registers
+                           under each stream's pins, shadow compare at the
+                           centre
+=============  ==========  ===================================================
+
+The south band carries 4 x 34 bits of lane output that may run the whole
+length, plus selects and scan, on Metal3 and Metal5. At 100 um it offers
+about 238 tracks on each of the two layers at the 0.42 um pitch, of which these
+buses take under 40%.
+
+Pins
+----
+
+Beam pins of port ``p`` (``rxP_clk``, ``beamP_i``, ``beamP_q``,
+``beamP_frame``) are on the north edge centred over lane ``p``, which the
+delivered pin-order file records as the converter-interface block's port
+positions. Stream pins of stream ``p`` are on the south edge centred under
+lane ``p``. ``core_clk``, ``rst_n`` and the APB pins are on the west edge at
+the height of the north band, and ``test_mode``, ``scan_en`` and the scan pins
+on the west edge at the south band.
+
+Lane pins are on Metal4. Inputs are on the north edge with the clock in the
+middle, outputs on the south edge. The three history macros stand along the
+lane's core edges with their pins facing the logic: one on the west edge and
+one on the east edge turned upright, and one along the south edge between
+them. No macro stands between a pin and the logic it feeds, because the
+macros block Metal1 to Metal4.
+
+Routing and power
+-----------------
+
+Lanes route signals on Metal1 to Metal5. Their grid is Metal5 straps over
+Metal1 rails and TopMetal1 straps, which are the lane's supply pins. The south
+macro's Metal4 supply stripes run north and south and Metal5 straps cross
+them. The upright macros' stripes run east and west, so their grid crosses
+them with TopMetal1 straps and stacked vias. The top routes signals on Metal1
+to TopMetal1 and uses TopMetal2 for power only, joining the lanes' TopMetal1
+pins.
+
+The static drop limit of 3% per rail is shared as 1% for the top, down to the
+lane pins, and 2% inside a lane, since the two drops add.
+
+Clock trees
+===========
+
+``core_clk`` enters at the west end of the north band. A trunk of placed
+buffers runs east to the centre of the strip and splits in a balanced tree to
+the clock pin of each lane. The top's own core registers are fed from below
+the centre split, so that they share the longest common path with the lanes
+and OCV acts only on the branches. Their latency is matched to the lanes'
+internal insertion.
+
+==============================  ===========  =======================================
+Item                            Budget       Derivation
+==============================  ===========  =======================================
+core insertion                  3.5 ns       aimed; limit 5.1 ns
+core skew                       0.7 ns       0.25 OCV on branches + 0.2 inside a lane
+                                             + 0.15 top-to-lane matching + 0.1 margin
+OCV on branches                 0.25 ns      5% of about 2.5 ns of uncommon path
+rx and APB skew, insertion      0.5, 2.7 ns  local trees
+==============================  ===========  =======================================
+
+Timing budgets
+==============
+
+=========================  ===================================================
+Item                       Budget
+=========================  ===================================================
+setup uncertainty          3% of each period: 0.2182, 0.4364 and 1.2 ns
+hold uncertainty           50 ps
+beam inputs                5.8 ns max, 0.8 ns min, from the rx clock
+stream outputs             3.3 ns, to the core clock at the port registers
+APB                        20 ns in and out
+scan ports in ``shift``    20 ns in and out at 40 ns
+Gray pointer buses         1.0 ns of arrival spread, ``func``, slow and fast
+OCV                        5% early and late
+=========================  ===================================================
+
+Beam inputs are timed both against the mean clock arrival at their registers
+and against the ``rxP_clk`` pin itself with the propagated tree, at both
+corners, so that a late rx tree cannot hide a hold miss.
+
+Scan
+====
+
+Scan flip-flops are swapped in after the floorplan and stitched by location
+after global placement. Each lane has two chains. The top has four chains of
+its own registers and four that run through the lanes. A chain changes clock
+domain only through a lockup latch and never ends on a synchronizer's first
+stage. Scan ports stand in the RTL with their outputs tied low until
+stitching.
+
+Verification
+============
+
+The reference model (``model/``) computes every output frame from the input
+frames bit-exactly by the rules above. The top-level testbench checks each
+valid output frame against the model, and checks that consecutive valid frames
+of a stream follow the frame timing with no loss or repeat, and that the three
+streams carry the same frame index in the same cycle.
