@@ -158,14 +158,16 @@ Acquisition
 -----------
 
 After the core reset, the deskew waits until some slot in which the smallest
-marker age over the ports that have a marker is exactly 6. If all three ports
+marker age over the ports that have a marker is exactly 7. If all three ports
 have a marker then, or if 128 slots have passed since the core reset was
 released, the deskew acquires: the branch index is set to 0 in this slot and
 every port whose marker age is 15 or less is admitted with its tap set to its
 marker age. A port without a marker is dropped, and comes in through
-readmission. The read point of 6 leaves room for a port that later returns up
-to six samples later than the latest port at acquisition, and the line's 16
-entries for one that returns six samples earlier than the earliest.
+readmission. The read point of 7 leaves room for a port that later returns up
+to six samples later in time than the latest port at acquisition, with one
+sample more for the phase of its rx clock against the core clock. A port that
+returns six samples earlier than the earliest reaches an age of at most 14, so
+the line's 16 entries hold it.
 
 Admitted ports
 --------------
