@@ -14,6 +14,6 @@ package chn_pkg;
   localparam int CODEWORD_WIDTH = 55;
 
   // cycles from in_strobe with in_frame to out_valid of bin 0 of the same frame
-  localparam int LANE_LATENCY = 0;
+  localparam int LANE_LATENCY = 154;
 
 endpackage

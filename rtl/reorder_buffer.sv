@@ -1,0 +1,37 @@
+module reorder_buffer (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        phase,
+  input  logic [4:0]  index,
+  input  logic [15:0] z_i,
+  input  logic [15:0] z_q,
+  output logic [15:0] bin_i,
+  output logic [15:0] bin_q
+);
+
+  logic        reversed;
+  logic [4:0]  address;
+  logic [31:0] words [32];
+
+  // Each slot reads a bin of the last frame and writes a point of this one at
+  // the same address. The address order alternates between natural and
+  // bit-reversed from frame to frame.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      reversed <= 1'b0;
+    end else if (phase && index == 5'd31) begin
+      reversed <= !reversed;
+    end
+  end
+
+  assign address = reversed ? {index[0], index[1], index[2], index[3], index[4]} : index;
+
+  always_ff @(posedge clk) begin
+    if (phase) begin
+      words[address] <= {z_q, z_i};
+    end
+  end
+
+  assign {bin_q, bin_i} = words[address];
+
+endmodule
