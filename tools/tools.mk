@@ -1,0 +1,11 @@
+# synthesis
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+SYNTH = gatesyn tools/synth.tcl
+SYNTH_INPUTS := tools/synth.tcl tools/tools.mk
+
+# place and route
+PNR_VERSION := $(shell laypnr -version 2>/dev/null)
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+PNR_INPUTS := tools/tools.mk
+export PNR_HOOKS := tools/hooks
+pnr_hooks = $(wildcard $(foreach name,$(1),$(PNR_HOOKS)/$(name).tcl))
