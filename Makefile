@@ -1,0 +1,123 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+STAMP := python3 flow/lib/stamp.py
+export THREADS := 4
+
+include tools/tools.mk
+
+# kit views
+# Cells come from the flow platform's copy of the kit, which sign-off reads. The SRAM's Liberty comes from the kit
+# itself, because the platform's copy gives A_DOUT a capacitance limit of 6.4e-14 pF where the kit has 0.064 pF.
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist
+export TECH_LEF := $(KIT)/lef/sg13g2_tech.lef
+export CELL_LEF := $(KIT)/lef/sg13g2_stdcell.lef
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM)/lef/$(macro).lef)
+export LIBS_SLOW := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+export LIBS_FAST := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+export LIBS_TYP := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
+export WIRE_RC := $(KIT)/setRC.tcl
+
+# Pads, clock gates, the bus holder and the double-drive reset flop are barred as the kit's flow bars them.
+# Scan flops come in by the swap after the floorplan, and latches, delay cells and three-state drivers are left to later steps.
+export DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+  sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn* \
+  sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+KIT_SETTINGS := $(KIT) $(SRAM) $(MACROS) $(DONT_USE)
+
+# layout session: $(call layout,BLOCK,SCRIPT,LOG[,VARIABLES])
+define layout
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(1): $(3)"
+	@BLOCK=$(1) BLOCK_DIR=flow/$(1) RESULTS=$(BUILD)/$(1) $(4) $(PNR) $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+# picture session, with the open tools: $(call picture,BLOCK,DEF,PNG)
+define picture
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(2) PICTURE_PNG=$(3) \
+	  openroad -threads $(THREADS) -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$(1)/logs/picture_$(notdir $(basename $(3))).log 2>&1 \
+	  || tail -5 $(BUILD)/$(1)/logs/picture_$(notdir $(basename $(3))).log
+endef
+
+.PHONY: all FORCE
+all: lane-place lane-abstract
+
+# lane partition
+LANE := $(BUILD)/lane
+LANE_RTL := $(shell python3 flow/lib/rtl_files.py lane rtl)
+LANE_SDC := constraints/lane.func.sdc constraints/lane.shift.sdc
+LANE_FLOW := flow/lane/setup.tcl flow/lib/common.tcl
+LANE_SESSION := SDC_FUNC=constraints/lane.func.sdc SDC_SHIFT=constraints/lane.shift.sdc
+
+.PHONY: lane-synth lane-floorplan lane-place lane-abstract
+lane-synth: $(LANE)/synth.v
+lane-floorplan: $(LANE)/floorplan.odb lane-check-floorplan
+lane-place: $(LANE)/placed.odb lane-check-place
+lane-abstract: $(LANE)/lane.lef $(LANE)/lane_slow.lib $(LANE)/lane_fast.lib $(LANE)/lane_typ.lib
+
+$(STAMPS)/lane-synth.hash: FORCE
+	@$(STAMP) $@ $(LANE_RTL) constraints/lane.func.sdc $(SYNTH_INPUTS) -- "$(SYNTH_VERSION)" "$(KIT_SETTINGS)"
+
+$(LANE)/synth.v: $(STAMPS)/lane-synth.hash
+	@mkdir -p $(LANE)/logs $(LANE)/reports
+	@echo "lane: synthesis"
+	@SYNTH_TOP=lane SYNTH_FILES="$(LANE_RTL)" SYNTH_SDC=constraints/lane.func.sdc SYNTH_OUT=$@ SYNTH_REPORTS=$(LANE)/reports \
+	  $(SYNTH) > $(LANE)/logs/synth.log 2>&1 || { tail -30 $(LANE)/logs/synth.log; exit 1; }
+
+$(STAMPS)/lane-floorplan.hash: $(LANE)/synth.v FORCE
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/floorplan.tcl flow/lane/floorplan.tcl flow/lane/pdn.tcl \
+	  flow/lib/report_cells.tcl $(PNR_INPUTS) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
+
+$(LANE)/floorplan.odb: $(STAMPS)/lane-floorplan.hash
+	$(call layout,lane,flow/lib/floorplan.tcl,floorplan,$(LANE_SESSION))
+	$(call picture,lane,$(LANE)/floorplan.def,$(LANE)/reports/floorplan.png)
+
+$(STAMPS)/lane-place.hash: $(LANE)/floorplan.odb FORCE
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/place.tcl flow/lib/scan_swap.tcl flow/lib/report_timing.tcl \
+	  flow/lib/report_congestion.tcl $(PNR_INPUTS) $(call pnr_hooks,report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
+
+$(LANE)/placed.odb: $(STAMPS)/lane-place.hash
+	$(call layout,lane,flow/lib/place.tcl,place,$(LANE_SESSION))
+	$(call layout,lane,flow/lib/report_timing.tcl,place_func_slow,$(LANE_SESSION) STAGE=placed MODE=func CORNER=slow)
+	$(call layout,lane,flow/lib/report_timing.tcl,place_shift_slow,$(LANE_SESSION) STAGE=placed MODE=shift CORNER=slow)
+	$(call layout,lane,flow/lib/report_congestion.tcl,place_congestion,$(LANE_SESSION) STAGE=placed)
+	$(call picture,lane,$(LANE)/placed.def,$(LANE)/reports/placed.png)
+
+# floorplan and scan targets: $(call check,DEF,STAGE,REPORT)
+define check
+	@CHECK_DEF=$(1) CHECK_STAGE=$(2) CHECK_SETUP=flow/lane/setup.tcl \
+	  openroad -threads $(THREADS) -no_splash -exit flow/lib/check_floorplan.tcl 2>&1 \
+	  | tee $(3) | grep -E "^(FAIL|CHECK summary)"; exit $${PIPESTATUS[0]}
+endef
+
+.PHONY: lane-check-floorplan lane-check-place
+lane-check-floorplan: $(LANE)/floorplan.odb
+	$(call check,$(LANE)/floorplan.def,floorplan,$(LANE)/reports/check_floorplan.txt)
+
+lane-check-place: $(LANE)/placed.odb
+	$(call check,$(LANE)/placed.def,place,$(LANE)/reports/check_place.txt)
+
+# views for the top
+$(STAMPS)/lane-abstract.hash: $(LANE)/placed.odb FORCE
+	@$(STAMP) $@ $< constraints/lane.func.sdc $(LANE_FLOW) flow/lib/write_views.tcl $(PNR_INPUTS) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
+
+$(LANE)/views.sdc: $(STAMPS)/lane-abstract.hash
+	@grep -v set_driving_cell constraints/lane.func.sdc > $@
+
+$(LANE)/lane.lef: $(LANE)/views.sdc
+	$(call layout,lane,flow/lib/write_views.tcl,views_lef,$(LANE_SESSION) VIEW=lef)
+
+$(LANE)/lane_%.lib: $(LANE)/views.sdc
+	$(call layout,lane,flow/lib/write_views.tcl,views_$*,$(LANE_SESSION) VIEW=$*)
+
+FORCE:
+
+-include flow/channelizer/channelizer.mk

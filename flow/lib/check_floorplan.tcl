@@ -1,0 +1,289 @@
+# CHECK_STAGE is floorplan, for the starting utilization, or place, for placed cells and scan flops.
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+# targets
+set target_utilization 0.52
+set utilization_tolerance 0.01
+set least_keepout 10.0
+set pin_layer Metal4
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set strap_layers {Metal5 TopMetal1}
+set supply_pin_layer TopMetal1
+set clock_port core_clk
+set clock_window 0.1
+set scan_enable scan_en
+set scan_chains 2
+
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set failures 0
+
+proc um {dbu} {
+  return [expr {double($dbu) / $::units}]
+}
+
+proc verdict {name ok detail} {
+  if {$ok} {
+    puts "CHECK $name: ok, $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr ::failures
+  }
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# macros along the core edges
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+verdict macro_count [expr {[llength $macros] == 3}] "[llength $macros] macros"
+
+set edge_of {}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set upright [expr {$height > $width}]
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    lappend xs [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+    lappend ys [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+  }
+  set dx [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] - ([$box xMin] + $width / 2.0)) / $width}]
+  set dy [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] - ([$box yMin] + $height / 2.0)) / $height}]
+  if {abs($dx) > abs($dy)} {
+    set faces [expr {$dx > 0 ? "east" : "west"}]
+  } else {
+    set faces [expr {$dy > 0 ? "north" : "south"}]
+  }
+
+  if {$upright && [$box xMin] == [$core xMin]} {
+    set edge west
+    set wanted east
+  } elseif {$upright && [$box xMax] == [$core xMax]} {
+    set edge east
+    set wanted west
+  } elseif {!$upright && [$box yMin] == [$core yMin]} {
+    set edge south
+    set wanted north
+  } else {
+    set edge none
+    set wanted none
+  }
+  dict set edge_of $edge $inst
+  verdict "macro_edge $name" [expr {$edge ne "none"}] "on the $edge edge, [expr {$upright ? "upright" : "flat"}], [$inst getOrient]"
+  verdict "macro_pins $name" [expr {$faces eq $wanted}] "pins face $faces"
+  verdict "macro_fixed $name" [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] [$inst getPlacementStatus]
+
+  # keep-out on every side that faces the core
+  set keepout 0.0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getInstance] ne $inst} continue
+    set area [$blockage getBBox]
+    set margins {}
+    if {[$box xMin] > [$core xMin]} { lappend margins [um [expr {[$box xMin] - [$area xMin]}]] }
+    if {[$box xMax] < [$core xMax]} { lappend margins [um [expr {[$area xMax] - [$box xMax]}]] }
+    if {[$box yMin] > [$core yMin]} { lappend margins [um [expr {[$box yMin] - [$area yMin]}]] }
+    if {[$box yMax] < [$core yMax]} { lappend margins [um [expr {[$area yMax] - [$box yMax]}]] }
+    set keepout [expr {max($keepout, [tcl::mathfunc::min {*}$margins])}]
+  }
+  verdict "macro_keepout $name" [expr {$keepout >= $least_keepout}] [format "%.1f um on the sides that face the core" $keepout]
+}
+verdict macro_sides [expr {[dict exists $edge_of west] && [dict exists $edge_of east] && [dict exists $edge_of south]}] \
+  "west, east and south: [lsort [dict keys $edge_of]]"
+if {[dict exists $edge_of south] && [dict exists $edge_of west] && [dict exists $edge_of east]} {
+  set south_box [[dict get $edge_of south] getBBox]
+  set between [expr {[$south_box xMin] >= [[[dict get $edge_of west] getBBox] xMax] \
+    && [$south_box xMax] <= [[[dict get $edge_of east] getBBox] xMin]}]
+  verdict macro_between $between "south macro between the upright ones"
+  set gap_west [$south_box xMax]
+  set gap_east [[[dict get $edge_of east] getBBox] xMin]
+} else {
+  set gap_west [$core xMin]
+  set gap_east [$core xMax]
+}
+
+# pins
+set misplaced {}
+set clock_x ""
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set layers [lsort -unique [lmap bpin [$bterm getBPins] {
+    lsort -unique [lmap shape [$bpin getBoxes] {[$shape getTechLayer] getName}]
+  }]]
+  if {$layers ne $pin_layer} {
+    lappend misplaced "$name on $layers"
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[$box yMax] != [$die yMax]} {
+      lappend misplaced "$name off the north edge"
+    }
+  } elseif {[$box yMin] != [$die yMin] || [$box xMin] < $gap_west || [$box xMax] > $gap_east} {
+    lappend misplaced "$name outside the gap on the south edge"
+  }
+  if {$name eq $clock_port} {
+    set clock_x [um [$box xCenter]]
+  }
+}
+verdict pins [expr {![llength $misplaced]}] [expr {[llength $misplaced] ? [join [lrange $misplaced 0 5] ", "] : "inputs north, outputs south beside the south macro, on $pin_layer"}]
+set middle [um [$die xCenter]]
+verdict clock_pin [expr {$clock_x ne "" && abs($clock_x - $middle) <= $clock_window * [um [$die dx]]}] \
+  "$clock_port at x $clock_x, middle $middle"
+
+# the flow's own settings
+interp create settings
+settings eval [list source $::env(CHECK_SETUP)]
+set utilization_setting [settings eval {set core_utilization}]
+verdict setting_utilization [expr {$utilization_setting == $target_utilization}] "starts at $utilization_setting"
+lassign [split [settings eval {set signal_layers}] -] lowest highest
+set within [expr {$lowest in $signal_layers && $highest eq [lindex $signal_layers end]}]
+verdict setting_layers $within "signals routed on $lowest to $highest"
+
+# layers
+set wrong {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
+      lappend wrong [$net getName]
+      break
+    }
+  }
+}
+verdict signal_layers [expr {![llength $wrong]}] "signal wires on [join $signal_layers {, }] [lrange $wrong 0 3]"
+
+set connected {}
+foreach supply {VDD VSS} {
+  set net [$block findNet $supply]
+  if {$net eq "NULL"} {
+    verdict "grid $supply" 0 "no net"
+    continue
+  }
+  set layers {}
+  set vias {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        dict set layers [[$shape getTechLayer] getName] 1
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getBlockVia]
+      }
+      lappend vias [list [[$via getBottomLayer] getName] $shape]
+    }
+  }
+  set straps [lsort [dict keys $layers]]
+  set ok [expr {[lsort [concat Metal1 $strap_layers]] eq $straps}]
+  verdict "grid_layers $supply" $ok "rails and straps on [join $straps {, }]"
+
+  set pins {}
+  foreach bpin [[$block findBTerm $supply] getBPins] {
+    foreach shape [$bpin getBoxes] {
+      dict set pins [[$shape getTechLayer] getName] 1
+    }
+  }
+  verdict "grid_pins $supply" [expr {[dict keys $pins] eq $supply_pin_layer}] "supply pins on [dict keys $pins]"
+
+  # every stripe of a macro's supply pins needs a via of its net
+  foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne $net} continue
+      set shapes 0
+      set reached 0
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer pin_box
+        incr shapes
+        foreach landing $vias {
+          lassign $landing bottom via
+          if {$bottom eq [$layer getName] && [$via xMin] < [$pin_box xMax] && [$via xMax] > [$pin_box xMin] \
+            && [$via yMin] < [$pin_box yMax] && [$via yMax] > [$pin_box yMin]} {
+            incr reached
+            break
+          }
+        }
+      }
+      verdict "macro_supply [$inst getName]/[[$iterm getMTerm] getName]" [expr {$reached == $shapes}] \
+        "$reached of $shapes stripes reached by vias of $supply"
+    }
+  }
+}
+
+# utilization and placement
+set cell_area 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+set utilization [expr {$cell_area / ([um [$core dx]] * [um [$core dy]])}]
+if {$::env(CHECK_STAGE) eq "floorplan"} {
+  verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+    [format "%.1f%% of a %.1f x %.1f um core" [expr {100 * $utilization}] [um [$core dx]] [um [$core dy]]]
+} else {
+  verdict placed [expr {$unplaced == 0}] "$unplaced cells unplaced, utilization [format %.1f%% [expr {100 * $utilization}]]"
+
+  # scan flops, each enabled from scan_en through buffers and pairs of inverters
+  set plain {}
+  set stray {}
+  set flops 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_df} $master]} {
+      lappend plain [$inst getName]
+    }
+    if {![regexp {^sg13g2_sdf} $master]} continue
+    incr flops
+    set net [[$inst findITerm SCE] getNet]
+    set inversions 0
+    while {$net ne "NULL" && [$net getBTerms] eq ""} {
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+        set net "NULL"
+        break
+      }
+      incr inversions [expr {$kind eq "inv"}]
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne $scan_enable || $inversions % 2} {
+      lappend stray [$inst getName]
+    }
+  }
+  verdict scan_flops [expr {![llength $plain]}] "$flops scan flops, [llength $plain] plain [lrange $plain 0 3]"
+  verdict scan_enable [expr {![llength $stray]}] "[llength $stray] scan flops not on $scan_enable [lrange $stray 0 3]"
+  set ports [llength [$block getBTerms]]
+  set chain_ports [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_[io]*}]]
+  verdict scan_ports [expr {$chain_ports == 2 * $scan_chains}] "$chain_ports scan ports for $scan_chains chains"
+}
+
+puts "CHECK summary: $failures failed"
+if {$failures} {
+  exit 1
+}

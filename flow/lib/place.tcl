@@ -1,0 +1,31 @@
+source flow/lib/common.tcl
+source flow/lib/scan_swap.tcl
+
+read_libraries slow
+read_db $results/floorplan.odb
+read_sdc $::env(SDC_FUNC)
+source $::env(WIRE_RC)
+set_dont_use $::env(DONT_USE)
+
+# scan flops
+scan_swap scan_en
+global_connect
+
+# global placement
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# Sign-off wants a buffer between every switching port and the logic.
+buffer_ports -inputs -outputs
+
+# design rules and legal places
+repair_design
+detailed_placement
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+report_design_area
+report_worst_slack -max
+report_tns
+
+save_stage placed

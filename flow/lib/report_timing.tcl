@@ -1,0 +1,18 @@
+source flow/lib/common.tcl
+
+read_libraries $::env(CORNER)
+read_db $results/$::env(STAGE).odb
+read_sdc $::env(SDC_[string toupper $::env(MODE)])
+source $::env(WIRE_RC)
+estimate_parasitics -placement
+
+set name $::env(STAGE)_$::env(MODE)_$::env(CORNER)
+set worst [worst_slack -max]
+set total [total_negative_slack -max]
+set summary [open $reports/$name.summary w]
+puts $summary [format "setup worst %.3f ns total %.3f ns" $worst $total]
+close $summary
+report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 3 > $reports/$name.paths
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/$name.hold
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$name.drv
+run_hook report_timing
