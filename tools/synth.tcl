@@ -19,7 +19,12 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # build
-synthesize
+# the inner stages guide the equivalence check
+if {[info exists ::env(SYNTH_STAGES)]} {
+  synthesize -stages $::env(SYNTH_STAGES)
+} else {
+  synthesize
+}
 file mkdir $::env(SYNTH_REPORTS)
 report_results > $::env(SYNTH_REPORTS)/synth_results.txt
 report_cell_usage > $::env(SYNTH_REPORTS)/synth_cells.txt

@@ -9,3 +9,8 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 PNR_INPUTS := tools/tools.mk
 export PNR_HOOKS := tools/hooks
 pnr_hooks = $(wildcard $(foreach name,$(1),$(PNR_HOOKS)/$(name).tcl))
+
+# equivalence
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+EQUIV = tools/equiv.sh
+EQUIV_INPUTS := tools/equiv.sh tools/tools.mk
