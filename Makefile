@@ -33,11 +33,14 @@ export DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg1
 KIT_SETTINGS := $(KIT) $(SRAM) $(MACROS) $(DONT_USE)
 
 # layout session: $(call layout,BLOCK,SCRIPT,LOG[,VARIABLES])
+# A constraint that names nothing, or a timing report that finds an unconstrained endpoint, stops the flow.
+CONSTRAINT_FAULTS := not found\.|does nothing|unconstrained endpoints
 define layout
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(1): $(3)"
 	@BLOCK=$(1) BLOCK_DIR=flow/$(1) RESULTS=$(BUILD)/$(1) $(4) $(PNR) $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+	@! grep -E "$(CONSTRAINT_FAULTS)" $(BUILD)/$(1)/logs/$(3).log || { echo "$(1): $(3): constraint fault"; exit 1; }
 endef
 
 # picture session, with the open tools: $(call picture,BLOCK,DEF,PNG)
@@ -69,7 +72,7 @@ $(STAMPS)/lane-synth.hash: FORCE
 $(LANE)/synth.v: $(STAMPS)/lane-synth.hash
 	@mkdir -p $(LANE)/logs $(LANE)/reports
 	@echo "lane: synthesis"
-	@SYNTH_TOP=lane SYNTH_FILES="$(LANE_RTL)" SYNTH_SDC=constraints/lane.func.sdc SYNTH_OUT=$@ SYNTH_REPORTS=$(LANE)/reports \
+	@SYNTH_TOP=lane SYNTH_FILES="$(LANE_RTL)" SYNTH_SDC=constraints/lane.func.sdc SYNTH_OUT=$@ SYNTH_REPORTS=$(LANE)/reports SYNTH_STAGES=$(LANE)/stages \
 	  $(SYNTH) > $(LANE)/logs/synth.log 2>&1 || { tail -30 $(LANE)/logs/synth.log; exit 1; }
 
 $(STAMPS)/lane-floorplan.hash: $(LANE)/synth.v FORCE
@@ -104,6 +107,20 @@ lane-check-floorplan: $(LANE)/floorplan.odb
 
 lane-check-place: $(LANE)/placed.odb
 	$(call check,$(LANE)/placed.def,place,$(LANE)/reports/check_place.txt)
+
+# equivalence of the placed netlist with the RTL
+.PHONY: lane-equiv
+lane-equiv: $(LANE)/equiv/report.json
+
+$(STAMPS)/lane-equiv.hash: $(LANE)/placed.odb FORCE
+	@$(STAMP) $@ $(LANE)/placed.v $(LANE)/synth.v $(LANE_RTL) $(EQUIV_INPUTS) -- "$(EQUIV_VERSION)" "$(KIT_SETTINGS)"
+
+$(LANE)/equiv/report.json: $(STAMPS)/lane-equiv.hash
+	@mkdir -p $(LANE)/logs
+	@echo "lane: equivalence of the placed netlist with the RTL"
+	@$(EQUIV) lane $(LANE)/placed.v $(LANE)/stages $(LANE)/equiv core_clk -- $(LANE_RTL) > $(LANE)/logs/equiv.log 2>&1 \
+	  || { tail -5 $(LANE)/logs/equiv.log; exit 1; }
+	@grep -h "Verdict" $(LANE)/logs/equiv.log | cut -c1-160
 
 # views for the top
 $(STAMPS)/lane-abstract.hash: $(LANE)/placed.odb FORCE

@@ -48,6 +48,24 @@ foreach inst [$block getInsts] {
 }
 verdict macro_count [expr {[llength $macros] == 3}] "[llength $macros] macros"
 
+# legal macros: inside the core, on the manufacturing grid, apart from each other
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  set overlaps {}
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set box2 [$other getBBox]
+    if {[$box xMin] < [$box2 xMax] && [$box2 xMin] < [$box xMax] && [$box yMin] < [$box2 yMax] && [$box2 yMin] < [$box yMax]} {
+      lappend overlaps [$other getName]
+    }
+  }
+  verdict "macro_legal [$inst getName]" [expr {$inside && $on_grid && ![llength $overlaps]}] \
+    "inside core $inside, on grid $on_grid, overlaps [llength $overlaps]"
+}
+
 set edge_of {}
 foreach inst $macros {
   set name [$inst getName]

@@ -27,6 +27,7 @@ proc read_libraries {corner} {
 proc save_stage {name} {
   write_db $::results/$name.odb
   write_def $::results/$name.def
+  write_verilog $::results/$name.v
 }
 
 proc macro_insts {} {

@@ -6,6 +6,9 @@ read_sdc $::env(SDC_[string toupper $::env(MODE)])
 source $::env(WIRE_RC)
 estimate_parasitics -placement
 
+# The Makefile stops the flow on the warning that this prints for an unconstrained endpoint.
+check_setup -unconstrained_endpoints
+
 set name $::env(STAGE)_$::env(MODE)_$::env(CORNER)
 set worst [worst_slack -max]
 set total [total_negative_slack -max]
