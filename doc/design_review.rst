@@ -13,25 +13,25 @@ First review
 ====  =====================================================  ========  =====================================================  ====================================
 ID    Failing case                                           Severity  Fix                                                    Covering test or run
 ====  =====================================================  ========  =====================================================  ====================================
-R1    One side of an elastic buffer reset alone corrupts     high      Both sides of a buffer are one reset unit, released    bench runs ``test=reset_link``,
-      the Gray pointers. A reset of rx1 at write pointer               only when both are out of reset. The APB crossing is   ``test=reset_core`` and
-      13 while the read pointer is 10 changes three bits               one reset unit likewise.                               ``test=reset_apb``
+R1    One side of an elastic buffer reset alone corrupts     high      Both sides of a buffer are one reset unit, released    bench runs ``test=link_reset``,
+      the Gray pointers. A reset of rx1 at write pointer               only when both are out of reset. The APB crossing is   ``test=core_reset`` and
+      13 while the read pointer is 10 changes three bits               one reset unit likewise.                               ``test=apb_reset``
       at once, so the core side can see 17 entries in a
       16-entry buffer. A core-only reset re-reads entries
       0 to 9. The APB crossing has the same fault.
-R2    Reading all three ports together turns one link stop   high      After acquisition every admitted port is read in       bench run ``test=link_restart``
+R2    Reading all three ports together turns one link stop   high      After acquisition every admitted port is read in       bench run ``test=link_stop``
       into losses on all three streams. The others must               every slot and the branch index never stops. A port
       stall and overflow within about 7 samples.                      that fails is dropped alone, fed as invalid zeros,
                                                                        and readmitted alone at a branch-0 marker.
 R3    The joint read starts with the latest port nearly      high      Each buffer starts its reads at 4 entries and skew     bench runs ``test=workload``
       empty, so a drift of one core cycle under wander                 is held in core-domain deskew lines. The wander        (wander at the bound) and
-      empties it and repeats a sample.                                 bound of 2 samples either way is derived in the        ``test=wander_over`` (beyond it)
+      empties it and repeats a sample.                                 bound of 2 samples either way is derived in the        ``test=wander_drop`` (beyond it)
                                                                        specification. An empty or full buffer drops the
                                                                        port, which is never read through.
 R4    The two upright history macros cannot reach the        high      The upright macros' grid crosses their Metal4          lane grid run, then ``signoff run
       grid, because their Metal4 stripes run parallel to               stripes with TopMetal1 straps and stacked vias.        --only layout`` at lane level
       the Metal5 straps once turned.                                                                                          (not yet run)
-R5    SEC-DED corrects but never scrubs and counts reads,    medium    A corrected word is written back at its next read      bench run ``test=ecc``
+R5    SEC-DED corrects but never scrubs and counts reads,    medium    A corrected word is written back at its next read      bench run ``test=coef_errors``
       so one upset saturates a counter in 30 ms and a                  slot. Single events count once because of the
       second upset in the word goes unseen.                            write-back, double events once per address. An
                                                                        injection mask flips chosen bits at load.
@@ -60,19 +60,19 @@ S1    Beam inputs timed only against the mean clock          high      Beam inpu
       arrival hide a hold miss: with 2.0 ns of rx tree                 pin with the propagated tree at both corners, and      for hold after the rx trees are
       insertion, data that changes 0.8 ns after the pin                the flow delays the data until hold is met from both   built (not yet run)
       edge reaches the register before its clock.                      references.
-S2    A link that restarts six samples later than the        high      Skew is held in deskew lines of 16 entries behind      bench run ``test=link_restart``
+S2    A link that restarts six samples later than the        high      Skew is held in deskew lines of 16 entries behind      bench run ``test=link_stop``
       others misses every branch-0 slot and overflows its              the elastic buffers, with the read point at age 7,
       buffer while it waits for a marker.                              so a port that returns six samples earlier or later
                                                                        still meets branch 0.
 S3    One dead link at start-up keeps all three streams      medium    Acquisition proceeds after 128 slots with the ports    bench run ``test=dead_link``
       stopped, because acquisition waits for all three                 that show markers. The others come in through
       markers.                                                         readmission.
-S4    A frame damaged by a port drop can leave bins marked   medium    Validity is defined per output frame: a frame is       bench run ``test=drop_frame``
+S4    A frame damaged by a port drop can leave bins marked   medium    Validity is defined per output frame: a frame is       bench run ``test=damaged_frame``
       valid, and a missing marker damages the frame before             valid only if its history frames were all valid and
       it.                                                              the next frame's branch-0 sample was valid.
-S5    A core-domain APB access during a core reset can hang  high      Soft-reset bits live in the APB domain. A core-domain  bench runs ``test=reset_core`` and
-      the bus, since the write that clears the soft reset              access meeting a core reset completes with             ``test=apb_in_reset``
+S5    A core-domain APB access during a core reset can hang  high      Soft-reset bits live in the APB domain. A core-domain  bench runs ``test=core_reset`` and
+      the bus, since the write that clears the soft reset              access meeting a core reset completes with             ``test=reset_in_flight``
       can never start.                                                 ``apb_pslverr``.
-S6    A pending ECC repair can overwrite a newly loaded      medium    The held correction is discarded when the datapath     bench run ``test=ecc``
+S6    A pending ECC repair can overwrite a newly loaded      medium    The held correction is discarded when the datapath     bench run ``test=coef_errors``
       coefficient after a stop and reload.                             stops or any coefficient is loaded.
 ====  =====================================================  ========  =====================================================  ====================================

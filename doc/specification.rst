@@ -204,7 +204,7 @@ One 64 x 64 macro holds the prototype filter. Address ``{b, h}`` (branch
 
 Each word holds 48 data bits and 7 check bits (SEC-DED, Hamming code with an
 overall parity bit) in bits 54:0; bits 63:55 are written as zero and not read.
-The code is defined in ``model/secded.py`` and ``rtl/secded_encode.sv`` alike:
+The code is defined in ``model/channelizer_model.py`` and ``rtl/secded_encode.sv`` alike:
 check bit ``k`` (0 to 5) is the even parity of the data bits whose codeword
 position has bit ``k`` set, with data bits placed in ascending order at the
 codeword positions 1 to 54 that are not powers of two, and check bit 6 is the
