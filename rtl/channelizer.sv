@@ -294,27 +294,85 @@ module channelizer (
   end
 
   // lanes, with chains 4 to 7 running through them
-  for (genvar k = 0; k < 4; k++) begin : g_lane
-    lane u_lane (
-      .core_clk(core_clk),
-      .rst_n(core_reset_async_n),
-      .test_mode(test_mode),
-      .scan_en(scan_en),
-      .scan_in({lane_scan_link[k], scan_in[4 + k]}),
-      .in_strobe(lane_in_strobe[k]),
-      .in_frame(lane_in_frame[k]),
-      .in_valid(lane_in_valid[k]),
-      .in_i(lane_in_i[k]),
-      .in_q(lane_in_q[k]),
-      .coef_half(lane_coef_half[k]),
-      .coef_data(lane_coef_data[k]),
-      .out_valid(lane_out_valid[k]),
-      .out_frame(lane_out_frame[k]),
-      .out_i(lane_out_i[k]),
-      .out_q(lane_out_q[k]),
-      .scan_out({scan_out[4 + k], lane_scan_link[k]})
-    );
-  end
+  lane u_lane0 (
+    .core_clk(core_clk),
+    .rst_n(core_reset_async_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in({lane_scan_link[0], scan_in[4]}),
+    .in_strobe(lane_in_strobe[0]),
+    .in_frame(lane_in_frame[0]),
+    .in_valid(lane_in_valid[0]),
+    .in_i(lane_in_i[0]),
+    .in_q(lane_in_q[0]),
+    .coef_half(lane_coef_half[0]),
+    .coef_data(lane_coef_data[0]),
+    .out_valid(lane_out_valid[0]),
+    .out_frame(lane_out_frame[0]),
+    .out_i(lane_out_i[0]),
+    .out_q(lane_out_q[0]),
+    .scan_out({scan_out[4], lane_scan_link[0]})
+  );
+
+  lane u_lane1 (
+    .core_clk(core_clk),
+    .rst_n(core_reset_async_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in({lane_scan_link[1], scan_in[5]}),
+    .in_strobe(lane_in_strobe[1]),
+    .in_frame(lane_in_frame[1]),
+    .in_valid(lane_in_valid[1]),
+    .in_i(lane_in_i[1]),
+    .in_q(lane_in_q[1]),
+    .coef_half(lane_coef_half[1]),
+    .coef_data(lane_coef_data[1]),
+    .out_valid(lane_out_valid[1]),
+    .out_frame(lane_out_frame[1]),
+    .out_i(lane_out_i[1]),
+    .out_q(lane_out_q[1]),
+    .scan_out({scan_out[5], lane_scan_link[1]})
+  );
+
+  lane u_lane2 (
+    .core_clk(core_clk),
+    .rst_n(core_reset_async_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in({lane_scan_link[2], scan_in[6]}),
+    .in_strobe(lane_in_strobe[2]),
+    .in_frame(lane_in_frame[2]),
+    .in_valid(lane_in_valid[2]),
+    .in_i(lane_in_i[2]),
+    .in_q(lane_in_q[2]),
+    .coef_half(lane_coef_half[2]),
+    .coef_data(lane_coef_data[2]),
+    .out_valid(lane_out_valid[2]),
+    .out_frame(lane_out_frame[2]),
+    .out_i(lane_out_i[2]),
+    .out_q(lane_out_q[2]),
+    .scan_out({scan_out[6], lane_scan_link[2]})
+  );
+
+  lane u_lane3 (
+    .core_clk(core_clk),
+    .rst_n(core_reset_async_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in({lane_scan_link[3], scan_in[7]}),
+    .in_strobe(lane_in_strobe[3]),
+    .in_frame(lane_in_frame[3]),
+    .in_valid(lane_in_valid[3]),
+    .in_i(lane_in_i[3]),
+    .in_q(lane_in_q[3]),
+    .coef_half(lane_coef_half[3]),
+    .coef_data(lane_coef_data[3]),
+    .out_valid(lane_out_valid[3]),
+    .out_frame(lane_out_frame[3]),
+    .out_i(lane_out_i[3]),
+    .out_q(lane_out_q[3]),
+    .scan_out({scan_out[7], lane_scan_link[3]})
+  );
 
   assign scan_out[3:0] = '0;
 

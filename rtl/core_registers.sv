@@ -1,0 +1,250 @@
+module core_registers (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            test_mode,
+  input  logic            bus_reset_n,
+  input  logic            bus_request,
+  input  logic            bus_write,
+  input  logic [5:0]      bus_address,
+  input  logic [31:0]     bus_write_data,
+  output logic            bus_acknowledge,
+  output logic            bus_refused,
+  output logic [31:0]     bus_read_data,
+  output logic            core_ready,
+  output logic            ctrl_run,
+  output logic            ctrl_rotate,
+  input  logic            running,
+  input  logic            acquired,
+  input  logic [2:0]      admitted,
+  input  logic [2:0]      drop_event,
+  output logic            load_valid,
+  output logic [5:0]      load_address,
+  output logic [47:0]     load_data,
+  output logic [54:0]     inject_mask,
+  input  logic            single_event,
+  input  logic            double_event,
+  input  logic [5:0]      event_address,
+  output logic            remap_start,
+  output logic            remap_force,
+  output logic [1:0]      remap_port,
+  input  logic [2:0][1:0] stream_lane,
+  input  logic [1:0]      spare_lane,
+  input  logic [2:0]      remap_state,
+  input  logic [1:0]      remap_current_port,
+  input  logic            remap_busy,
+  input  logic            remap_failed,
+  input  logic            remap_done,
+  input  logic            mismatch_event,
+  input  logic [1:0]      mismatch_port
+);
+
+  localparam logic [5:0] CTRL = 6'd0;
+  localparam logic [5:0] STATUS = 6'd1;
+  localparam logic [5:0] REMAP = 6'd2;
+  localparam logic [5:0] COEF_ADDR = 6'd3;
+  localparam logic [5:0] COEF_DATA0 = 6'd4;
+  localparam logic [5:0] COEF_DATA1 = 6'd5;
+  localparam logic [5:0] INJECT0 = 6'd6;
+  localparam logic [5:0] INJECT1 = 6'd7;
+  localparam logic [5:0] ECC_SINGLE = 6'd8;
+  localparam logic [5:0] ECC_DOUBLE = 6'd9;
+  localparam logic [5:0] ALIGN_LOST = 6'd10;
+  localparam logic [5:0] SHADOW_MISMATCH = 6'd11;
+
+  logic        crossing_rst_n;
+  logic        request;
+  logic        access;
+  logic        write;
+  logic        refuse;
+  logic [31:0] read_value;
+  logic        remap_start_bit;
+  logic        remap_force_bit;
+  logic [31:0] coef_data0;
+  logic [15:0] coef_data1;
+  logic [31:0] inject0;
+  logic [22:0] inject1;
+  logic [15:0] single_count;
+  logic [15:0] double_count;
+  logic [5:0]  double_address;
+  logic        double_any;
+  logic [2:0][7:0] drop_count;
+  logic [15:0] mismatch_count;
+  logic [1:0]  mismatch_last_port;
+
+  // crossing, reset from either side
+  reset_sync u_crossing_reset_sync (
+    .clk(clk),
+    .rst_n(rst_n && bus_reset_n),
+    .test_mode(test_mode),
+    .rst_n_out(crossing_rst_n)
+  );
+
+  sync_cell u_request_sync (
+    .clk(clk),
+    .rst_n(crossing_rst_n),
+    .d(bus_request),
+    .q(request)
+  );
+
+  assign access = request && !bus_acknowledge;
+  assign write = access && bus_write;
+
+  always_ff @(posedge clk or negedge crossing_rst_n) begin
+    if (!crossing_rst_n) begin
+      bus_acknowledge <= 1'b0;
+      bus_refused <= 1'b0;
+      bus_read_data <= 32'd0;
+    end else begin
+      bus_acknowledge <= request;
+      if (access) begin
+        bus_refused <= refuse;
+        bus_read_data <= bus_write ? 32'd0 : read_value;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= 1'b1;
+    end
+  end
+
+  // refusals
+  assign remap_start_bit = bus_write_data[8];
+  assign remap_force_bit = bus_write_data[9];
+
+  always_comb begin
+    refuse = 1'b0;
+    if (bus_write && bus_address == COEF_DATA1) begin
+      refuse = ctrl_run || running;
+    end else if (bus_write && bus_address == REMAP) begin
+      refuse = remap_start_bit ? remap_busy || bus_write_data[1:0] == 2'd3 : remap_force_bit && !remap_busy;
+    end else if (bus_address > SHADOW_MISMATCH) begin
+      refuse = 1'b1;
+    end
+  end
+
+  // read
+  always_comb begin
+    case (bus_address)
+      CTRL: read_value = {30'd0, ctrl_rotate, ctrl_run};
+      STATUS: read_value = {19'd0, running, stream_lane[2], stream_lane[1], stream_lane[0], spare_lane, admitted, acquired};
+      REMAP: read_value = {21'd0, remap_done, remap_failed, remap_busy, 1'b0, remap_state, 2'd0, remap_current_port};
+      COEF_ADDR: read_value = {26'd0, load_address};
+      COEF_DATA0: read_value = coef_data0;
+      COEF_DATA1: read_value = {16'd0, coef_data1};
+      INJECT0: read_value = inject0;
+      INJECT1: read_value = {9'd0, inject1};
+      ECC_SINGLE: read_value = {16'd0, single_count};
+      ECC_DOUBLE: read_value = {double_any, 9'd0, double_address, double_count};
+      ALIGN_LOST: read_value = {8'd0, drop_count[2], drop_count[1], drop_count[0]};
+      SHADOW_MISMATCH: read_value = {14'd0, mismatch_last_port, mismatch_count};
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  // control, coefficient and remap writes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_run <= 1'b0;
+      ctrl_rotate <= 1'b0;
+      load_valid <= 1'b0;
+      load_address <= 6'd0;
+      coef_data0 <= 32'd0;
+      coef_data1 <= 16'd0;
+      inject0 <= 32'd0;
+      inject1 <= 23'd0;
+      remap_start <= 1'b0;
+      remap_force <= 1'b0;
+      remap_port <= 2'd0;
+    end else begin
+      load_valid <= 1'b0;
+      remap_start <= 1'b0;
+      remap_force <= 1'b0;
+
+      // the address steps on after the load has used it
+      if (load_valid) begin
+        load_address <= load_address + 6'd1;
+      end
+
+      if (write && !refuse) begin
+        case (bus_address)
+          CTRL: begin
+            ctrl_run <= bus_write_data[0];
+            ctrl_rotate <= bus_write_data[1];
+          end
+          REMAP: begin
+            remap_start <= remap_start_bit;
+            remap_force <= remap_force_bit;
+            remap_port <= bus_write_data[1:0];
+          end
+          COEF_ADDR: load_address <= bus_write_data[5:0];
+          COEF_DATA0: coef_data0 <= bus_write_data;
+          COEF_DATA1: begin
+            coef_data1 <= bus_write_data[15:0];
+            load_valid <= 1'b1;
+          end
+          INJECT0: inject0 <= bus_write_data;
+          INJECT1: inject1 <= bus_write_data[22:0];
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  assign load_data = {coef_data1, coef_data0};
+  assign inject_mask = {inject1, inject0};
+
+  // event counters, saturating; a write clears
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      single_count <= 16'd0;
+      double_count <= 16'd0;
+      double_address <= 6'd0;
+      double_any <= 1'b0;
+      drop_count <= '0;
+      mismatch_count <= 16'd0;
+      mismatch_last_port <= 2'd0;
+    end else begin
+      if (write && bus_address == ECC_SINGLE) begin
+        single_count <= 16'd0;
+      end else if (single_event && single_count != 16'hFFFF) begin
+        single_count <= single_count + 16'd1;
+      end
+
+      if (write && bus_address == ECC_DOUBLE) begin
+        double_count <= 16'd0;
+        double_address <= 6'd0;
+        double_any <= 1'b0;
+      end else if (double_event) begin
+        if (double_count != 16'hFFFF) begin
+          double_count <= double_count + 16'd1;
+        end
+        double_address <= event_address;
+        double_any <= 1'b1;
+      end
+
+      for (int port = 0; port < 3; port++) begin
+        if (write && bus_address == ALIGN_LOST) begin
+          drop_count[port] <= 8'd0;
+        end else if (drop_event[port] && drop_count[port] != 8'hFF) begin
+          drop_count[port] <= drop_count[port] + 8'd1;
+        end
+      end
+
+      if (write && bus_address == SHADOW_MISMATCH) begin
+        mismatch_count <= 16'd0;
+        mismatch_last_port <= 2'd0;
+      end else if (mismatch_event) begin
+        if (mismatch_count != 16'hFFFF) begin
+          mismatch_count <= mismatch_count + 16'd1;
+        end
+        mismatch_last_port <= mismatch_port;
+      end
+    end
+  end
+
+endmodule
