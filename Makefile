@@ -138,3 +138,28 @@ $(LANE)/lane_%.lib: $(LANE)/views.sdc
 FORCE:
 
 -include flow/channelizer/channelizer.mk
+
+# checks of every landing
+SIGNOFF_OUT := $(BUILD)/signoff
+CI_FUNCTION := lock,design,bench
+
+.PHONY: ci model-check function-check early-check sim
+ci: model-check function-check sim lane-place lane-equiv early-check
+
+# every bench run in the four-state simulator
+sim:
+	@echo "bench: four-state simulation of every run"
+	@$(SIM) designs/channelizer.json $(BUILD)/sim
+
+model-check:
+	@echo "model: self-checks and test cases"
+	@python3 -m unittest discover -s model -q
+	@python3 model/make_cases.py --check
+
+function-check:
+	signoff run signoff/lane.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/lane.function
+	signoff run signoff/channelizer.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/channelizer.function
+
+early-check: lane-place channelizer-synth
+	signoff run signoff/lane.toml --early $(LANE)/placed.def --out $(SIGNOFF_OUT)/lane.early
+	signoff run signoff/channelizer.toml --early $(BUILD)/channelizer/synth.v --out $(SIGNOFF_OUT)/channelizer.early
