@@ -37,7 +37,7 @@ module apb_slave (
   logic        waiting;
   logic [3:0]  reset_control;
 
-  // core reset as the APB side sees it; the crossing resets from either side
+  // core reset in the APB domain
   reset_sync u_core_reset_sync (
     .clk(apb_clk),
     .rst_n(core_reset_async_n),
@@ -67,7 +67,8 @@ module apb_slave (
   assign local_access = apb_paddr[11:8] == 4'h0 && apb_paddr[7:2] < 6'd3;
   assign core_access = apb_paddr[11:8] == 4'h1 && apb_paddr[7:2] < CORE_REGISTERS;
 
-  // transfer; every response comes from a register, one cycle after the start at the earliest
+  // responses come from registers because the APB budget leaves no room for a
+  // path from the inputs to the outputs
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       apb_pready <= 1'b0;
@@ -117,7 +118,7 @@ module apb_slave (
   assign core_soft_reset = reset_control[0];
   assign link_soft_reset = reset_control[3:1];
 
-  // request, raised once the previous acknowledge has gone, held until acknowledged
+  // request, raised only after the previous acknowledge has fallen
   always_ff @(posedge apb_clk or negedge crossing_rst_n) begin
     if (!crossing_rst_n) begin
       bus_request <= 1'b0;

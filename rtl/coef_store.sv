@@ -139,7 +139,8 @@ module coef_store (
     end
   end
 
-  // held correction, kept until its write-through; a second one waits for its next read
+  // one correction is held at a time, and a second one found meanwhile is
+  // corrected and counted again at its next read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;

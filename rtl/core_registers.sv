@@ -198,7 +198,7 @@ module core_registers (
   assign load_data = {coef_data1, coef_data0};
   assign inject_mask = {inject1, inject0};
 
-  // event counters, saturating; a write clears
+  // saturating event counters
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       single_count <= 16'd0;

@@ -93,8 +93,8 @@ module remap_sequencer (
   assign fill_ends = fill_count == 5'(FILL_FRAMES - 1);
   assign next_rotation_port = rotation_port == 2'd2 ? 2'd0 : rotation_port + 2'd1;
 
-  // sequencer; decisions fall on the capture-stage boundary, so a new stream
-  // select reaches the switch together with bin 0 of the next frame
+  // decisions are taken in the cycle in which the capture stage holds bin 0,
+  // so a new stream select reaches the switch together with that sample
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
