@@ -1,0 +1,41 @@
+# core clock
+# In shift mode the clock muxes hand every rx and APB register to core_clk, so it is the only clock.
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+set_clock_uncertainty -setup 1.2 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# mode
+# shift mode selects core_clk at the clock muxes, bypasses the reset synchronizers and disables the SRAM
+set_case_analysis 1 [get_ports test_mode]
+# shift mode holds the scan enable high
+set_case_analysis 1 [get_ports scan_en]
+# The lanes tie their scan outputs low until their chains are stitched, which their timing views cannot show.
+set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name == lane" *] -filter "lib_pin_name =~ scan_out*"]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# port budgets
+# every data port gets half of the shift period on each side
+source /opt/signoff/sdc.tcl
+set half_period 20.0
+set core_arrival [at_mean_arrival core_clk]
+set data_inputs [get_ports {beam*_* apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[*]}]
+set data_outputs [get_ports {chan*_* apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
+set_input_delay {*}$core_arrival -max $half_period $data_inputs
+set_input_delay {*}$core_arrival -min 0.0 $data_inputs
+set_output_delay {*}$core_arrival -max $half_period $data_outputs
+set_output_delay {*}$core_arrival -min 0.0 $data_outputs
+
+# resets
+# With the synchronizers bypassed both resets reach the registers directly, so they are timed as data against core_clk.
+set resets [get_ports {rst_n apb_presetn}]
+set_input_delay {*}$core_arrival -max $half_period $resets
+set_input_delay {*}$core_arrival -min 0.0 $resets
