@@ -1,0 +1,67 @@
+# channelizer top level
+TOP := $(BUILD)/channelizer
+
+# The lane is a hardened block here: synthesis and layout read its LEF and Liberty views, never its RTL.
+# LANE_VIEWS may name another folder with lane.lef and lane_CORNER.lib.
+LANE_VIEWS ?= $(LANE)
+TOP_RTL := $(filter-out rtl/lane.sv,$(shell python3 flow/lib/rtl_files.py channelizer rtl))
+TOP_SDC := constraints/channelizer.func.sdc constraints/channelizer.shift.sdc
+TOP_FLOW := flow/channelizer/setup.tcl flow/lib/common.tcl
+TOP_VIEWS := $(LANE_VIEWS)/lane.lef $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib $(LANE_VIEWS)/lane_typ.lib
+TOP_KIT := MACRO_LEFS="$(MACRO_LEFS) $(LANE_VIEWS)/lane.lef" LIBS_SLOW="$(LIBS_SLOW) $(LANE_VIEWS)/lane_slow.lib" \
+  LIBS_FAST="$(LIBS_FAST) $(LANE_VIEWS)/lane_fast.lib" LIBS_TYP="$(LIBS_TYP) $(LANE_VIEWS)/lane_typ.lib"
+TOP_SESSION := SDC_FUNC=constraints/channelizer.func.sdc SDC_SHIFT=constraints/channelizer.shift.sdc $(TOP_KIT)
+
+# picture session with the lane's LEF: $(call top_picture,DEF,PNG)
+define top_picture
+	@$(TOP_KIT) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) openroad -threads $(THREADS) -no_splash -exit \
+	  flow/lib/picture.tcl > $(TOP)/logs/picture_$(notdir $(basename $(2))).log 2>&1 || tail -5 $(TOP)/logs/picture_$(notdir $(basename $(2))).log
+endef
+
+.PHONY: channelizer-synth channelizer-floorplan channelizer-place
+all: channelizer-place
+channelizer-synth: $(TOP)/synth.v
+channelizer-floorplan: $(TOP)/floorplan.odb channelizer-check-floorplan
+channelizer-place: $(TOP)/placed.odb channelizer-check-place
+
+$(STAMPS)/channelizer-synth.hash: $(TOP_VIEWS) FORCE
+	@$(STAMP) $@ $(TOP_RTL) constraints/channelizer.func.sdc $(LANE_VIEWS)/lane_slow.lib $(SYNTH_INPUTS) \
+	  -- "$(SYNTH_VERSION)" "$(KIT_SETTINGS)"
+
+$(TOP)/synth.v: $(STAMPS)/channelizer-synth.hash
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	@echo "channelizer: synthesis"
+	@$(TOP_KIT) SYNTH_TOP=channelizer SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/channelizer.func.sdc SYNTH_OUT=$@ \
+	  SYNTH_REPORTS=$(TOP)/reports $(SYNTH) > $(TOP)/logs/synth.log 2>&1 || { tail -30 $(TOP)/logs/synth.log; exit 1; }
+
+$(STAMPS)/channelizer-floorplan.hash: $(TOP)/synth.v FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/floorplan.tcl flow/lib/scan_swap.tcl flow/channelizer/floorplan.tcl \
+	  flow/channelizer/pdn.tcl flow/lib/report_cells.tcl $(PNR_INPUTS) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
+
+$(TOP)/floorplan.odb: $(STAMPS)/channelizer-floorplan.hash
+	$(call layout,channelizer,flow/lib/floorplan.tcl,floorplan,$(TOP_SESSION))
+	$(call top_picture,$(TOP)/floorplan.def,$(TOP)/reports/floorplan.png)
+
+$(STAMPS)/channelizer-place.hash: $(TOP)/floorplan.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/place_regions.tcl flow/lib/report_timing.tcl \
+	  flow/lib/report_congestion.tcl $(PNR_INPUTS) $(call pnr_hooks,place report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
+
+$(TOP)/placed.odb: $(STAMPS)/channelizer-place.hash
+	$(call layout,channelizer,flow/lib/place_regions.tcl,place,$(TOP_SESSION))
+	$(call layout,channelizer,flow/lib/report_timing.tcl,place_func_slow,$(TOP_SESSION) STAGE=placed MODE=func CORNER=slow)
+	$(call layout,channelizer,flow/lib/report_timing.tcl,place_shift_slow,$(TOP_SESSION) STAGE=placed MODE=shift CORNER=slow)
+	$(call layout,channelizer,flow/lib/report_congestion.tcl,place_congestion,$(TOP_SESSION) STAGE=placed)
+	$(call top_picture,$(TOP)/placed.def,$(TOP)/reports/placed.png)
+
+# floorplan checks: $(call top_check,DEF,STAGE,REPORT)
+define top_check
+	@$(TOP_KIT) CHECK_DEF=$(1) CHECK_STAGE=$(2) openroad -threads $(THREADS) -no_splash -exit flow/channelizer/check_floorplan.tcl \
+	  2>&1 | tee $(3) | grep -E "^(FAIL|CHECK summary)"; exit $${PIPESTATUS[0]}
+endef
+
+.PHONY: channelizer-check-floorplan channelizer-check-place
+channelizer-check-floorplan: $(TOP)/floorplan.odb
+	$(call top_check,$(TOP)/floorplan.def,floorplan,$(TOP)/reports/check_floorplan.txt)
+
+channelizer-check-place: $(TOP)/placed.odb
+	$(call top_check,$(TOP)/placed.def,place,$(TOP)/reports/check_place.txt)
