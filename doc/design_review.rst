@@ -20,8 +20,8 @@ R1    One side of an elastic buffer reset alone corrupts     high      Both side
       16-entry buffer. A core-only reset re-reads entries
       0 to 9. The APB crossing has the same fault.
 R2    Reading all three ports together turns one link stop   high      After acquisition every admitted port is read in       bench run ``test=link_stop``
-      into losses on all three streams. The others must               every slot and the branch index never stops. A port
-      stall and overflow within about 7 samples.                      that fails is dropped alone, fed as invalid zeros,
+      into losses on all three streams. The others must                every slot and the branch index never stops. A port
+      stall and overflow within about 7 samples.                       that fails is dropped alone, fed as invalid zeros,
                                                                        and readmitted alone at a branch-0 marker.
 R3    The joint read starts with the latest port nearly      high      Each buffer starts its reads at 4 entries and skew     bench runs ``test=workload``
       empty, so a drift of one core cycle under wander                 is held in core-domain deskew lines. The wander        (wander at the bound) and
@@ -38,9 +38,10 @@ R5    SEC-DED corrects but never scrubs and counts reads,    medium    A correct
 R6    The 0.7 ns core skew has no share for OCV; 3.5 ns of   medium    Top core registers are fed from below the centre       flat skew and insertion script at
       trunk and lane tree give 0.34 ns of skew from                    split. Insertion is aimed at 3.5 ns and the skew is    both corners after the first clock
       derates alone.                                                   split 0.25 OCV, 0.2 lane, 0.15 matching, 0.1 margin.   tree (not yet run)
-R7    A 60 um south band cannot carry the output switch:     medium    South band of 100 um, die estimate 4,460 x 1,115 um    first top-level global route (not
-      136 bits of lane output plus selects and scan take               until the first synthesis sets it.                     yet run)
-      53% of its tracks.
+R7    A 60 um south band cannot carry the output switch:     medium    The south band is sized from its wiring, with the      first top-level global route, run
+      136 bits of lane output plus selects and scan take               lane-output buses kept to 40% of the Metal3 and        T1: no overflow at 75.6 um
+      53% of its tracks.                                               Metal5 tracks (75.6 um at the first synthesis).
+                                                                       Detailed routing has not confirmed it yet.
 R8    The locked cell figures are twice the estimates, so    medium    No change. The figure is a ceiling because synthesis   cell counts at first synthesis and
       the 1.5x size bar would pass a netlist far over size.            settings alone move the count by half. The planned     after the taps setting, in the
                                                                        size is held by the first synthesis count and the      README and ``runs/``

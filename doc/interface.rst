@@ -57,15 +57,15 @@ Reserved bits read 0 and ignore writes.
 APB domain
 ----------
 
-=======  ==============  ====  =========  ==================================================
-Offset   Name            Type  Reset      Fields
-=======  ==============  ====  =========  ==================================================
-0x000    ``ID``          RO    0x43484E01 block identifier
-0x004    ``RESET_CTRL``  RW    0          bit 0 core soft reset; bits 3:1 link soft reset of
-                                          ports 0 to 2
-0x008    ``CORE_STATE``  RO    0          bit 0 the core side is out of reset and accepts
-                                          accesses
-=======  ==============  ====  =========  ==================================================
+=======  ==============  ====  ==========  ==================================================
+Offset   Name            Type  Reset       Fields
+=======  ==============  ====  ==========  ==================================================
+0x000    ``ID``          RO    0x43484E01  block identifier
+0x004    ``RESET_CTRL``  RW    0           bit 0 core soft reset; bits 3:1 link soft reset of
+                                           ports 0 to 2
+0x008    ``CORE_STATE``  RO    0           bit 0 the core side is out of reset and accepts
+                                           accesses
+=======  ==============  ====  ==========  ==================================================
 
 ``RESET_CTRL`` is reset by ``apb_presetn`` only. A soft reset stays asserted
 as long as its bit is 1.

@@ -13,13 +13,13 @@ time and takes over a port on a remap. The block is built in IHP SG13G2 with a
 Levels
 ======
 
-==============  ==========  ========================  =========================================
-Level           Module      Instances                 Contents
-==============  ==========  ========================  =========================================
-Top             channelizer 1                         port logic, coefficient store, switches,
-                                                      remap sequencer, register file, 1 macro
-Lane partition  lane        ``u_lane0`` .. ``u_lane3`` filter, FFT, reorder buffer, 3 macros
-==============  ==========  ========================  =========================================
+==============  ===========  ==========================  =========================================
+Level           Module       Instances                   Contents
+==============  ===========  ==========================  =========================================
+Top             channelizer  1                           port logic, coefficient store, switches,
+                                                         remap sequencer, register file, 1 macro
+Lane partition  lane         ``u_lane0`` .. ``u_lane3``  filter, FFT, reorder buffer, 3 macros
+==============  ===========  ==========================  =========================================
 
 The lane is hardened once and placed four times. It is instantiated without
 parameter overrides. The number of taps per branch is the package constant
@@ -238,27 +238,27 @@ Lane
 Lane ports and timing
 ---------------------
 
-=================  =====  ===================================================
-Port               Dir    Function
-=================  =====  ===================================================
-``core_clk``       in     core clock
-``rst_n``          in     lane reset, asynchronous, synchronized in the lane
-``test_mode``      in     reset bypass and SRAM disable in ``shift``
-``scan_en``        in     scan shift enable
-``scan_in[1:0]``   in     scan chain inputs
-``in_strobe``      in     first cycle of each slot
-``in_frame``       in     branch 0 of the common branch index, with the strobe
-``in_valid``       in     the sample is valid
-``in_i[11:0]``     in     sample I, two's complement
-``in_q[11:0]``     in     sample Q
-``coef_half``      in     half index of ``coef_data``
-``coef_data[47:0]`` in    coefficient half (four 12-bit values)
-``out_valid``      out    one cycle per valid output sample
-``out_frame``      out    with ``out_valid`` on bin 0
-``out_i[15:0]``    out    bin I, zero when ``out_valid`` is 0
-``out_q[15:0]``    out    bin Q, zero when ``out_valid`` is 0
-``scan_out[1:0]``  out    scan chain outputs
-=================  =====  ===================================================
+===================  =====  ===================================================
+Port                 Dir    Function
+===================  =====  ===================================================
+``core_clk``         in     core clock
+``rst_n``            in     lane reset, asynchronous, synchronized in the lane
+``test_mode``        in     reset bypass and SRAM disable in ``shift``
+``scan_en``          in     scan shift enable
+``scan_in[1:0]``     in     scan chain inputs
+``in_strobe``        in     first cycle of each slot
+``in_frame``         in     branch 0 of the common branch index, with the strobe
+``in_valid``         in     the sample is valid
+``in_i[11:0]``       in     sample I, two's complement
+``in_q[11:0]``       in     sample Q
+``coef_half``        in     half index of ``coef_data``
+``coef_data[47:0]``  in     coefficient half (four 12-bit values)
+``out_valid``        out    one cycle per valid output sample
+``out_frame``        out    with ``out_valid`` on bin 0
+``out_i[15:0]``      out    bin I, zero when ``out_valid`` is 0
+``out_q[15:0]``      out    bin Q, zero when ``out_valid`` is 0
+``scan_out[1:0]``    out    scan chain outputs
+===================  =====  ===================================================
 
 Every lane input is registered on the lane side, and every output comes from a
 register. Let cycle ``T`` be the cycle in which ``in_strobe`` is high with the
@@ -271,6 +271,14 @@ The lane latency ``LANE_LATENCY`` (``rtl/chn_pkg.sv``) is the number of
 cycles from the cycle in which ``in_strobe`` and ``in_frame`` are high for
 frame ``F`` to the cycle in which ``out_valid`` would rise for bin 0 of frame
 ``F``. Output sample ``k`` of a frame follows ``2k`` cycles after bin 0.
+
+``LANE_LATENCY`` is 154 cycles. The history is read in cycle ``T + 1`` and
+written in ``T + 2``, the taps are selected by age in ``T + 3`` and ``T + 4``,
+the two halves are multiplied in ``T + 4`` and ``T + 5``, and the filter output
+is ready 7 cycles after the strobe. The five FFT stages hold 16, 8, 4, 2 and 1
+slots in their delay lines plus two pipeline slots each, 41 slots or 82 cycles.
+The reorder buffer reads bin 0 once the whole frame is written, 64 cycles after
+its first bin arrives, and the output register adds one cycle.
 
 History
 -------
@@ -413,36 +421,45 @@ router along the south edge.
 Sizes
 -----
 
-The lane is planned at 18,000 cells and the top at 15,000 cells of its own.
-IHP SG13G2 cells of this mix average about 19.5 um2, flip-flops 49 um2. A lane
-then holds about 351,000 um2 of cells and 151,500 um2 of macros. At 52%
-starting utilization its core is 966,000 um2, or 1,100 x 880 um. Four lanes
-with three channels of 20 um give a lane row of 4,460 um. The top's own cells
-(292,500 um2) and its coefficient macro (50,500 um2) at 52% need 660,000 um2,
-which the north band of 120 um (535,000 um2) and the south band of 100 um
-(446,000 um2) hold with the wiring they carry. The first estimate is therefore
-4,460 x 1,115 um. These figures are replaced by the counts of the first
-synthesis in ``runs/``.
+The plan's estimate was 18,000 cells a lane and 15,000 for the top's own logic.
+At an average of 19.5 um2 a cell, a lane holds 351,000 um2 of cells and
+151,500 um2 of macros, which at 52% starting utilization is a core of
+966,000 um2, or 1,100 x 880 um, and a first die estimate of 4,460 x 1,115 um.
+
+The first synthesis (run L1 in ``runs/``) gave 24,863 cells and 369,600 um2 of
+cells for a lane, because the kit has no flip-flop with an enable and each
+enabled register bit takes a gate and an inverter. The cell area is close to
+the estimate, so the outline moved less than the count. With 521,100 um2 of
+cells and macros at 52%, the lane's core is 1,119.36 x 895.86 um and its die,
+with one row of margin for the edge rails, 1,127.04 x 903.42 um. ``TAPS`` moves
+the count by 0.5% (24,751 cells at 6 taps), since the filter multiplies four
+taps a cycle whatever their number, so it stays at 8.
+
+The top's own logic synthesized to 17,539 cells and 338,100 um2 (run T1).
+Four lanes and three channels of 19.68 um give a lane row of 4,567.2 um. The
+north band is sized from its cells and the coefficient macro at 52%, which
+gives 147.42 um. The south band is sized by its wiring: the 144 bits of lane
+output that may run the whole length, kept to 40% of the Metal3 and Metal5
+tracks at the 0.48 um pitch, need 75.6 um, where its cells alone would need
+24 um. The die is 4,574.88 x 1,134.00 um.
 
 =============  ==========  ===================================================
 Region         Height      Contents
 =============  ==========  ===================================================
-north band     120 um      beam pins, elastic buffer ``p`` under the pins of
+north band     147.42 um   beam pins, elastic buffer ``p`` under the pins of
                            port ``p``, deskew and input switch, coefficient
                            macro at the centre, register file and reset
                            synchronizers at the west end, lane-entry registers
                            above each lane
-lane row       880 um      ``u_lane0`` .. ``u_lane3`` west to east, channels of
+lane row       903.42 um   ``u_lane0`` .. ``u_lane3`` west to east, channels of
                            20 um at most
-south band     100 um      capture registers, relays, switch, port registers
+south band     75.60 um    capture registers, relays, switch, port registers
                            under each stream's pins, shadow compare at the
                            centre
 =============  ==========  ===================================================
 
-The south band carries 4 x 34 bits of lane output that may run the whole
-length, plus selects and scan, on Metal3 and Metal5. At 100 um it offers
-about 238 tracks on each of the two layers at the 0.42 um pitch, of which these
-buses take under 40%.
+The south band carries the lane outputs that may run the whole length, plus
+selects and scan, on Metal3 and Metal5.
 
 Pins
 ----
