@@ -139,6 +139,15 @@ FORCE:
 
 -include flow/channelizer/channelizer.mk
 
+# small pictures of the placed levels for the run records, from the current build
+.PHONY: runs-pictures
+runs-pictures: lane-place channelizer-place
+	@QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=2.5 PICTURE_DEF=$(LANE)/placed.def PICTURE_PNG=runs/lane_placed.png \
+	  openroad -threads $(THREADS) -no_splash -exit flow/lib/picture.tcl > $(LANE)/logs/picture_runs.log 2>&1
+	@QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=5 PICTURE_DEF=$(BUILD)/channelizer/placed.def PICTURE_PNG=runs/channelizer_placed.png \
+	  MACRO_LEFS="$(MACRO_LEFS) $(LANE)/lane.lef" \
+	  openroad -threads $(THREADS) -no_splash -exit flow/lib/picture.tcl > $(LANE)/logs/picture_runs_top.log 2>&1
+
 # checks of every landing
 SIGNOFF_OUT := $(BUILD)/signoff
 CI_FUNCTION := lock,design,bench
