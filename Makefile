@@ -150,7 +150,7 @@ runs-pictures: lane-place channelizer-place
 
 # checks of every landing
 SIGNOFF_OUT := $(BUILD)/signoff
-CI_FUNCTION := lock,design,bench
+CI_FUNCTION := lock,design,bench,mutants
 
 .PHONY: ci model-check function-check early-check sim
 ci: model-check function-check sim lane-place lane-equiv early-check
@@ -166,8 +166,8 @@ model-check:
 	@python3 model/make_cases.py --check
 
 function-check:
-	signoff run signoff/lane.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/lane.function
-	signoff run signoff/channelizer.toml --only $(CI_FUNCTION) --out $(SIGNOFF_OUT)/channelizer.function
+	signoff run signoff/lane.toml --only $(CI_FUNCTION) -j 8 --out $(SIGNOFF_OUT)/lane.function
+	signoff run signoff/channelizer.toml --only $(CI_FUNCTION) -j 8 --out $(SIGNOFF_OUT)/channelizer.function
 
 early-check: lane-place channelizer-synth
 	signoff run signoff/lane.toml --early $(LANE)/placed.def --out $(SIGNOFF_OUT)/lane.early
