@@ -133,7 +133,7 @@ core side enters reset during a core-domain access     ``apb_pslverr`` within 4 
                                                        took effect or not, and ``RESET_CTRL`` is always
                                                        reachable to end the reset
 core-domain access in the first cycle after a core     ``apb_pslverr`` and no effect until
-reset ends                                             ``CORE_STATE`` bit 0 reads 1 (at most 4 APB cycles
+reset ends                                             ``CORE_STATE`` bit 0 reads 1 (at most 5 APB cycles
                                                        after the core reset synchronizer releases), then
                                                        normal completion
 access in the first cycle after ``apb_presetn`` ends   ``apb_pready`` stays low until the APB domain's

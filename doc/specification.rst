@@ -72,6 +72,9 @@ core soft reset         core domain, all lanes, the core side of the APB crossin
 link soft reset ``p``   elastic buffer ``p``, both sides
 ======================  ==========================================================
 
+The coefficient macro keeps its contents through every reset, so a reset
+needs no reload.
+
 The soft-reset bits live in the APB domain (register ``RESET_CTRL``), so that
 the write that clears them never depends on the logic they reset. They are
 cleared by ``apb_presetn``.
@@ -180,7 +183,8 @@ slipped marker all end this way.
 A dropped port feeds zeros flagged invalid. It is readmitted in a slot with
 ``b == 0`` in which its line holds a valid marker at some age; its tap becomes
 that age and the slot's entry is its first valid sample. Each drop of an
-admitted port adds one to that port's count in ``ALIGN_LOST``.
+admitted port adds one to that port's count in ``ALIGN_LOST``. A port that was
+not admitted at acquisition has not been dropped and adds nothing.
 
 Input switch
 ============
