@@ -65,3 +65,13 @@ channelizer-check-floorplan: $(TOP)/floorplan.odb
 
 channelizer-check-place: $(TOP)/placed.odb
 	$(call top_check,$(TOP)/placed.def,place,$(TOP)/reports/check_place.txt)
+
+# pin order for the neighbours, from the placed top
+.PHONY: channelizer-pin-order
+channelizer-pin-order: $(TOP)/pin_order.csv
+
+$(TOP)/pin_order.csv: $(TOP)/placed.odb flow/lib/write_pin_order.tcl
+	@PIN_DEF=$(TOP)/placed.def PIN_ORDER=$@ MACRO_LEFS="$(MACRO_LEFS) $(LANE_VIEWS)/lane.lef" \
+	  openroad -threads $(THREADS) -no_splash -exit flow/lib/write_pin_order.tcl > $(TOP)/logs/pin_order.log 2>&1 \
+	  || { tail -5 $(TOP)/logs/pin_order.log; exit 1; }
+	@echo "channelizer: pin order in $@"
