@@ -28,6 +28,10 @@ filter multiplies four taps a cycle over the two cycles of a slot whatever the n
 size by 0.5%, so it cannot bring the lane near 18,000 cells, and ``TAPS`` stays at the planned 8. The corrected planned
 size of the lane is 25,000 cells, within the locked ceiling of 36,000.
 
+Clock gates would take the place of the enable gates. A trial synthesis with clock gating allowed found no enable it
+could turn into a gate while registers are kept as the RTL writes them, which sign-off's rtl check needs, so the lane
+has no clock gates and no clock-gate wrapper is instantiated.
+
 Floorplan and placement
 =======================
 
