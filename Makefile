@@ -24,6 +24,10 @@ export LIBS_SLOW := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macr
 export LIBS_FAST := $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
 export LIBS_TYP := $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
 export WIRE_RC := $(KIT)/setRC.tcl
+export RCX_RULES := $(KIT)/IHP_rcx_patterns.rules
+export LAYER_MAP := $(KIT)/sg13g2.map
+export CELL_GDS := $(KIT)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM)/gds/$(macro).gds)
+PYTHON_EXE ?= /opt/eda/bin/python
 
 # Pads, clock gates, the bus holder and the double-drive reset flop are barred as the kit's flow bars them.
 # Scan flops come in by the swap after the floorplan, and latches, delay cells and three-state drivers are left to later steps.
@@ -60,10 +64,12 @@ LANE_SDC := constraints/lane.func.sdc constraints/lane.shift.sdc
 LANE_FLOW := flow/lane/setup.tcl flow/lib/common.tcl
 LANE_SESSION := SDC_FUNC=constraints/lane.func.sdc SDC_SHIFT=constraints/lane.shift.sdc
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-abstract
 lane-synth: $(LANE)/synth.v
 lane-floorplan: $(LANE)/floorplan.odb lane-check-floorplan
 lane-place: $(LANE)/placed.odb lane-check-place
+lane-cts: $(LANE)/cts.odb
+lane-route: $(LANE)/final.odb
 lane-abstract: $(LANE)/lane.lef $(LANE)/lane_slow.lib $(LANE)/lane_fast.lib $(LANE)/lane_typ.lib
 
 $(STAMPS)/lane-synth.hash: FORCE
@@ -94,6 +100,36 @@ $(LANE)/placed.odb: $(STAMPS)/lane-place.hash
 	$(call layout,lane,flow/lib/report_congestion.tcl,place_congestion,$(LANE_SESSION) STAGE=placed)
 	$(call picture,lane,$(LANE)/placed.def,$(LANE)/reports/placed.png)
 
+$(STAMPS)/lane-cts.hash: $(LANE)/placed.odb FORCE
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/lane/scan.tcl flow/lib/report_timing.tcl \
+	  $(PNR_INPUTS) $(call pnr_hooks,cts report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
+
+$(LANE)/cts.odb: $(STAMPS)/lane-cts.hash
+	$(call layout,lane,flow/lib/cts.tcl,cts,$(LANE_SESSION))
+	$(call layout,lane,flow/lib/report_timing.tcl,cts_func_slow,$(LANE_SESSION) STAGE=cts MODE=func CORNER=slow)
+	$(call layout,lane,flow/lib/report_timing.tcl,cts_func_fast,$(LANE_SESSION) STAGE=cts MODE=func CORNER=fast)
+	$(call layout,lane,flow/lib/report_timing.tcl,cts_shift_fast,$(LANE_SESSION) STAGE=cts MODE=shift CORNER=fast)
+
+$(STAMPS)/lane-route.hash: $(LANE)/cts.odb FORCE
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/route.tcl flow/lib/report_timing.tcl \
+	  $(PNR_INPUTS) $(call pnr_hooks,route report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
+
+$(LANE)/final.odb: $(STAMPS)/lane-route.hash
+	$(call layout,lane,flow/lib/route.tcl,route,$(LANE_SESSION))
+	$(call layout,lane,flow/lib/report_timing.tcl,final_func_slow,$(LANE_SESSION) STAGE=final MODE=func CORNER=slow PARASITICS=extracted)
+	$(call layout,lane,flow/lib/report_timing.tcl,final_func_fast,$(LANE_SESSION) STAGE=final MODE=func CORNER=fast PARASITICS=extracted)
+	$(call layout,lane,flow/lib/report_timing.tcl,final_shift_slow,$(LANE_SESSION) STAGE=final MODE=shift CORNER=slow PARASITICS=extracted)
+	$(call layout,lane,flow/lib/report_timing.tcl,final_shift_fast,$(LANE_SESSION) STAGE=final MODE=shift CORNER=fast PARASITICS=extracted)
+	$(call picture,lane,$(LANE)/final.def,$(LANE)/reports/final.png)
+
+# layout stream: the routed DEF with the kit's cells and macros merged in
+.PHONY: lane-gds
+lane-gds: $(LANE)/final.gds
+
+$(LANE)/final.gds: $(LANE)/final.odb flow/lib/write_gds.py
+	@echo "lane: gds"
+	@$(PYTHON_EXE) flow/lib/write_gds.py $(LANE)/final.def $@ > $(LANE)/logs/gds.log 2>&1 || { tail -5 $(LANE)/logs/gds.log; exit 1; }
+
 # floorplan and scan targets: $(call check,DEF,STAGE,REPORT)
 define check
 	@CHECK_DEF=$(1) CHECK_STAGE=$(2) CHECK_SETUP=flow/lane/setup.tcl \
@@ -123,7 +159,7 @@ $(LANE)/equiv/report.json: $(STAMPS)/lane-equiv.hash
 	@grep -h "Verdict" $(LANE)/logs/equiv.log | cut -c1-160
 
 # views for the top
-$(STAMPS)/lane-abstract.hash: $(LANE)/placed.odb FORCE
+$(STAMPS)/lane-abstract.hash: $(LANE)/final.odb FORCE
 	@$(STAMP) $@ $< constraints/lane.func.sdc $(LANE_FLOW) flow/lib/write_views.tcl $(PNR_INPUTS) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
 
 $(LANE)/views.sdc: $(STAMPS)/lane-abstract.hash

@@ -12,3 +12,21 @@ set signal_layers Metal2-Metal5
 
 # placement
 set place_density 0.60
+
+# scan
+set scan_band 15.12
+set scan_port_buffer sg13g2_buf_2
+set lockup_latch sg13g2_dllrq_1
+set synchronizer_first_stage {*.stage1$*}
+
+# clock tree
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set hold_margin 0.1
+
+# routing
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin 10
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -54,3 +54,21 @@ proc snap {value grid} {
 }
 
 source $::env(BLOCK_DIR)/setup.tcl
+
+# slow and fast corners in one session, for repair
+proc read_corners {} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib $::env(LIBS_[string toupper $corner]) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc propagate_clocks {} {
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+}

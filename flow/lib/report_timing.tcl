@@ -2,9 +2,24 @@ source flow/lib/common.tcl
 
 read_libraries $::env(CORNER)
 read_db $results/$::env(STAGE).odb
+set clocked [expr {$::env(STAGE) ne "placed"}]
+if {$clocked} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_[string toupper $::env(MODE)])
+if {$clocked} {
+  propagate_clocks
+}
 source $::env(WIRE_RC)
-estimate_parasitics -placement
+switch [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}] {
+  placement {estimate_parasitics -placement}
+  global_routing {
+    global_route -start_incremental
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  extracted {read_spef $results/$::env(STAGE).spef}
+}
 
 # The Makefile stops the flow on the warning that this prints for an unconstrained endpoint.
 check_setup -unconstrained_endpoints

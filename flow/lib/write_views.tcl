@@ -1,7 +1,7 @@
 source flow/lib/common.tcl
 
 if {$::env(VIEW) eq "lef"} {
-  read_db $results/placed.odb
+  read_db $results/final.odb
 
   # The block routes signals on every layer up to its top one, so the view closes them over the whole die.
   set block [ord::get_db_block]
@@ -15,9 +15,10 @@ if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $results/$block_name.lef
 } else {
   read_libraries $::env(VIEW)
-  read_db $results/placed.odb
+  read_db $results/final.odb
+  set ::clock_tree_built 1
   read_sdc $results/views.sdc
-  source $::env(WIRE_RC)
-  estimate_parasitics -placement
+  propagate_clocks
+  read_spef $results/final.spef
   write_timing_model -library_name ${block_name}_$::env(VIEW) $results/${block_name}_$::env(VIEW).lib
 }

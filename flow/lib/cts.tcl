@@ -1,0 +1,39 @@
+source flow/lib/common.tcl
+source flow/lib/scan_stitch.tcl
+
+read_corners
+read_db $results/placed.odb
+read_sdc $::env(SDC_FUNC)
+source $::env(WIRE_RC)
+set_dont_use $::env(DONT_USE)
+
+# scan chains
+source $::env(BLOCK_DIR)/scan.tcl
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
+# clock tree
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+run_hook cts
+detailed_placement
+
+# Port budgets count from the mean clock arrival, so the constraints are read again over the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+propagate_clocks
+estimate_parasitics -placement
+
+# The shift paths from each flop to the next one's scan input are timed for hold with the scan enable free.
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+save_stage cts

@@ -1,0 +1,43 @@
+source flow/lib/common.tcl
+
+read_corners
+read_db $results/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+propagate_clocks
+source $::env(WIRE_RC)
+set_dont_use $::env(DONT_USE)
+
+# global route
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+
+# repair on global routes, shift paths included for hold
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
+
+# IHP's fill cells are clean under the router when they go in before it; decap cells are left out because they break M1.b.
+filler_placement $filler_cells
+global_connect
+
+# detailed route
+run_hook route
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas -report_file $reports/antenna.rpt
+save_stage final
+
+# parasitics for timing and the views, after the database is written
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/final.spef

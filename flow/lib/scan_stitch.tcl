@@ -1,0 +1,197 @@
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_net_name {flop} {
+  return [[[$flop findITerm CLK] getNet] getName]
+}
+
+# rows of flops from north to south, alternately west to east and back
+proc serpentine {insts band} {
+  set band_dbu [dbu $band]
+  set keyed {}
+  foreach inst $insts {
+    lassign [inst_center $inst] x y
+    set row [expr {-int($y / $band_dbu)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along [$inst getName] $inst]
+  }
+  set ordered {}
+  foreach item [lsort -command scan_order_compare $keyed] {
+    lappend ordered [lindex $item 3]
+  }
+  return $ordered
+}
+
+proc scan_order_compare {a b} {
+  foreach index {0 1} {
+    set difference [expr {[lindex $a $index] - [lindex $b $index]}]
+    if {$difference != 0} {
+      return [expr {$difference < 0 ? -1 : 1}]
+    }
+  }
+  return [string compare [lindex $a 2] [lindex $b 2]]
+}
+
+proc new_cell {master_name name near} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  lassign $near x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+proc port_location {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A synchronizer's first stage may go metastable in capture, so no chain ends on one.
+proc end_off_synchronizer {flops} {
+  set last [expr {[llength $flops] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![string match $::synchronizer_first_stage [[lindex $flops $index] getName]]} break
+  }
+  if {$index < 0} {
+    error "scan: every flop of a chain is a synchronizer's first stage"
+  }
+  if {$index != $last} {
+    set keeper [lindex $flops $index]
+    set flops [lreplace $flops $index $index]
+    lappend flops $keeper
+  }
+  return $flops
+}
+
+# Stitches one chain from a scan input port through groups of flops, one group a clock, to a scan output port.
+# Where the clock changes, a latch on the launching clock, open while that clock is low, holds the bit for half a cycle.
+proc stitch_chain {chain_index in_port out_port groups} {
+  set block [ord::get_db_block]
+
+  set in_bterm [$block findBTerm $in_port]
+  set in_net [$in_bterm getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [new_net $in_port]
+    $in_bterm connect $in_net
+  }
+  set in_buffer [new_cell $::scan_port_buffer scan_in_buffer_$chain_index [port_location $in_port]]
+  [$in_buffer findITerm A] connect $in_net
+  set previous [new_net scan_in_net_$chain_index]
+  [$in_buffer findITerm X] connect $previous
+
+  set latches 0
+  set count 0
+  set previous_clock ""
+  set last_flop ""
+  foreach group $groups {
+    foreach flop $group {
+      set clock [[$flop findITerm CLK] getNet]
+      if {$previous_clock ne "" && $clock ne $previous_clock} {
+        set latch [new_cell $::lockup_latch scan_lockup_${chain_index}_$latches [inst_center $last_flop]]
+        [$latch findITerm D] connect $previous
+        [$latch findITerm GATE_N] connect $previous_clock
+        [$latch findITerm RESET_B] connect $::tie_high_net
+        set previous [new_net scan_lockup_net_${chain_index}_$latches]
+        [$latch findITerm Q] connect $previous
+        incr latches
+      }
+      set data [$flop findITerm SCD]
+      $data disconnect
+      $data connect $previous
+      set previous [[$flop findITerm Q] getNet]
+      set previous_clock $clock
+      set last_flop $flop
+      incr count
+    }
+  }
+
+  # The output port keeps its buffer, which drove it from a tie cell until now.
+  set out_net [[$block findBTerm $out_port] getNet]
+  set driver ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+    if {$driver ne ""} {
+      [$driver findITerm [[lindex [$out_net getITerms] 0] getMTerm]] disconnect
+    }
+    set driver [new_cell $::scan_port_buffer scan_out_buffer_$chain_index [port_location $out_port]]
+    [$driver findITerm X] connect $out_net
+  }
+  set input [$driver findITerm A]
+  set old [$input getNet]
+  $input disconnect
+  $input connect $previous
+  if {$old ne "NULL"} {
+    remove_dangling_tie $old
+  }
+  puts [format "scan chain %d: %s -> %d flops, %d lockup latches -> %s" $chain_index $in_port $count $latches $out_port]
+  return [list $count $latches]
+}
+
+proc remove_dangling_tie {net} {
+  set loads 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ties [$iterm getInst]
+      }
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+proc scan_tie_high {} {
+  set tie [new_cell sg13g2_tiehi scan_tie_high [port_location [lindex $::scan_in_ports 0]]]
+  set net [new_net scan_tie_high_net]
+  [$tie findITerm L_HI] connect $net
+  return $net
+}
+
+# splits flops into chains of near-equal length by position along one axis
+proc split_by_position {flops chains axis} {
+  set keyed {}
+  foreach flop $flops {
+    lassign [inst_center $flop] x y
+    lappend keyed [list [expr {$axis eq "x" ? $x : $y}] [$flop getName] $flop]
+  }
+  set sorted [lsort -integer -index 0 [lsort -index 1 $keyed]]
+  set size [expr {int(ceil([llength $sorted] / double($chains)))}]
+  set parts {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set part {}
+    foreach item [lrange $sorted [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]] {
+      lappend part [lindex $item 2]
+    }
+    lappend parts $part
+  }
+  return $parts
+}
