@@ -507,6 +507,22 @@ the centre split, so that they share the longest common path with the lanes
 and OCV acts only on the branches. Their latency is matched to the lanes'
 internal insertion.
 
+The trunk runs in the lowest rows of the north band, under the coefficient
+macro, with a buffer at least every 400 um. At the centre it splits east and
+west to a branch point midway between the clock pins of lanes 0 and 1 and of
+lanes 2 and 3, and each branch runs on to a last buffer at its lane's pin.
+Beside each lane's last buffer stands a tap for the top's core registers
+above and below that lane, whose tree the tree builder makes. The clock
+multiplexers of the rx and APB domains read the pin itself, so that in
+``shift`` their trees hang off the pin.
+
+The lanes' slow timing views give the insertion inside a lane as the mean of
+their shortest and longest clock tree paths. The flow then adds buffers ahead
+of a lane's last buffer or ahead of a tap until the mean clock arrival of each
+lane and of each group of top registers is within half a buffer (0.094 ns at
+the slow corner) of the latest of them at the start
+(``flow/channelizer/clock.tcl``).
+
 ==============================  ===========  =======================================
 Item                            Budget       Derivation
 ==============================  ===========  =======================================
@@ -546,6 +562,28 @@ its own registers and four that run through the lanes. A chain changes clock
 domain only through a lockup latch and never ends on a synchronizer's first
 stage. Scan ports stand in the RTL with their outputs tied low until
 stitching.
+
+=========  ================================  ===========================================
+Chain      Ports                             Registers, in shift order
+=========  ================================  ===========================================
+lane 0     ``scan_in[0]``, ``scan_out[0]``   the west half of the lane's flops
+lane 1     ``scan_in[1]``, ``scan_out[1]``   the east half
+top 0      ``scan_in[0]``, ``scan_out[0]``   APB, rx0, then the westmost core flops
+top 1, 2   ``scan_in[1]`` and ``[2]``        rx1 or rx2, then core flops further east
+top 3      ``scan_in[3]``, ``scan_out[3]``   the eastmost core flops
+top 4..7   ``scan_in[4..7]``                 both chains of lane 0 to 3 in turn
+=========  ================================  ===========================================
+
+The top's own chains are of equal length. Within a domain the flops are taken
+in rows of 15.12 um from north to south, alternately west to east and back. A
+lockup latch (``sg13g2_dllrq_1``, open while its clock is low) on the
+launching clock stands at each change of domain, and a hop longer than 40 um
+gets a buffer beside the flop that drives it, so that a functional net keeps
+its short wire. The scan enable is buffered as a tree by the design rule repair.
+
+In ``shift`` the soft-reset bits of ``RESET_CTRL`` are themselves scan cells.
+Their resets are therefore gated by ``test_mode``, and only ``rst_n`` and
+``apb_presetn`` reset registers in that mode.
 
 Verification
 ============

@@ -176,7 +176,8 @@ module channelizer (
   );
 
   // reset synchronizers
-  assign core_reset_async_n = rst_n && !core_soft_reset;
+  // The soft-reset bits are scan cells too, so in shift only the reset pin may reset the registers.
+  assign core_reset_async_n = rst_n && (test_mode || !core_soft_reset);
 
   reset_sync u_core_reset (
     .clk(core_clk),
@@ -198,7 +199,7 @@ module channelizer (
   assign beam_q = {beam2_q, beam1_q, beam0_q};
 
   for (genvar p = 0; p < 3; p++) begin : g_port
-    assign unit_reset_n[p] = core_reset_async_n && !link_soft_reset[p];
+    assign unit_reset_n[p] = core_reset_async_n && (test_mode || !link_soft_reset[p]);
 
     elastic_buffer u_elastic_buffer (
       .rx_clk(rx_clk[p]),
