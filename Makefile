@@ -174,6 +174,8 @@ $(LANE)/lane_%.lib: $(LANE)/views.sdc
 FORCE:
 
 -include flow/channelizer/channelizer.mk
+include flow/scan.mk
+include flow/checks.mk
 
 # small pictures of the placed levels for the run records, from the current build
 .PHONY: runs-pictures

@@ -35,8 +35,6 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 # with scan_en low no register reads a scan input, so functional mode holds them too
 set_case_analysis 0 [get_ports {scan_in[*]}]
-# The lanes tie their scan outputs low until their chains are stitched, which their timing views cannot show.
-set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name == lane" *] -filter "lib_pin_name =~ scan_out*"]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -62,7 +60,8 @@ set_output_delay {*}$core_arrival -min 0.0 $streams
 
 # APB ports
 set apb_arrival [at_mean_arrival apb_pclk]
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+# The registers are word-addressed, so apb_paddr[1:0] reach no logic and get no delay.
+set apb_inputs [concat [get_ports {apb_psel apb_penable apb_pwrite apb_pwdata[*]}] [get_ports -regexp {apb_paddr\[([2-9]|1[01])\]}]]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$apb_arrival -max 20.0 $apb_inputs
 set_input_delay {*}$apb_arrival -min 0.0 $apb_inputs

@@ -15,8 +15,6 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports test_mode]
 # shift mode holds the scan enable high
 set_case_analysis 1 [get_ports scan_en]
-# The lanes tie their scan outputs low until their chains are stitched, which their timing views cannot show.
-set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name == lane" *] -filter "lib_pin_name =~ scan_out*"]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -27,7 +25,8 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set half_period 20.0
 set core_arrival [at_mean_arrival core_clk]
-set data_inputs [get_ports {beam*_* apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[*]}]
+# The registers are word-addressed, so apb_paddr[1:0] reach no logic and get no delay.
+set data_inputs [concat [get_ports {beam*_* apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[*]}] [get_ports -regexp {apb_paddr\[([2-9]|1[01])\]}]]
 set data_outputs [get_ports {chan*_* apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
 set_input_delay {*}$core_arrival -max $half_period $data_inputs
 set_input_delay {*}$core_arrival -min 0.0 $data_inputs

@@ -18,11 +18,14 @@ define top_picture
 	  flow/lib/picture.tcl > $(TOP)/logs/picture_$(notdir $(basename $(2))).log 2>&1 || tail -5 $(TOP)/logs/picture_$(notdir $(basename $(2))).log
 endef
 
-.PHONY: channelizer-synth channelizer-floorplan channelizer-place
+.PHONY: channelizer-synth channelizer-floorplan channelizer-place channelizer-cts channelizer-route channelizer-gds
 all: channelizer-place
 channelizer-synth: $(TOP)/synth.v
 channelizer-floorplan: $(TOP)/floorplan.odb channelizer-check-floorplan
 channelizer-place: $(TOP)/placed.odb channelizer-check-place
+channelizer-cts: $(TOP)/cts.odb
+channelizer-route: $(TOP)/final.odb
+channelizer-gds: $(TOP)/final.gds
 
 $(STAMPS)/channelizer-synth.hash: $(TOP_VIEWS) FORCE
 	@$(STAMP) $@ $(TOP_RTL) constraints/channelizer.func.sdc $(LANE_VIEWS)/lane_slow.lib $(SYNTH_INPUTS) \
@@ -52,6 +55,35 @@ $(TOP)/placed.odb: $(STAMPS)/channelizer-place.hash
 	$(call layout,channelizer,flow/lib/report_timing.tcl,place_shift_slow,$(TOP_SESSION) STAGE=placed MODE=shift CORNER=slow)
 	$(call layout,channelizer,flow/lib/report_congestion.tcl,place_congestion,$(TOP_SESSION) STAGE=placed)
 	$(call top_picture,$(TOP)/placed.def,$(TOP)/reports/placed.png)
+
+$(STAMPS)/channelizer-cts.hash: $(TOP)/placed.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/channelizer/scan.tcl \
+	  flow/channelizer/clock.tcl flow/lib/report_timing.tcl $(PNR_INPUTS) $(call pnr_hooks,cts report_timing) \
+	  -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
+
+$(TOP)/cts.odb: $(STAMPS)/channelizer-cts.hash
+	$(call layout,channelizer,flow/lib/cts.tcl,cts,$(TOP_SESSION))
+	$(call layout,channelizer,flow/lib/report_timing.tcl,cts_func_slow,$(TOP_SESSION) STAGE=cts MODE=func CORNER=slow)
+	$(call layout,channelizer,flow/lib/report_timing.tcl,cts_func_fast,$(TOP_SESSION) STAGE=cts MODE=func CORNER=fast)
+	$(call layout,channelizer,flow/lib/report_timing.tcl,cts_shift_fast,$(TOP_SESSION) STAGE=cts MODE=shift CORNER=fast)
+
+$(STAMPS)/channelizer-route.hash: $(TOP)/cts.odb FORCE
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/route.tcl flow/channelizer/pre_route.tcl flow/lib/report_timing.tcl \
+	  $(PNR_INPUTS) $(call pnr_hooks,route report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
+
+$(TOP)/final.odb: $(STAMPS)/channelizer-route.hash
+	$(call layout,channelizer,flow/lib/route.tcl,route,$(TOP_SESSION))
+	$(call layout,channelizer,flow/lib/report_timing.tcl,final_func_slow,$(TOP_SESSION) STAGE=final MODE=func CORNER=slow PARASITICS=extracted)
+	$(call layout,channelizer,flow/lib/report_timing.tcl,final_func_fast,$(TOP_SESSION) STAGE=final MODE=func CORNER=fast PARASITICS=extracted)
+	$(call layout,channelizer,flow/lib/report_timing.tcl,final_shift_slow,$(TOP_SESSION) STAGE=final MODE=shift CORNER=slow PARASITICS=extracted)
+	$(call layout,channelizer,flow/lib/report_timing.tcl,final_shift_fast,$(TOP_SESSION) STAGE=final MODE=shift CORNER=fast PARASITICS=extracted)
+	$(call top_picture,$(TOP)/final.def,$(TOP)/reports/final.png)
+
+# The lane's stream brings its drawn cells and macros along.
+$(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds flow/lib/write_gds.py
+	@echo "channelizer: gds"
+	@MACRO_LEFS="$(MACRO_LEFS) $(LANE_VIEWS)/lane.lef" CELL_GDS="$(CELL_GDS) $(LANE)/final.gds" \
+	  $(PYTHON_EXE) flow/lib/write_gds.py $(TOP)/final.def $@ > $(TOP)/logs/gds.log 2>&1 || { tail -5 $(TOP)/logs/gds.log; exit 1; }
 
 # floorplan checks: $(call top_check,DEF,STAGE,REPORT)
 define top_check

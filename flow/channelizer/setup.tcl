@@ -21,3 +21,35 @@ set signal_layers Metal2-TopMetal1
 # placement
 # The regions are sized at the starting utilization, and scan flops and repairs fill them past 60%.
 set place_density 0.80
+
+# scan
+set scan_band 15.12
+set scan_port_buffer sg13g2_buf_2
+set scan_hop_buffer sg13g2_buf_1
+set scan_hop_limit 40.0
+set lockup_latch sg13g2_dllrq_1
+set synchronizer_first_stage {*.stage1$*}
+
+# clock trees
+# The trunk's buffers stand at most this far apart. Matching adds buffers of about one step each until the lanes
+# and the top's registers are within the tolerance.
+set core_clock_port core_clk
+set local_clock_ports {rx0_clk rx1_clk rx2_clk apb_pclk}
+set trunk_buffer_cell sg13g2_buf_16
+set trunk_spacing 400.0
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_max_skew 0.15
+set matching_steps 12
+set matching_step 0.094
+set matching_tolerance 0.1
+set hold_margin 0.1
+# Extraction at sign-off reads about a tenth more capacitance at the slow corner than the flow does.
+set setup_margin 0.2
+
+# routing
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_margin 10
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

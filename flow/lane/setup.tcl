@@ -16,6 +16,8 @@ set place_density 0.60
 # scan
 set scan_band 15.12
 set scan_port_buffer sg13g2_buf_2
+set scan_hop_buffer sg13g2_buf_1
+set scan_hop_limit 40.0
 set lockup_latch sg13g2_dllrq_1
 set synchronizer_first_stage {*.stage1$*}
 
@@ -24,7 +26,10 @@ set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
+set clock_max_skew 0.15
 set hold_margin 0.1
+# Extraction at sign-off reads about a tenth more capacitance at the slow corner than the flow does.
+set setup_margin 0.2
 
 # routing
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

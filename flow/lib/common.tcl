@@ -72,3 +72,101 @@ proc propagate_clocks {} {
     }
   }
 }
+
+# cells and nets added by script
+proc new_cell {master_name name near} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  lassign $near x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each cell without a group joins the region whose box holds it, or the nearest one, so that the detailed placer
+# finds it a row. Cells that repairs add have no group.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance ""
+    foreach entry $boxes {
+      lassign $entry group x0 y0 x1 y1
+      set dx [expr {max(0, $x0 - $x, $x - $x1)}]
+      set dy [expr {max(0, $y0 - $y, $y - $y1)}]
+      set distance [expr {$dx + $dy}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $group
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      $best addInst $inst
+      incr joined
+    }
+  }
+  puts "regions: $joined added cells joined"
+}
+
+# legal places for cells added by script, repair or the tree, inside the regions where a block has them
+proc legalize {} {
+  if {[llength [[ord::get_db_block] getGroups]]} {
+    join_regions
+  }
+  detailed_placement
+}
+
+# One tie cell for each macro pin that a tie drives, beside that pin. A tie shared along a wide macro's pin edge
+# becomes a long net in the most crowded wiring of the die.
+proc split_macro_ties {} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [macro_insts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+      set tie ""
+      set loads 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+            set tie $other
+          }
+        } else {
+          incr loads
+        }
+      }
+      if {$tie eq "" || $loads < 2} continue
+      set box [$iterm getBBox]
+      set name [$inst getName]_[[$iterm getMTerm] getName]_tie
+      set cell [new_cell [[[$tie getInst] getMaster] getName] $name [list [$box xMin] [$box yMin]]]
+      set own [new_net ${name}_net]
+      [$cell findITerm [[$tie getMTerm] getName]] connect $own
+      $iterm disconnect
+      $iterm connect $own
+      incr split
+    }
+  }
+  puts "ties: $split macro pins given a tie of their own"
+}

@@ -9,15 +9,14 @@ set_dont_use $::env(DONT_USE)
 
 # scan chains
 source $::env(BLOCK_DIR)/scan.tcl
-detailed_placement
+legalize
 estimate_parasitics -placement
 repair_design
 
-# clock tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+# clock trees
+source $::env(BLOCK_DIR)/clock.tcl
 run_hook cts
-detailed_placement
+legalize
 
 # Port budgets count from the mean clock arrival, so the constraints are read again over the built tree.
 set ::clock_tree_built 1
@@ -27,8 +26,8 @@ estimate_parasitics -placement
 
 # The shift paths from each flop to the next one's scan input are timed for hold with the scan enable free.
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -hold -hold_margin $hold_margin
-detailed_placement
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+legalize
 check_placement -verbose
 report_clock_skew
 report_worst_slack -max

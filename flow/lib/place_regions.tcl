@@ -1,41 +1,5 @@
 source flow/lib/common.tcl
 
-# Each cell without a group joins the region whose box holds it, or the nearest one, so that the detailed placer
-# finds it a row. Cells that repairs add have no group.
-proc join_regions {} {
-  set block [ord::get_db_block]
-  set boxes {}
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL"} continue
-    foreach box [$region getBoundaries] {
-      lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_distance ""
-    foreach entry $boxes {
-      lassign $entry group x0 y0 x1 y1
-      set dx [expr {max(0, $x0 - $x, $x - $x1)}]
-      set dy [expr {max(0, $y0 - $y, $y - $y1)}]
-      set distance [expr {$dx + $dy}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $group
-        set best_distance $distance
-      }
-    }
-    if {$best ne ""} {
-      $best addInst $inst
-      incr joined
-    }
-  }
-  puts "regions: $joined added cells joined"
-}
-
 read_libraries slow
 read_db $results/floorplan.odb
 read_sdc $::env(SDC_FUNC)
@@ -55,16 +19,14 @@ buffer_ports -inputs -outputs
 
 # design rules and legal places
 repair_design
-join_regions
-detailed_placement
+legalize
 
 # setup timing
 # Repair for setup here, because the logic of a band spans it end to end: design rule repair alone leaves the long
 # nets of few drivers and many loads with deep buffer trees.
 estimate_parasitics -placement
 repair_timing -setup
-join_regions
-detailed_placement
+legalize
 global_connect
 check_placement -verbose
 check_power_grid -net VDD

@@ -8,6 +8,12 @@ propagate_clocks
 source $::env(WIRE_RC)
 set_dont_use $::env(DONT_USE)
 
+# block-specific preparation, such as antenna diodes at a partition's pins
+set block [ord::get_db_block]
+if {[file exists $::env(BLOCK_DIR)/pre_route.tcl]} {
+  source $::env(BLOCK_DIR)/pre_route.tcl
+}
+
 # global route
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $global_route_adjustments {
@@ -18,12 +24,12 @@ estimate_parasitics -global_routing
 
 # repair on global routes, shift paths included for hold
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -hold -hold_margin $hold_margin
-detailed_placement
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+legalize
 global_route -start_incremental
 global_route -end_incremental
 repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
-detailed_placement
+legalize
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min

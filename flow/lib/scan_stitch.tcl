@@ -8,11 +8,6 @@ proc scan_flops {} {
   return $flops
 }
 
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc clock_net_name {flop} {
   return [[[$flop findITerm CLK] getNet] getName]
 }
@@ -42,20 +37,6 @@ proc scan_order_compare {a b} {
     }
   }
   return [string compare [lindex $a 2] [lindex $b 2]]
-}
-
-proc new_cell {master_name name near} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set inst [odb::dbInst_create $block $master $name]
-  lassign $near x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-proc new_net {name} {
-  return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
 proc port_location {port} {
@@ -108,10 +89,20 @@ proc stitch_chain {chain_index in_port out_port groups} {
         set latch [new_cell $::lockup_latch scan_lockup_${chain_index}_$latches [inst_center $last_flop]]
         [$latch findITerm D] connect $previous
         [$latch findITerm GATE_N] connect $previous_clock
-        [$latch findITerm RESET_B] connect $::tie_high_net
+        set tie [new_cell sg13g2_tiehi scan_lockup_tie_${chain_index}_$latches [inst_center $last_flop]]
+        set tie_net [new_net scan_lockup_tie_net_${chain_index}_$latches]
+        [$tie findITerm L_HI] connect $tie_net
+        [$latch findITerm RESET_B] connect $tie_net
         set previous [new_net scan_lockup_net_${chain_index}_$latches]
         [$latch findITerm Q] connect $previous
         incr latches
+      }
+      # A long hop gets a buffer beside the flop that drives it, so that the functional net keeps a short wire.
+      if {$last_flop ne "" && [hop_length $last_flop $flop] > $::scan_hop_limit} {
+        set hop [new_cell $::scan_hop_buffer scan_hop_${chain_index}_$count [inst_center $last_flop]]
+        [$hop findITerm A] connect $previous
+        set previous [new_net scan_hop_net_${chain_index}_$count]
+        [$hop findITerm X] connect $previous
       }
       set data [$flop findITerm SCD]
       $data disconnect
@@ -149,6 +140,12 @@ proc stitch_chain {chain_index in_port out_port groups} {
   return [list $count $latches]
 }
 
+proc hop_length {from to} {
+  lassign [inst_center $from] x0 y0
+  lassign [inst_center $to] x1 y1
+  return [microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+}
+
 proc remove_dangling_tie {net} {
   set loads 0
   set ties {}
@@ -167,13 +164,6 @@ proc remove_dangling_tie {net} {
     }
     odb::dbNet_destroy $net
   }
-}
-
-proc scan_tie_high {} {
-  set tie [new_cell sg13g2_tiehi scan_tie_high [port_location [lindex $::scan_in_ports 0]]]
-  set net [new_net scan_tie_high_net]
-  [$tie findITerm L_HI] connect $net
-  return $net
 }
 
 # splits flops into chains of near-equal length by position along one axis
