@@ -18,3 +18,4 @@ EQUIV_INPUTS := tools/equiv.sh tools/tools.mk
 # simulation
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 SIM = tools/sim.sh
+SCAN_SHIFT = tools/scan_shift.sh
