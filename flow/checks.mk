@@ -1,0 +1,61 @@
+# flat checks of the routed levels
+# The top is timed with each lane's own netlist and parasitics in place of the lane's views. The inputs can be
+# pointed at copies, for example CHECK_LANE_SPEF=build/lane_copy/final.spef.
+CHECKS := $(BUILD)/checks
+CHECK_TOP_NETLIST ?= $(BUILD)/channelizer/final.v
+CHECK_TOP_SPEF ?= $(BUILD)/channelizer/final.spef
+CHECK_LANE_NETLIST ?= $(BUILD)/lane/final.v
+CHECK_LANE_SPEF ?= $(BUILD)/lane/final.spef
+
+# limits in ns: skew and insertion delay of each clock, and the arrival spread of a Gray pointer bus
+CLOCK_LIMITS := core_clk 0.7 5.1 rx0_clk 0.5 2.7 rx1_clk 0.5 2.7 rx2_clk 0.5 2.7 apb_pclk 0.5 2.7
+# The lane alone is held to its share of the core clock's skew.
+LANE_CLOCK_LIMITS := core_clk 0.2 5.1
+GRAY_SPREAD_LIMIT := 1.0
+GRAY_BUSES := 6
+GRAY_BITS := 5
+GRAY_LIMITS = GRAY_SPREAD_LIMIT=$(GRAY_SPREAD_LIMIT) GRAY_BUSES=$(GRAY_BUSES) GRAY_BITS=$(GRAY_BITS)
+
+# Every check reads parasitics for all of the block's wires: DEVELOP=1, which lets them go, is for trials by hand.
+FLAT_TOP := BLOCK=channelizer BLOCK_DIR=flow/channelizer RESULTS=$(CHECKS)/channelizer DEVELOP=0 \
+  NETLIST=$(CHECK_TOP_NETLIST) SPEF=$(CHECK_TOP_SPEF) LANE_NETLIST=$(CHECK_LANE_NETLIST) LANE_SPEF=$(CHECK_LANE_SPEF) \
+  SDC_FUNC=constraints/channelizer.func.sdc SDC_SHIFT=constraints/channelizer.shift.sdc
+FLAT_TOP_INPUTS := $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_LANE_NETLIST) $(CHECK_LANE_SPEF)
+FLAT_LANE := BLOCK=lane BLOCK_DIR=flow/lane RESULTS=$(CHECKS)/lane DEVELOP=0 \
+  NETLIST=$(CHECK_LANE_NETLIST) SPEF=$(CHECK_LANE_SPEF) \
+  SDC_FUNC=constraints/lane.func.sdc SDC_SHIFT=constraints/lane.shift.sdc
+FLAT_LANE_INPUTS := $(CHECK_LANE_NETLIST) $(CHECK_LANE_SPEF)
+
+# check session: $(call flat_check,LEVEL,SCRIPT,LOG,VARIABLES)
+define flat_check
+	@mkdir -p $(CHECKS)/$(1)/logs
+	@echo "$(1): $(3)"
+	@$(4) $(PNR) $(2) > $(CHECKS)/$(1)/logs/$(3).log 2>&1 || { tail -30 $(CHECKS)/$(1)/logs/$(3).log; exit 1; }
+	@! grep -E "$(CONSTRAINT_FAULTS)" $(CHECKS)/$(1)/logs/$(3).log || { echo "$(1): $(3): constraint fault"; exit 1; }
+	@grep -E "^PASS " $(CHECKS)/$(1)/logs/$(3).log
+endef
+
+# one target for each mode and corner: flat-timing-func-slow and so on
+FLAT_TIMING_RUNS := flat-timing-func-slow flat-timing-func-fast flat-timing-shift-slow flat-timing-shift-fast
+CLOCK_SKEW_RUNS := clock-skew-slow clock-skew-fast
+GRAY_SPREAD_RUNS := gray-spread-slow gray-spread-fast
+LANE_CLOCK_SKEW_RUNS := lane-clock-skew-slow lane-clock-skew-fast
+
+.PHONY: flat-timing clock-skew gray-spread lane-clock-skew
+.PHONY: $(FLAT_TIMING_RUNS) $(CLOCK_SKEW_RUNS) $(GRAY_SPREAD_RUNS) $(LANE_CLOCK_SKEW_RUNS)
+flat-timing: $(FLAT_TIMING_RUNS)
+clock-skew: $(CLOCK_SKEW_RUNS)
+gray-spread: $(GRAY_SPREAD_RUNS)
+lane-clock-skew: $(LANE_CLOCK_SKEW_RUNS)
+
+$(FLAT_TIMING_RUNS): flat-timing-%: $(FLAT_TOP_INPUTS)
+	$(call flat_check,channelizer,flow/lib/flat_timing.tcl,flat_timing_$*,$(FLAT_TOP) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)))
+
+$(CLOCK_SKEW_RUNS): clock-skew-%: $(FLAT_TOP_INPUTS)
+	$(call flat_check,channelizer,flow/lib/clock_skew.tcl,clock_skew_$*,$(FLAT_TOP) MODE=func CORNER=$* CLOCK_LIMITS="$(CLOCK_LIMITS)")
+
+$(GRAY_SPREAD_RUNS): gray-spread-%: $(FLAT_TOP_INPUTS)
+	$(call flat_check,channelizer,flow/lib/gray_spread.tcl,gray_spread_$*,$(FLAT_TOP) MODE=func CORNER=$* $(GRAY_LIMITS))
+
+$(LANE_CLOCK_SKEW_RUNS): lane-clock-skew-%: $(FLAT_LANE_INPUTS)
+	$(call flat_check,lane,flow/lib/clock_skew.tcl,clock_skew_$*,$(FLAT_LANE) MODE=func CORNER=$* CLOCK_LIMITS="$(LANE_CLOCK_LIMITS)")

@@ -1,0 +1,168 @@
+source flow/lib/flat_session.tcl
+
+# limits: skew and insertion delay in ns for each clock
+set limits {}
+foreach {clock skew insertion} $::env(CLOCK_LIMITS) {
+  dict set limits $clock [list $skew $insertion]
+}
+
+# The latency of a sink is the arrival of its triggering edge, early and late under the derates. Skew is the largest
+# late latency less an early one over every pair of sinks, less the early to late spread at the pin where their paths
+# part, which is the credit that the timer gives a path for the clock path that its two ends share.
+# A subtree is summed up as {late late_pin early early_pin skew {late_pin early_pin}}.
+proc clock_walk {driver clock} {
+  global sinks reached
+  set children {}
+  foreach load [net_loads [get_nets -of_objects $driver]] {
+    set name [get_full_name $load]
+    if {[dict exists $sinks $name]} {
+      lassign [dict get $sinks $name] early late
+      lappend children [list $late $name $early $name -1e9 {}]
+      dict incr reached $name
+      continue
+    }
+    if {[get_property $load is_register_clock]} {
+      error "$name is a register clock pin on the $clock tree but no sink of it"
+    }
+    set cell [get_cells -of_objects $load]
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {$clock ni [lmap each [get_property $output clocks] {get_name $each}]} continue
+      if {[get_property $cell is_inverter]} {
+        error "[get_full_name $cell] inverts $clock, which this measurement does not follow"
+      }
+      set subtree [clock_walk $output $clock]
+      if {[llength $subtree]} {
+        lappend children $subtree
+      }
+    }
+  }
+  if {![llength $children]} {
+    return {}
+  }
+
+  # pairs that part at this driver
+  set credit [expr {min([get_property $driver arrival_max_rise] - [get_property $driver arrival_min_rise],
+                        [get_property $driver arrival_max_fall] - [get_property $driver arrival_min_fall])}]
+  set by_late [lsort -real -decreasing -index 0 -indices $children]
+  set by_early [lsort -real -increasing -index 2 -indices $children]
+  set latest [lindex $children [lindex $by_late 0]]
+  set earliest [lindex $children [lindex $by_early 0]]
+  set best [list -1e9 {}]
+  foreach child $children {
+    if {[lindex $child 4] > [lindex $best 0]} {
+      set best [lrange $child 4 5]
+    }
+  }
+  if {[llength $children] > 1} {
+    foreach late_index $by_late {
+      set early_index [lindex $by_early [expr {$late_index == [lindex $by_early 0]}]]
+      set late_child [lindex $children $late_index]
+      set early_child [lindex $children $early_index]
+      set skew [expr {[lindex $late_child 0] - [lindex $early_child 2] - $credit}]
+      if {$skew > [lindex $best 0]} {
+        set best [list $skew [list [lindex $late_child 1] [lindex $early_child 3]]]
+      }
+    }
+  }
+  return [list {*}[lrange $latest 0 1] {*}[lrange $earliest 2 3] {*}$best]
+}
+
+set macro_cells [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *]
+set macro_pins {}
+foreach cell $macro_cells {
+  dict set macro_pins [get_full_name $cell]/A_CLK 1
+}
+
+set lines [list [format "%-10s %7s %6s %9s %9s %9s %9s %9s %9s %11s  %s" \
+  clock sinks macros earliest mean insertion limit skew limit skew_nocrpr verdict]]
+set details {}
+set failures 0
+set macros_found 0
+foreach clock [all_clocks] {
+  if {[$clock is_virtual]} continue
+  set clock_name [get_name $clock]
+  if {![dict exists $limits $clock_name]} {
+    error "no skew and insertion limits for $clock_name"
+  }
+  lassign [dict get $limits $clock_name] skew_limit insertion_limit
+
+  # sinks: register and macro clock pins, by the source edge that triggers them
+  # The register query ignores case analysis and also lists registers behind a clock mux, so each pin's clocks decide.
+  set sinks {}
+  set macros 0
+  set mid_sum 0.0
+  set scale [expr {[get_property $clock period] / [$clock period]}]
+  lassign [lmap time [$clock waveform] {expr {$time * $scale}}] rise_time fall_time
+  foreach {edge option offset} [list rise -rise_clock $rise_time fall -fall_clock $fall_time] {
+    foreach pin [all_registers $option $clock -clock_pins] {
+      set pin_name [get_full_name $pin]
+      set clocks [lmap each [get_property $pin clocks] {get_name $each}]
+      if {$clock_name ni $clocks} continue
+      if {[llength $clocks] != 1} {
+        error "$pin_name is reached by [join $clocks { and }]"
+      }
+      set early [expr {[get_property $pin arrival_min_$edge] - $offset}]
+      set late [expr {[get_property $pin arrival_max_$edge] - $offset}]
+      dict set sinks $pin_name [list $early $late]
+      set mid_sum [expr {$mid_sum + ($early + $late) / 2}]
+      if {[dict exists $macro_pins $pin_name]} {
+        incr macros
+      }
+    }
+  }
+  if {![dict size $sinks]} {
+    error "$clock_name reaches no register"
+  }
+  incr macros_found $macros
+
+  # the tree from the clock's source
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1} {
+    error "$clock_name has [llength $sources] sources"
+  }
+  set reached {}
+  set tree [clock_walk [lindex $sources 0] $clock_name]
+  set missed {}
+  foreach sink [dict keys $sinks] {
+    if {![dict exists $reached $sink]} {
+      lappend missed $sink
+    }
+  }
+  if {[llength $missed] || [llength [lsort -unique [dict values $reached]]] != 1} {
+    puts "not reached once: [join [lrange $missed 0 9] { }]"
+    error "$clock_name: the walk from its source met [dict size $reached] of [dict size $sinks] sinks, or some twice"
+  }
+  lassign $tree latest latest_pin earliest earliest_pin skew pair
+  if {[dict size $sinks] == 1} {
+    set skew 0.0
+  }
+  set mean [expr {$mid_sum / [dict size $sinks]}]
+  set verdict [expr {$skew <= $skew_limit && $latest <= $insertion_limit ? "PASS" : "FAIL"}]
+  if {$verdict ne "PASS"} {
+    incr failures
+  }
+  lappend lines [format "%-10s %7d %6d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %11.3f  %s" \
+    $clock_name [dict size $sinks] $macros $earliest $mean $latest $insertion_limit $skew $skew_limit \
+    [expr {$latest - $earliest}] $verdict]
+  lappend details "$clock_name latest   [format %.3f $latest] $latest_pin"
+  lappend details "$clock_name earliest [format %.3f $earliest] $earliest_pin"
+  if {[llength $pair]} {
+    lassign $pair late_pin early_pin
+    lappend details "$clock_name skew     [format %.3f $skew] from $late_pin (late) to $early_pin (early)"
+  }
+}
+if {$macros_found != [llength $macro_cells]} {
+  error "[llength $macro_cells] macros, but $macros_found macro clock pins among the sinks"
+}
+
+set name clock_skew_${mode}_$corner
+lappend lines {*}$details
+lappend lines "[expr {$failures ? "FAIL" : "PASS"}] clock skew and insertion, $level, $mode, $corner, in ns"
+set report [open $reports/$name.rpt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+
+if {$failures} {
+  exit 1
+}
