@@ -8,6 +8,7 @@ STAMP := python3 flow/lib/stamp.py
 export THREADS := 4
 
 include tools/tools.mk
+include tb/bench.mk
 
 # kit views
 # Cells come from the flow platform's copy of the kit, which sign-off reads. The SRAM's Liberty comes from the kit
@@ -188,10 +189,10 @@ runs-pictures: lane-place channelizer-place
 
 # checks of every landing
 SIGNOFF_OUT := $(BUILD)/signoff
-CI_FUNCTION := lock,design,bench,mutants
+CI_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check function-check early-check sim
-ci: model-check function-check sim lane-place lane-equiv early-check
+ci: model-check function-check sim latency-check xcheck lane-place lane-equiv early-check
 
 # every bench run in the four-state simulator
 sim:
