@@ -1,0 +1,15 @@
+name,figure,value
+lane,bench_cycles_per_sample,2
+lane,cell_area_um2,451724
+lane,core_area_um2,1.00279e+06
+lane,die_area_um2,1.01819e+06
+lane,excepted_endpoints,130
+lane,exceptions,8
+lane,hold_slack_ns,0.069205
+lane,max_delays_ns,23.6364
+lane,period_ns,7.2727
+lane,power_mw,56.8108
+lane,setup_slack_ns,0.841665
+lane,synth_cells,24860
+lane,timed_endpoints,14623
+lane,wire_length_um,1.31321e+06
