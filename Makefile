@@ -192,7 +192,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 CI_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check function-check early-check sim
-ci: model-check function-check sim latency-check xcheck lane-place lane-equiv early-check
+ci: model-check function-check sim latency-check xcheck lane-place lane-equiv lane-scan-check early-check
 
 # every bench run in the four-state simulator
 sim:
@@ -207,6 +207,22 @@ model-check:
 function-check:
 	signoff run signoff/lane.toml --only $(CI_FUNCTION) -j 8 --out $(SIGNOFF_OUT)/lane.function
 	signoff run signoff/channelizer.toml --only $(CI_FUNCTION) -j 8 --out $(SIGNOFF_OUT)/channelizer.function
+
+# whole sign-off: every level to GDS, the sign-off command at each level, then the project's own checks on the
+# netlists and parasitics of those runs; run it as make -k signoff, so that every check reports
+SIGNED := CHECK_PARASITICS=$(SIGNOFF_OUT) CHECK_TOP_NETLIST=$(SIGNOFF_OUT)/channelizer/layout/final.v \
+  CHECK_LANE_NETLIST=$(SIGNOFF_OUT)/lane/layout/final.v
+.PHONY: signoff signoff-lane signoff-channelizer own-checks
+signoff: signoff-lane signoff-channelizer own-checks
+
+signoff-lane: lane-gds lane-abstract
+	signoff run signoff/lane.toml -j 4 --out $(SIGNOFF_OUT)/lane
+
+signoff-channelizer: channelizer-gds
+	signoff run signoff/channelizer.toml -j 4 --out $(SIGNOFF_OUT)/channelizer
+
+own-checks: lane-scan-check channelizer-scan-check latency-check xcheck channelizer-check-place
+	$(MAKE) -k $(SIGNED) lane-clock-skew clock-skew gray-spread flat-timing
 
 early-check: lane-place channelizer-synth
 	signoff run signoff/lane.toml --early $(LANE)/placed.def --out $(SIGNOFF_OUT)/lane.early

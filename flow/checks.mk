@@ -16,15 +16,23 @@ GRAY_BUSES := 6
 GRAY_BITS := 5
 GRAY_LIMITS = GRAY_SPREAD_LIMIT=$(GRAY_SPREAD_LIMIT) GRAY_BUSES=$(GRAY_BUSES) GRAY_BITS=$(GRAY_BITS)
 
+# With CHECK_PARASITICS set to a folder of sign-off runs, each corner reads that run's extraction (maximum RC at
+# the slow corner, minimum at the fast one) in place of the flow's nominal one.
+CHECK_PARASITICS ?=
+corner_spef_slow := slow_1p08V_125C.spef
+corner_spef_fast := fast_1p32V_m40C.spef
+top_spef = $(if $(CHECK_PARASITICS),$(CHECK_PARASITICS)/channelizer/parasitics/$(corner_spef_$(1)),$(CHECK_TOP_SPEF))
+lane_spef = $(if $(CHECK_PARASITICS),$(CHECK_PARASITICS)/lane/parasitics/$(corner_spef_$(1)),$(CHECK_LANE_SPEF))
+
 # Every check reads parasitics for all of the block's wires: DEVELOP=1, which lets them go, is for trials by hand.
-FLAT_TOP := BLOCK=channelizer BLOCK_DIR=flow/channelizer RESULTS=$(CHECKS)/channelizer DEVELOP=0 \
-  NETLIST=$(CHECK_TOP_NETLIST) SPEF=$(CHECK_TOP_SPEF) LANE_NETLIST=$(CHECK_LANE_NETLIST) LANE_SPEF=$(CHECK_LANE_SPEF) \
+FLAT_TOP = BLOCK=channelizer BLOCK_DIR=flow/channelizer RESULTS=$(CHECKS)/channelizer DEVELOP=0 \
+  NETLIST=$(CHECK_TOP_NETLIST) SPEF=$(call top_spef,$(1)) LANE_NETLIST=$(CHECK_LANE_NETLIST) LANE_SPEF=$(call lane_spef,$(1)) \
   SDC_FUNC=constraints/channelizer.func.sdc SDC_SHIFT=constraints/channelizer.shift.sdc
-FLAT_TOP_INPUTS := $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_LANE_NETLIST) $(CHECK_LANE_SPEF)
-FLAT_LANE := BLOCK=lane BLOCK_DIR=flow/lane RESULTS=$(CHECKS)/lane DEVELOP=0 \
-  NETLIST=$(CHECK_LANE_NETLIST) SPEF=$(CHECK_LANE_SPEF) \
+FLAT_TOP_INPUTS := $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+FLAT_LANE = BLOCK=lane BLOCK_DIR=flow/lane RESULTS=$(CHECKS)/lane DEVELOP=0 \
+  NETLIST=$(CHECK_LANE_NETLIST) SPEF=$(call lane_spef,$(1)) \
   SDC_FUNC=constraints/lane.func.sdc SDC_SHIFT=constraints/lane.shift.sdc
-FLAT_LANE_INPUTS := $(CHECK_LANE_NETLIST) $(CHECK_LANE_SPEF)
+FLAT_LANE_INPUTS := $(CHECK_LANE_NETLIST)
 
 # check session: $(call flat_check,LEVEL,SCRIPT,LOG,VARIABLES)
 define flat_check
@@ -49,13 +57,13 @@ gray-spread: $(GRAY_SPREAD_RUNS)
 lane-clock-skew: $(LANE_CLOCK_SKEW_RUNS)
 
 $(FLAT_TIMING_RUNS): flat-timing-%: $(FLAT_TOP_INPUTS)
-	$(call flat_check,channelizer,flow/lib/flat_timing.tcl,flat_timing_$*,$(FLAT_TOP) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)))
+	$(call flat_check,channelizer,flow/lib/flat_timing.tcl,flat_timing_$*,$(call FLAT_TOP,$(word 2,$(subst -, ,$*))) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)))
 
 $(CLOCK_SKEW_RUNS): clock-skew-%: $(FLAT_TOP_INPUTS)
-	$(call flat_check,channelizer,flow/lib/clock_skew.tcl,clock_skew_$*,$(FLAT_TOP) MODE=func CORNER=$* CLOCK_LIMITS="$(CLOCK_LIMITS)")
+	$(call flat_check,channelizer,flow/lib/clock_skew.tcl,clock_skew_$*,$(call FLAT_TOP,$*) MODE=func CORNER=$* CLOCK_LIMITS="$(CLOCK_LIMITS)")
 
 $(GRAY_SPREAD_RUNS): gray-spread-%: $(FLAT_TOP_INPUTS)
-	$(call flat_check,channelizer,flow/lib/gray_spread.tcl,gray_spread_$*,$(FLAT_TOP) MODE=func CORNER=$* $(GRAY_LIMITS))
+	$(call flat_check,channelizer,flow/lib/gray_spread.tcl,gray_spread_$*,$(call FLAT_TOP,$*) MODE=func CORNER=$* $(GRAY_LIMITS))
 
 $(LANE_CLOCK_SKEW_RUNS): lane-clock-skew-%: $(FLAT_LANE_INPUTS)
-	$(call flat_check,lane,flow/lib/clock_skew.tcl,clock_skew_$*,$(FLAT_LANE) MODE=func CORNER=$* CLOCK_LIMITS="$(LANE_CLOCK_LIMITS)")
+	$(call flat_check,lane,flow/lib/clock_skew.tcl,clock_skew_$*,$(call FLAT_LANE,$*) MODE=func CORNER=$* CLOCK_LIMITS="$(LANE_CLOCK_LIMITS)")

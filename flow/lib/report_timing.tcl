@@ -27,8 +27,11 @@ check_setup -unconstrained_endpoints
 set name $::env(STAGE)_$::env(MODE)_$::env(CORNER)
 set worst [worst_slack -max]
 set total [total_negative_slack -max]
+set hold_worst [worst_slack -min]
+set hold_total [total_negative_slack -min]
 set summary [open $reports/$name.summary w]
 puts $summary [format "setup worst %.3f ns total %.3f ns" $worst $total]
+puts $summary [format "hold worst %.3f ns total %.3f ns" $hold_worst $hold_total]
 close $summary
 report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 3 > $reports/$name.paths
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/$name.hold
