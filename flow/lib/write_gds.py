@@ -41,7 +41,10 @@ def main():
         print("gds: no layout for " + " ".join(sorted(missing)[:20]))
         sys.exit(1)
 
-    layout.write(gds_file)
+    # without timestamps, so that the same database always streams to the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(gds_file, save)
     print(f"gds: {gds_file} from {def_file}, {layout.cells()} cells")
 
 
