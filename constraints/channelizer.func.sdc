@@ -61,7 +61,9 @@ set_output_delay {*}$core_arrival -min 0.0 $streams
 # APB ports
 set apb_arrival [at_mean_arrival apb_pclk]
 # The registers are word-addressed, so apb_paddr[1:0] reach no logic and get no delay.
-set apb_inputs [concat [get_ports {apb_psel apb_penable apb_pwrite apb_pwdata[*]}] [get_ports -regexp {apb_paddr\[([2-9]|1[01])\]}]]
+set apb_address [get_ports {apb_paddr[2] apb_paddr[3] apb_paddr[4] apb_paddr[5] apb_paddr[6] apb_paddr[7] apb_paddr[8]
+  apb_paddr[9] apb_paddr[10] apb_paddr[11]}]
+set apb_inputs [concat [get_ports {apb_psel apb_penable apb_pwrite apb_pwdata[*]}] $apb_address]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$apb_arrival -max 20.0 $apb_inputs
 set_input_delay {*}$apb_arrival -min 0.0 $apb_inputs

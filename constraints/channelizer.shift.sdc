@@ -26,7 +26,9 @@ source /opt/signoff/sdc.tcl
 set half_period 20.0
 set core_arrival [at_mean_arrival core_clk]
 # The registers are word-addressed, so apb_paddr[1:0] reach no logic and get no delay.
-set data_inputs [concat [get_ports {beam*_* apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[*]}] [get_ports -regexp {apb_paddr\[([2-9]|1[01])\]}]]
+set apb_address [get_ports {apb_paddr[2] apb_paddr[3] apb_paddr[4] apb_paddr[5] apb_paddr[6] apb_paddr[7] apb_paddr[8]
+  apb_paddr[9] apb_paddr[10] apb_paddr[11]}]
+set data_inputs [concat [get_ports {beam*_* apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[*]}] $apb_address]
 set data_outputs [get_ports {chan*_* apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
 set_input_delay {*}$core_arrival -max $half_period $data_inputs
 set_input_delay {*}$core_arrival -min 0.0 $data_inputs

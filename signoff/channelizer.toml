@@ -25,8 +25,15 @@ name = "shift"
 sdc = ["constraints/channelizer.shift.sdc"]
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "u_apb_slave.reset_control"]
+to = ["u_lane*.rst_n"]
+modes = ["func"]
+reason = "each lane releases its reset input through its own two-stage synchronizer, which the lane's own crossing check covers"
+
+[[crossing]]
 scheme = "reset"
-from = ["rst_n", "apb_presetn"]
+from = ["rst_n", "apb_presetn", "u_apb_reset.stage2", "u_apb_slave.reset_control"]
 modes = ["func"]
 reason = "both resets are asynchronous and released by a two-stage synchronizer in each domain they reach"
 
@@ -36,11 +43,48 @@ from = ["rst_n", "apb_presetn"]
 modes = ["shift"]
 reason = "in shift the reset synchronizers are bypassed and the pins drive the registers directly"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch stands where a scan chain changes clock and holds the bit for half a cycle of the launching clock; its output reaches only scan inputs, which scan_en = 0 deselects in func"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_elastic_buffer.read_gray", "g_port[*].u_elastic_buffer.write_gray"]
+reason = "the elastic buffers' pointers cross in Gray code, one bit changing a step, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.bus_request", "u_core_registers.bus_acknowledge", "g_port[*].u_elastic_buffer.read_ready", "u_core_registers.core_ready"]
+reason = "request and acknowledge of the APB crossing, and the ready levels of the elastic buffers and the core, are levels held until the other side has seen them, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.bus_address", "u_apb_slave.bus_write", "u_apb_slave.bus_write_data"]
+reason = "the APB side holds address, direction and write data from the request until the acknowledge, and the core reads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_registers.bus_refused", "u_core_registers.bus_read_data"]
+to = ["u_apb_slave.apb_prdata", "u_apb_slave.apb_pslverr"]
+reason = "the core holds the read data and the refusal from the acknowledge until the next request, and the APB side takes them only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_port[*].u_elastic_buffer.storage"]
+to = ["g_port[*].u_elastic_buffer.read_frame", "g_port[*].u_elastic_buffer.read_i", "g_port[*].u_elastic_buffer.read_q"]
+reason = "an elastic buffer word is read only once the synchronized write pointer shows it written, and is not written again before the synchronized read pointer has passed it"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are word-addressed, so the byte-address bits reach no logic"
 
 [[coverage.exclude]]
 module = "core_registers"

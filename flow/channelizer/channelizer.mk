@@ -57,22 +57,26 @@ $(TOP)/placed.odb: $(STAMPS)/channelizer-place.hash
 	$(call top_picture,$(TOP)/placed.def,$(TOP)/reports/placed.png)
 
 $(STAMPS)/channelizer-cts.hash: $(TOP)/placed.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/channelizer/scan.tcl \
-	  flow/channelizer/clock.tcl flow/lib/report_timing.tcl $(PNR_INPUTS) $(call pnr_hooks,cts report_timing) \
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/channelizer/pre_cts.tcl flow/channelizer/scan.tcl \
+	  flow/channelizer/clock.tcl flow/channelizer/matching.tcl flow/lib/repair_hold.tcl flow/lib/report_timing.tcl $(PNR_INPUTS) $(call pnr_hooks,cts cts_options report_timing) \
 	  -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
 
 $(TOP)/cts.odb: $(STAMPS)/channelizer-cts.hash
 	$(call layout,channelizer,flow/lib/cts.tcl,cts,$(TOP_SESSION))
+	$(call layout,channelizer,flow/lib/repair_hold.tcl,cts_shift_hold,$(TOP_SESSION) STAGE=cts MODE=shift)
 	$(call layout,channelizer,flow/lib/report_timing.tcl,cts_func_slow,$(TOP_SESSION) STAGE=cts MODE=func CORNER=slow)
 	$(call layout,channelizer,flow/lib/report_timing.tcl,cts_func_fast,$(TOP_SESSION) STAGE=cts MODE=func CORNER=fast)
 	$(call layout,channelizer,flow/lib/report_timing.tcl,cts_shift_fast,$(TOP_SESSION) STAGE=cts MODE=shift CORNER=fast)
 
 $(STAMPS)/channelizer-route.hash: $(TOP)/cts.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/route.tcl flow/channelizer/pre_route.tcl flow/lib/report_timing.tcl \
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/route.tcl flow/lib/eco_hold.tcl flow/channelizer/pre_route.tcl flow/channelizer/post_global_route.tcl \
+	  flow/channelizer/matching.tcl flow/lib/report_timing.tcl \
 	  $(PNR_INPUTS) $(call pnr_hooks,route report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
 
 $(TOP)/final.odb: $(STAMPS)/channelizer-route.hash
 	$(call layout,channelizer,flow/lib/route.tcl,route,$(TOP_SESSION))
+	$(call layout,channelizer,flow/lib/eco_hold.tcl,eco_func,$(TOP_SESSION) MODE=func)
+	$(call layout,channelizer,flow/lib/eco_hold.tcl,eco_shift,$(TOP_SESSION) MODE=shift)
 	$(call layout,channelizer,flow/lib/report_timing.tcl,final_func_slow,$(TOP_SESSION) STAGE=final MODE=func CORNER=slow PARASITICS=extracted)
 	$(call layout,channelizer,flow/lib/report_timing.tcl,final_func_fast,$(TOP_SESSION) STAGE=final MODE=func CORNER=fast PARASITICS=extracted)
 	$(call layout,channelizer,flow/lib/report_timing.tcl,final_shift_slow,$(TOP_SESSION) STAGE=final MODE=shift CORNER=slow PARASITICS=extracted)

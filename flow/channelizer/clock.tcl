@@ -1,3 +1,4 @@
+source flow/channelizer/matching.tcl
 set block [ord::get_db_block]
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 
@@ -19,11 +20,6 @@ proc trunk_run {name from_x to_x y input} {
     set net [trunk_buffer ${name}_$step $x $y $net]
   }
   return $net
-}
-
-proc pin_x {iterm} {
-  set box [$iterm getBBox]
-  return [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
 }
 
 # sinks of the core clock pin
@@ -76,20 +72,6 @@ foreach pair {{0 1} {2 3}} side {west east} {
 }
 
 # The top's registers go to the tap of the lane over or under which they stand.
-set bounds {}
-foreach left [lrange $lane_pins 0 end-1] right [lrange $lane_pins 1 end] {
-  lappend bounds [expr {([pin_x $left] + [pin_x $right]) / 2}]
-}
-proc quarter_of {inst} {
-  set x [microns [lindex [inst_center $inst] 0]]
-  set quarter 0
-  foreach bound $::bounds {
-    if {$x > $bound} {
-      incr quarter
-    }
-  }
-  return $quarter
-}
 foreach iterm $top_sinks {
   set tap [lindex $top_taps [quarter_of [$iterm getInst]]]
   $iterm disconnect
@@ -115,100 +97,52 @@ legalize
 foreach inst $trunk_cells {
   set_dont_touch [get_cells [$inst getName]]
 }
-# The coefficient macro's clock pin is balanced with the registers, not ahead of them by the macro's own insertion,
-# because the skew limit counts macro clock pins too.
+set cts_tool_options {}
+run_hook cts_options
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -max_skew $clock_max_skew \
-  -no_insertion_delay
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$cts_tool_options
 legalize
 
 # latency matching
-# The lanes' views give the insertion inside each lane. The four lanes and the four groups of top registers are
-# each brought to the latest of them by buffers ahead of the lane's last buffer or the group's tap, until all
-# are within the tolerance.
-proc view_insertion {} {
-  set text [read [set file [open [lindex [lsearch -all -inline $::env(LIBS_SLOW) */lane_slow.lib] 0]]]]
-  close $file
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern [format {timing_type : %s;[^v]*values\("([0-9.]+)} $kind]
-    if {![regexp $pattern $text -> value]} {
-      error "clock: no $kind in the lane's slow view"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
-}
-
-proc pin_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
-  set head "($::core_clock_port ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "clock: no arrival at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2}]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-}
-
-# mean arrivals: lanes 0 to 3, then the top's groups 0 to 3
-proc group_arrivals {} {
-  estimate_parasitics -placement
-  set arrivals {}
-  foreach iterm $::lane_pins {
-    lappend arrivals [expr {[pin_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slow] + $::lane_insertion}]
-  }
-  foreach tap $::top_taps {
-    set sum 0.0
-    set count 0
-    foreach iterm $::top_sinks {
-      if {[$iterm getNet] eq "NULL"} continue
-      set inst [$iterm getInst]
-      if {[lindex $::top_taps [quarter_of $inst]] ne $tap || [[$inst getMaster] isBlock]} continue
-      set sum [expr {$sum + [pin_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slow]}]
-      incr count
-    }
-    lappend arrivals [expr {$sum / $count}]
-  }
-  puts "clock: mean arrivals at the slow corner, lanes and top groups: [lmap value $arrivals {format %.3f $value}]"
-  return $arrivals
-}
-
 set ::clock_tree_built 1
 propagate_clocks
-set lane_insertion [view_insertion]
-puts [format "clock: insertion inside a lane %.3f ns from its slow view" $lane_insertion]
 foreach inst $trunk_cells {
   unset_dont_touch [get_cells [$inst getName]]
 }
-set feeds [concat [lmap leaf $lane_leaves {[driver_of $leaf] findITerm A}] [lmap tap $top_taps {[driver_of $tap] findITerm A}]]
-# The latest group at the start is the target, and a group gets one more buffer while it is over half a buffer short.
-set target [tcl::mathfunc::max {*}[group_arrivals]]
-for {set step 0} {$step < $matching_steps} {incr step} {
-  set arrivals [group_arrivals]
-  set added 0
-  foreach arrival $arrivals feed $feeds index {0 1 2 3 4 5 6 7} {
-    if {$target - $arrival <= $matching_step / 2} continue
-    set source [$feed getNet]
-    lassign [inst_center [$feed getInst]] x y
-    $feed disconnect
-    $feed connect [trunk_buffer clock_match_${step}_$index [microns $x] [microns $y] $source]
-    incr added
-  }
-  if {!$added} break
+set arrivals [match_groups placement clock]
+
+# shift clocks
+# In shift the rx and APB registers run on core_clk through their clock muxes. Each mux takes it from the top's tap
+# of its quarter, behind buffers that bring its registers to the core registers' mean arrival, so that paths between
+# the domains and the lockup latches see little skew in that mode.
+foreach iterm [$pin_net getITerms] {
+  set mux [$iterm getInst]
+  set master [$mux getMaster]
+  if {$mux in $trunk_cells || [$master getName] eq $lane_master || [$master isBlock] || [$master isSequential]} continue
+  set tap [lindex $top_taps [quarter_of $mux]]
+  lassign [inst_center [driver_of $tap]] x y
+  $iterm disconnect
+  $iterm connect [trunk_buffer clock_shift_[$mux getName] [microns $x] [microns $y] $tap]
 }
-set arrivals [group_arrivals]
-set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-puts [format "clock: groups within %.3f ns after matching" $spread]
-if {$spread > $matching_tolerance} {
-  error "clock: lanes and top registers still apart after $matching_steps steps"
+match_shift_clocks placement clock
+
+# The tree builder clocks the coefficient macro ahead of the registers by the macro's own insertion. Buffers ahead
+# of its clock pin bring it to within the lead of the setup of the mean of its group, because the skew limit counts
+# macro pins, while some lead keeps hold into the macro's inputs.
+foreach iterm $top_sinks {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  set group [expr {4 + [quarter_of $inst]}]
+  for {set step 0} {$step < $matching_steps} {incr step} {
+    set early [expr {[lindex [group_arrivals placement] $group] - [pin_arrival $pin slow]}]
+    if {$early <= $macro_clock_lead} break
+    set source [$iterm getNet]
+    lassign [inst_center [driver_of $source]] x y
+    $iterm disconnect
+    $iterm connect [trunk_buffer clock_macro_match_${step}_[$inst getName] [microns $x] [microns $y] $source]
+  }
+  puts [format "clock: %s %.3f ns ahead of its group" [get_full_name $pin] $early]
 }
 legalize
 foreach inst $trunk_cells {

@@ -18,3 +18,19 @@ puts "antenna: $diode_count diodes at lane inputs"
 split_macro_ties
 legalize
 global_connect
+
+# weak drivers of long nets
+# The bands' long nets came out of placement with the smallest buffers and edges near a nanosecond, which the
+# library's limits allow and setup cannot afford. A sharper limit for this repair sizes and buffers them again.
+# The repair also takes the test mode net, which case analysis holds constant and would leave it out of.
+estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+set_max_transition $repair_slew [current_design]
+repair_design
+legalize
+
+# hold cells
+# The beam inputs are held to 0.8 ns after the rx pin while their registers see the pin's edge about 1.1 ns late at
+# the slow corner, so each needs some 0.5 ns of delay in the crowded rows under the pins. Delay cells give it in
+# less area than buffers.
+unset_dont_use $hold_cells

@@ -42,12 +42,25 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.15
+# No tree is delayed to spare hold cells on paths from another tree: the matching in clock.tcl sets the latencies.
+set clock_keep_tree_latency 1
 set matching_steps 12
 set matching_step 0.094
 set matching_tolerance 0.1
+set macro_clock_lead 0.25
+# After routing, the taps' trees came out about 0.1 ns faster than on global routes (flat skew check), so the top's
+# groups are matched to one buffer later than the lanes.
+set top_group_bias 0.1
 set hold_margin 0.1
+# Shift mode is repaired for hold once, after the trees, with room for the wires to come.
+set mode_hold_margin 0.15
+# The ECO on the routed database aims a little past zero, because sign-off extracts the fast corner with less
+# capacitance than the flow.
+set eco_hold_margin 0.05
 # Extraction at sign-off reads about a tenth more capacitance at the slow corner than the flow does.
 set setup_margin 0.2
+set repair_slew 0.8
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # routing
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -7,6 +7,12 @@ read_sdc $::env(SDC_FUNC)
 source $::env(WIRE_RC)
 set_dont_use $::env(DONT_USE)
 
+# block-specific steps ahead of the trees
+set block [ord::get_db_block]
+if {[file exists $::env(BLOCK_DIR)/pre_cts.tcl]} {
+  source $::env(BLOCK_DIR)/pre_cts.tcl
+}
+
 # scan chains
 source $::env(BLOCK_DIR)/scan.tcl
 legalize

@@ -21,12 +21,17 @@ foreach {layer adjustment} $global_route_adjustments {
 }
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
+global_route -start_incremental
+
+# block-specific steps on global routes, such as the clock latency matching of the top
+if {[file exists $::env(BLOCK_DIR)/post_global_route.tcl]} {
+  source $::env(BLOCK_DIR)/post_global_route.tcl
+}
 
 # repair on global routes, shift paths included for hold
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 legalize
-global_route -start_incremental
 global_route -end_incremental
 repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 legalize

@@ -1,0 +1,36 @@
+source flow/lib/common.tcl
+
+# hold ECO on the routed database, one mode a session
+# Repairs on global routes leave a few hold misses of some tens of picoseconds once the wires are extracted. They are
+# repaired here on the extracted wires, and only the touched nets are routed again.
+read_corners
+read_db $results/final.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_[string toupper $::env(MODE)])
+propagate_clocks
+source $::env(WIRE_RC)
+set_dont_use $::env(DONT_USE)
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
+read_spef $results/final.spef
+if {$::env(MODE) eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+}
+report_worst_slack -min
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+legalize
+global_route -end_incremental
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# the touched nets
+detailed_route -output_drc $reports/eco_$::env(MODE)_drc.rpt -verbose 1
+check_antennas -report_file $reports/eco_$::env(MODE)_antenna.rpt
+save_stage final
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/final.spef
