@@ -178,13 +178,13 @@ FORCE:
 include flow/scan.mk
 include flow/checks.mk
 
-# small pictures of the placed levels for the run records, from the current build
+# small pictures of the routed levels for the run records, from the current build
 .PHONY: runs-pictures
-runs-pictures: lane-place channelizer-place
-	@QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=2.5 PICTURE_DEF=$(LANE)/placed.def PICTURE_PNG=runs/lane_placed.png \
+runs-pictures: lane-route channelizer-route
+	@QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=2.5 PICTURE_DEF=$(LANE)/final.def PICTURE_PNG=runs/lane_routed.png \
 	  openroad -threads $(THREADS) -no_splash -exit flow/lib/picture.tcl > $(LANE)/logs/picture_runs.log 2>&1
-	@QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=5 PICTURE_DEF=$(BUILD)/channelizer/placed.def PICTURE_PNG=runs/channelizer_placed.png \
-	  MACRO_LEFS="$(MACRO_LEFS) $(LANE)/lane.lef" \
+	@QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=5 PICTURE_DEF=$(BUILD)/channelizer/final.def PICTURE_PNG=runs/channelizer_routed.png \
+	  MACRO_LEFS="$(MACRO_LEFS) $(LANE_VIEWS)/lane.lef" \
 	  openroad -threads $(THREADS) -no_splash -exit flow/lib/picture.tcl > $(LANE)/logs/picture_runs_top.log 2>&1
 
 # checks of every landing

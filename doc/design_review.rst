@@ -28,20 +28,19 @@ R3    The joint read starts with the latest port nearly      high      Each buff
       empties it and repeats a sample.                                 bound of 2 samples either way is derived in the        ``test=wander_drop`` (beyond it)
                                                                        specification. An empty or full buffer drops the
                                                                        port, which is never read through.
-R4    The two upright history macros cannot reach the        high      The upright macros' grid crosses their Metal4          lane grid run, then ``signoff run
-      grid, because their Metal4 stripes run parallel to               stripes with TopMetal1 straps and stacked vias.        --only layout`` at lane level
-      the Metal5 straps once turned.                                                                                          (not yet run)
+R4    The two upright history macros cannot reach the        high      The upright macros' grid crosses their Metal4          the lane's whole sign-off run, L2:
+      grid, because their Metal4 stripes run parallel to               stripes with TopMetal1 straps and stacked vias.        macros, grid and ir pass
+      the Metal5 straps once turned.                                                                                          
 R5    SEC-DED corrects but never scrubs and counts reads,    medium    A corrected word is written back at its next read      bench run ``test=coef_errors``
       so one upset saturates a counter in 30 ms and a                  slot. Single events count once because of the
       second upset in the word goes unseen.                            write-back, double events once per address. An
                                                                        injection mask flips chosen bits at load.
-R6    The 0.7 ns core skew has no share for OCV; 3.5 ns of   medium    Top core registers are fed from below the centre       flat skew and insertion script at
-      trunk and lane tree give 0.34 ns of skew from                    split. Insertion is aimed at 3.5 ns and the skew is    both corners after the first clock
-      derates alone.                                                   split 0.25 OCV, 0.2 lane, 0.15 matching, 0.1 margin.   tree (not yet run)
-R7    A 60 um south band cannot carry the output switch:     medium    The south band is sized from its wiring, with the      first top-level global route, run
-      136 bits of lane output plus selects and scan take               lane-output buses kept to 40% of the Metal3 and        T1: no overflow at 75.6 um
-      53% of its tracks.                                               Metal5 tracks (75.6 um at the first synthesis).
-                                                                       Detailed routing has not confirmed it yet.
+R6    The 0.7 ns core skew has no share for OCV; 3.5 ns of   medium    Top core registers are fed from below the centre       ``make clock-skew``, run T2: 0.615
+      trunk and lane tree give 0.34 ns of skew from                    split. Insertion is aimed at 3.5 ns and the skew is    ns and 3.50 ns slow, 0.211 ns and
+      derates alone.                                                   split 0.25 OCV, 0.2 lane, 0.15 matching, 0.1 margin.   1.55 ns fast; lane alone 0.187 ns
+R7    A 60 um south band cannot carry the output switch:     medium    The south band is sized from its wiring, with the      global routes of runs T1 and T2:
+      136 bits of lane output plus selects and scan take               lane-output buses kept to 40% of the Metal3 and        no overflow at 75.6 um; detailed
+      53% of its tracks.                                               Metal5 tracks (75.6 um at the first synthesis).        route of T2 with no violation
 R8    The locked cell figures are twice the estimates, so    medium    No change. The figure is a ceiling because synthesis   cell counts at first synthesis and
       the 1.5x size bar would pass a netlist far over size.            settings alone move the count by half. The planned     after the taps setting, in the
                                                                        size is held by the first synthesis count and the      README and ``runs/``
@@ -57,9 +56,9 @@ Second review
 ====  =====================================================  ========  =====================================================  ====================================
 ID    Failing case                                           Severity  Fix                                                    Covering test or run
 ====  =====================================================  ========  =====================================================  ====================================
-S1    Beam inputs timed only against the mean clock          high      Beam inputs are also timed against the ``rxP_clk``     the ``func`` constraints, judged
-      arrival hide a hold miss: with 2.0 ns of rx tree                 pin with the propagated tree at both corners, and      for hold after the rx trees are
-      insertion, data that changes 0.8 ns after the pin                the flow delays the data until hold is met from both   built (not yet run)
+S1    Beam inputs timed only against the mean clock          high      Beam inputs are also timed against the ``rxP_clk``     the ``func`` constraints at both
+      arrival hide a hold miss: with 2.0 ns of rx tree                 pin with the propagated tree at both corners, and      corners, flat in run T2 (hold
+      insertion, data that changes 0.8 ns after the pin                the flow delays the data until hold is met from both   +0.091 ns at worst) and in S1
       edge reaches the register before its clock.                      references.
 S2    A link that restarts six samples later than the        high      Skew is held in deskew lines of 16 entries behind      bench run ``test=link_stop``
       others misses every branch-0 slot and overflows its              the elastic buffers, with the read point at age 7,

@@ -51,9 +51,33 @@ Port budgets count from the mean clock arrival at the block's port registers. Be
 edge at their rx clock pin. The driver of every input is taken as ``sg13g2_buf_4`` and the load of every output as
 20 fF.
 
+Clock latency
+=============
+
+The core clock reaches the block's registers about 3.5 ns after the pin at the slow corner and 1.55 ns at the fast
+corner (run T2 in ``runs/``), through a trunk of placed buffers with no tree in front of it. The rx and APB clocks
+reach their registers 1.0 to 1.2 ns after their pins at the slow corner. The timing views carry these latencies, so
+the level above balances its own clocks against the views rather than against the pins.
+
 Views
 =====
 
-The block is placed but not yet routed. GDS, the block abstract, the timing model, SPEF and the final netlist are not
-built yet. The lane's own LEF and Liberty views, from its placed layout with an ideal clock, come from
-``make lane-abstract``.
+``make handoff`` gathers the hand-off views in ``build/handoff``.
+
+=============================  ===================================================================================
+File                           Contents
+=============================  ===================================================================================
+``channelizer.gds``            the routed block with fill, the lanes, cells and SRAMs merged in
+``channelizer.lef``            abstract, with every layer up to TopMetal1 closed over the die and the supply pins
+                               on TopMetal2
+``channelizer_slow.lib``       timing view at 1.08 V and 125 C, and likewise ``_typ`` and ``_fast``, each written in
+                               a session of its own from the routed layout and its extraction
+``channelizer.v``              routed netlist, with the lanes as instances of ``lane``
+``lane.v``, ``lane.spef``      the lane's routed netlist and extraction, for flat timing of the level above
+``channelizer.spef``           the block's own extraction, nominal
+``channelizer.*.sdc``          the constraints of both modes, as above
+``pin_order.csv``              the pin-order file
+=============================  ===================================================================================
+
+The timing views are written from the functional constraints without their driving cells, so that the clock pin's
+driver is not counted into every arc.

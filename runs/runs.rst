@@ -3,8 +3,8 @@ Runs
 ====
 
 Each row is a run that decided something, and its record is named below. Placement figures are at the slow corner in
-func with ideal clocks and estimated wires. Hold, DRC and detailed routing are judged only after the clock tree and
-routing, which no run has reached yet.
+func with ideal clocks and estimated wires. Routed figures are the sign-off run's (lane) or the flat checks' (top),
+func, worst of both corners.
 
 Layout
 ======
@@ -15,6 +15,8 @@ Run    Commit   Level        Stage reached  WNS (ns)  TNS  Hold        Overflow 
 L1     3aa896d  lane         placement      +0.881    0    not judged  0         none  1,002,790 um2 core, 59.1% placed
 T1     75171e3  channelizer  placement      +0.482    0    not judged  0         none  5,144,677 um2 core, 88.6% placed with
                                                                                        the lanes
+L2     b770d44  lane         GDS, sign-off  +0.842    0    +0.069      0         0     1,002,790 um2 core, 60.2% placed
+T2     10c7a21  channelizer  GDS            +0.295    0    +0.091      0         none  5,144,677 um2 core
 =====  =======  ===========  =============  ========  ===  ==========  ========  ====  =====================================
 
 Function
@@ -28,5 +30,5 @@ M1     2946ee4  channelizer  mutants              27 of 30 overall, 12 of 20 in 
 M2     ab53581  channelizer  mutants              28 of 30 overall, 15 of 20 in control logic: passed
 =====  =======  ===========  ===================  ============================================================
 
-Records: ``L1_lane_first_placement.rst``, ``T1_top_first_placement.rst`` and ``B1_bench_and_mutants.rst`` (B1, M1
-and M2).
+Records: ``L1_lane_first_placement.rst``, ``T1_top_first_placement.rst``, ``B1_bench_and_mutants.rst`` (B1, M1
+and M2), ``L2_lane_routed_signoff.rst`` and ``T2_top_routed.rst``.

@@ -111,3 +111,30 @@ $(TOP)/pin_order.csv: $(TOP)/placed.odb flow/lib/write_pin_order.tcl
 	  openroad -threads $(THREADS) -no_splash -exit flow/lib/write_pin_order.tcl > $(TOP)/logs/pin_order.log 2>&1 \
 	  || { tail -5 $(TOP)/logs/pin_order.log; exit 1; }
 	@echo "channelizer: pin order in $@"
+
+# hand-off views: the top's GDS, abstract, timing views one corner a session, netlist, parasitics, constraints and
+# pin order, gathered in one folder
+.PHONY: channelizer-abstract handoff
+channelizer-abstract: $(TOP)/channelizer.lef $(TOP)/channelizer_slow.lib $(TOP)/channelizer_fast.lib $(TOP)/channelizer_typ.lib
+
+$(TOP)/views.sdc: $(TOP)/final.odb constraints/channelizer.func.sdc
+	@grep -v set_driving_cell constraints/channelizer.func.sdc > $@
+
+$(TOP)/channelizer.lef: $(TOP)/views.sdc flow/lib/write_views.tcl
+	$(call layout,channelizer,flow/lib/write_views.tcl,views_lef,$(TOP_SESSION) VIEW=lef)
+
+$(TOP)/channelizer_%.lib: $(TOP)/views.sdc flow/lib/write_views.tcl
+	$(call layout,channelizer,flow/lib/write_views.tcl,views_$*,$(TOP_SESSION) VIEW=$*)
+
+HANDOFF := $(BUILD)/handoff
+handoff: channelizer-gds channelizer-abstract channelizer-pin-order
+	@mkdir -p $(HANDOFF)
+	@cp $(TOP)/final.gds $(HANDOFF)/channelizer.gds
+	@cp $(TOP)/final.v $(HANDOFF)/channelizer.v
+	@cp $(TOP)/final.spef $(HANDOFF)/channelizer.spef
+	@cp $(TOP)/channelizer.lef $(TOP)/channelizer_slow.lib $(TOP)/channelizer_fast.lib $(TOP)/channelizer_typ.lib $(HANDOFF)/
+	@cp constraints/channelizer.func.sdc constraints/channelizer.shift.sdc $(TOP)/pin_order.csv $(HANDOFF)/
+	@cp $(LANE)/final.gds $(HANDOFF)/lane.gds
+	@cp $(LANE)/final.v $(HANDOFF)/lane.v
+	@cp $(LANE)/final.spef $(HANDOFF)/lane.spef
+	@echo "hand-off views in $(HANDOFF)"; ls $(HANDOFF)
