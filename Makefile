@@ -123,6 +123,9 @@ $(LANE)/final.odb: $(STAMPS)/lane-route.hash
 	$(call layout,lane,flow/lib/report_timing.tcl,final_shift_fast,$(LANE_SESSION) STAGE=final MODE=shift CORNER=fast PARASITICS=extracted)
 	$(call picture,lane,$(LANE)/final.def,$(LANE)/reports/final.png)
 
+# the routed netlist, DEF and extraction come with the routed database
+$(LANE)/final.v $(LANE)/final.def $(LANE)/final.spef: $(LANE)/final.odb ;
+
 # layout stream: the routed DEF with the kit's cells and macros merged in
 .PHONY: lane-gds
 lane-gds: $(LANE)/final.gds

@@ -83,6 +83,8 @@ $(TOP)/final.odb: $(STAMPS)/channelizer-route.hash
 	$(call layout,channelizer,flow/lib/report_timing.tcl,final_shift_fast,$(TOP_SESSION) STAGE=final MODE=shift CORNER=fast PARASITICS=extracted)
 	$(call top_picture,$(TOP)/final.def,$(TOP)/reports/final.png)
 
+$(TOP)/final.v $(TOP)/final.def $(TOP)/final.spef: $(TOP)/final.odb ;
+
 # The lane's stream brings its drawn cells and macros along.
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds flow/lib/write_gds.py
 	@echo "channelizer: gds"
