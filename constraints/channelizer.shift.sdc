@@ -40,3 +40,10 @@ set_output_delay {*}$core_arrival -min 0.0 $data_outputs
 set resets [get_ports {rst_n apb_presetn}]
 set_input_delay {*}$core_arrival -max $half_period $resets
 set_input_delay {*}$core_arrival -min 0.0 $resets
+
+# synchronizer inputs
+# In shift every scan flop takes its scan input, because scan_en is held at 1, so the functional paths into the
+# synchronizers' first stages, which join two clock domains in func, capture nothing. Their hold is not timed in this
+# mode. Hold repair there would put delay into the Gray pointer paths, whose bound is 1.2 ns in func.
+set synchronizer_inputs [get_pins -of_objects [get_cells -hierarchical *_sync.stage1*] -filter "lib_pin_name == D"]
+set_false_path -hold -to $synchronizer_inputs

@@ -7,6 +7,11 @@ synth = "build/channelizer/synth.v"
 def = "build/channelizer/final.def"
 gds = "build/channelizer/final.gds"
 
+# The kit's extra rules run on one core and had not finished on the top after 50 minutes (run S1), where the
+# main deck runs in tiles; the sign-off command leaves them out at a release over 10,000 cells as well.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 

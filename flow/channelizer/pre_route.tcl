@@ -27,6 +27,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 set_max_transition $repair_slew [current_design]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 legalize
 
 # hold cells

@@ -55,8 +55,8 @@ set hold_margin 0.1
 # Shift mode is repaired for hold once, after the trees, with room for the wires to come.
 set mode_hold_margin 0.15
 # The ECO on the routed database aims a little past zero, because sign-off extracts the fast corner with less
-# capacitance than the flow.
-set eco_hold_margin 0.05
+# capacitance than the flow. More in shift put delay cells into Gray pointer paths, whose bound is 1.2 ns in func.
+set eco_hold_margins {func 0.05 shift 0.05}
 # Extraction at sign-off reads about a tenth more capacitance at the slow corner than the flow does.
 set setup_margin 0.2
 set repair_slew 0.8

@@ -21,7 +21,7 @@ report_worst_slack -min
 
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin [dict get $eco_hold_margins $::env(MODE)]
 legalize
 global_route -end_incremental
 filler_placement $filler_cells
