@@ -2,10 +2,10 @@
 T2: the top from placement to GDS
 ==================================
 
-Commit ``10c7a21``, run by ``make channelizer-gds`` with the routed lane of run L2. The top's whole flow, from
+Commit ``d1ee1cc``, run by ``make channelizer-gds`` with the routed lane of run L2. The top's whole flow, from
 synthesis to GDS, takes about four minutes on four threads. The figures below are the flow's own reports and the
 project's flat checks (``make clock-skew gray-spread flat-timing``) on the flow's nominal extraction. The sign-off
-run on this layout is recorded in S1.
+runs are recorded in S1 (steps 1 to 9) and S2 (all eleven).
 
 The first routes met setup and routed, and each check that then failed called for one of the changes below, in
 the order in which they were found.
@@ -46,6 +46,15 @@ Steps
                                                                 top's groups one buffer (0.1 ns) later than the lanes.
 9   Hold -0.065 ns on a few paths after extraction.             A hold ECO on the routed database, one mode a session,
                                                                 with only the touched nets routed again.
+10  Flat hold -0.5 ps on ``apb_prdata`` in shift with           A larger shift margin in the ECO (0.1 ns) put 0.6 ns of
+    sign-off's minimum-RC extraction (S1).                      delay cells into Gray pointer paths, whose bound is 1.2 ns
+                                                                in func: setup -0.16 ns. The functional paths into the
+                                                                synchronizers' first stages capture nothing in shift, so
+                                                                their hold is not timed in that mode, and the margin is
+                                                                0.05 ns again.
+11  The route stage's own view read setup -15.69 ns.            The slew repair before the global route lifted the case
+                                                                analysis on ``test_mode``, which left both clocks through
+                                                                the muxes for the repairs after it. It is put back.
 ==  ==========================================================  ==========================================================
 
 Result
@@ -54,25 +63,26 @@ Result
 ===================================  ======================  ======================
 Item                                 slow corner             fast corner
 ===================================  ======================  ======================
-setup, func (flat)                   +0.295 ns               +0.833 ns
+setup, func (flat)                   +0.437 ns               +0.896 ns
 hold, func (flat)                    +0.236 ns               +0.091 ns
-setup, shift (flat)                  +13.08 ns               +16.34 ns
-hold, shift (flat)                   +0.224 ns               +0.113 ns
-core clock skew / insertion          0.615 / 3.502 ns        0.211 / 1.553 ns
-rx0, rx1, rx2 skew                   0.072, 0.075, 0.083 ns  0.035, 0.031, 0.036 ns
-rx insertion, at most                1.183 ns                0.502 ns
-APB skew / insertion                 0.030 / 1.057 ns        0.014 / 0.458 ns
-Gray pointer spread, worst bus       0.108 ns                0.049 ns
+setup, shift (flat)                  +12.59 ns               +16.19 ns
+hold, shift (flat)                   +0.323 ns               +0.130 ns
+core clock skew / insertion          0.659 / 3.559 ns        0.228 / 1.578 ns
+rx0, rx1, rx2 skew                   0.074, 0.082, 0.076 ns  0.035, 0.033, 0.033 ns
+rx insertion, at most                1.180 ns                0.499 ns
+APB skew / insertion                 0.031 / 1.068 ns        0.015 / 0.464 ns
+Gray pointer spread, worst bus       0.043 ns                0.021 ns
 ===================================  ======================  ======================
 
 The flat figures time the top with the four lanes' routed netlists and parasitics. Skew and insertion cover every
 core register and macro clock pin of the top and the lanes, with the shared-path pessimism removed; without that
-removal the core skew reads 0.709 ns at the slow corner. Timed at the top alone, with the lanes by their views,
+removal the core skew reads 0.797 ns at the slow corner. Timed at the top alone, with the lanes by their views,
 the flow's reports give the same setup and 39 ps more hold at the fast corner (+0.130 ns in func), which is why
 the flat figures are the ones kept.
 
-The trunk holds 28 buffers from the pin to the four lanes' last buffers, matching added 27 buffers on placement
-estimates and 21 on global routes, and the coefficient macro's pin 2.
+The trunk holds 28 buffers from the pin to the four lanes' last buffers. Matching added 23 buffers on placement
+estimates and 13 on global routes, and the shift clocks of the four muxes 21 (``clock_match``, ``route_match``,
+``clock_shift``, ``route_shift`` in the netlist).
 
 The router left no violation and ``check_antennas`` none. The scan shift simulation passed through all eight chains (55,662 cells read back, ``channelizer-scan-check``).
 
