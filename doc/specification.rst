@@ -581,6 +581,11 @@ launching clock stands at each change of domain, and a hop longer than 40 um
 gets a buffer beside the flop that drives it, so that a functional net keeps
 its short wire. The scan enable is buffered as a tree by the design rule repair.
 
+In ``shift`` every scan flop takes its scan input, so the functional paths into
+the synchronizers' first stages capture nothing and are not timed for hold in
+that mode (``constraints/channelizer.shift.sdc``). Their setup stays timed, and
+the Gray pointer bound of 1.2 ns holds in ``func``.
+
 In ``shift`` the soft-reset bits of ``RESET_CTRL`` are themselves scan cells.
 Their resets are therefore gated by ``test_mode``, and only ``rst_n`` and
 ``apb_presetn`` reset registers in that mode.
