@@ -16,7 +16,11 @@ L1     3aa896d  lane         placement      +0.881    0    not judged  0        
 T1     75171e3  channelizer  placement      +0.482    0    not judged  0         none  5,144,677 um2 core, 88.6% placed with
                                                                                        the lanes
 L2     b770d44  lane         GDS, sign-off  +0.842    0    +0.069      0         0     1,002,790 um2 core, 60.2% placed
-T2     10c7a21  channelizer  GDS            +0.295    0    +0.091      0         none  5,144,677 um2 core
+T2     d1ee1cc  channelizer  GDS            +0.437    0    +0.091      0         none  5,144,677 um2 core
+S1     10c7a21  channelizer  sign-off       +0.021    0    -0.0005     0         not   stopped in DRC's extra rules; flat
+                                                                                 run   shift hold missed by 0.5 ps
+S2     d1ee1cc  channelizer  sign-off       +0.433    0    +0.069      0         0     5,144,677 um2 core, 89.3% with the
+                                                                                       lanes; SIGNOFF OPEN (levels)
 =====  =======  ===========  =============  ========  ===  ==========  ========  ====  =====================================
 
 Function
@@ -31,4 +35,4 @@ M2     ab53581  channelizer  mutants              28 of 30 overall, 15 of 20 in 
 =====  =======  ===========  ===================  ============================================================
 
 Records: ``L1_lane_first_placement.rst``, ``T1_top_first_placement.rst``, ``B1_bench_and_mutants.rst`` (B1, M1
-and M2), ``L2_lane_routed_signoff.rst`` and ``T2_top_routed.rst``.
+and M2), ``L2_lane_routed_signoff.rst``, ``T2_top_routed.rst``, ``S1_top_signoff.rst`` and ``S2_top_signoff.rst``.
