@@ -70,13 +70,27 @@ $(TOP)/cts.odb: $(STAMPS)/channelizer-cts.hash
 
 $(STAMPS)/channelizer-route.hash: $(TOP)/cts.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/route.tcl flow/lib/eco_hold.tcl flow/channelizer/pre_route.tcl flow/channelizer/post_global_route.tcl \
-	  flow/channelizer/matching.tcl flow/lib/report_timing.tcl \
-	  $(PNR_INPUTS) $(call pnr_hooks,route report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
+	  flow/channelizer/matching.tcl flow/channelizer/eco_clock.tcl flow/lib/extract_def.tcl flow/lib/report_timing.tcl \
+	  $(PNR_INPUTS) $(call pnr_hooks,route report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)" "$(EXTRACT_VERSION)"
 
+# extraction by the open tool: $(call top_extract,DEF,SPEF,LOG)
+EXTRACT_VERSION := $(shell openroad -version 2>/dev/null)
+define top_extract
+	@echo "channelizer: $(3)"
+	@$(TOP_KIT) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) openroad -threads $(THREADS) -no_splash -exit flow/lib/extract_def.tcl \
+	  > $(TOP)/logs/$(3).log 2>&1 || { tail -20 $(TOP)/logs/$(3).log; exit 1; }
+endef
+
+# After the route, the clock groups are matched again on the open tool's extraction, and checked once the hold ECOs
+# are in.
 $(TOP)/final.odb: $(STAMPS)/channelizer-route.hash
 	$(call layout,channelizer,flow/lib/route.tcl,route,$(TOP_SESSION))
+	$(call top_extract,$(TOP)/final.def,$(TOP)/match.spef,extract_route)
+	$(call layout,channelizer,flow/channelizer/eco_clock.tcl,eco_clock,$(TOP_SESSION) MATCH_SPEF=$(TOP)/match.spef ECO_CLOCK=apply)
 	$(call layout,channelizer,flow/lib/eco_hold.tcl,eco_func,$(TOP_SESSION) MODE=func)
 	$(call layout,channelizer,flow/lib/eco_hold.tcl,eco_shift,$(TOP_SESSION) MODE=shift)
+	$(call top_extract,$(TOP)/final.def,$(TOP)/match.spef,extract_final)
+	$(call layout,channelizer,flow/channelizer/eco_clock.tcl,clock_groups,$(TOP_SESSION) MATCH_SPEF=$(TOP)/match.spef ECO_CLOCK=report)
 	$(call layout,channelizer,flow/lib/report_timing.tcl,final_func_slow,$(TOP_SESSION) STAGE=final MODE=func CORNER=slow PARASITICS=extracted)
 	$(call layout,channelizer,flow/lib/report_timing.tcl,final_func_fast,$(TOP_SESSION) STAGE=final MODE=func CORNER=fast PARASITICS=extracted)
 	$(call layout,channelizer,flow/lib/report_timing.tcl,final_shift_slow,$(TOP_SESSION) STAGE=final MODE=shift CORNER=slow PARASITICS=extracted)
@@ -114,8 +128,7 @@ $(TOP)/pin_order.csv: $(TOP)/placed.odb flow/lib/write_pin_order.tcl
 	  || { tail -5 $(TOP)/logs/pin_order.log; exit 1; }
 	@echo "channelizer: pin order in $@"
 
-# hand-off views: the top's GDS, abstract, timing views one corner a session, netlist, parasitics, constraints and
-# pin order, gathered in one folder
+# views of the top for the hand-off, which flow/handoff.mk gathers
 .PHONY: channelizer-abstract handoff
 channelizer-abstract: $(TOP)/channelizer.lef $(TOP)/channelizer_slow.lib $(TOP)/channelizer_fast.lib $(TOP)/channelizer_typ.lib
 
@@ -129,14 +142,3 @@ $(TOP)/channelizer_%.lib: $(TOP)/views.sdc flow/lib/write_views.tcl
 	$(call layout,channelizer,flow/lib/write_views.tcl,views_$*,$(TOP_SESSION) VIEW=$*)
 
 HANDOFF := $(BUILD)/handoff
-handoff: channelizer-gds channelizer-abstract channelizer-pin-order
-	@mkdir -p $(HANDOFF)
-	@cp $(TOP)/final.gds $(HANDOFF)/channelizer.gds
-	@cp $(TOP)/final.v $(HANDOFF)/channelizer.v
-	@cp $(TOP)/final.spef $(HANDOFF)/channelizer.spef
-	@cp $(TOP)/channelizer.lef $(TOP)/channelizer_slow.lib $(TOP)/channelizer_fast.lib $(TOP)/channelizer_typ.lib $(HANDOFF)/
-	@cp constraints/channelizer.func.sdc constraints/channelizer.shift.sdc $(TOP)/pin_order.csv $(HANDOFF)/
-	@cp $(LANE)/final.gds $(HANDOFF)/lane.gds
-	@cp $(LANE)/final.v $(HANDOFF)/lane.v
-	@cp $(LANE)/final.spef $(HANDOFF)/lane.spef
-	@echo "hand-off views in $(HANDOFF)"; ls $(HANDOFF)

@@ -93,7 +93,9 @@ proc register_groups {} {
 
 # mean arrivals at the slow corner: lanes 0 to 3, then the top's groups 0 to 3
 proc group_arrivals {parasitics} {
-  estimate_parasitics -$parasitics
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
   if {![info exists ::lane_insertion]} {
     set ::lane_insertion [view_insertion]
     puts [format "clock: insertion inside a lane %.3f ns from its slow view" $::lane_insertion]

@@ -51,6 +51,10 @@ set macro_clock_lead 0.25
 # After routing, the taps' trees came out about 0.1 ns faster than on global routes (flat skew check), so the top's
 # groups are matched to one buffer later than the lanes.
 set top_group_bias 0.1
+# On the routed layout the lanes count by their views, which the lane's own extraction gives at nominal wires. In flat
+# timing on sign-off's extraction the lanes' registers came out 0.06 ns later against the top's groups than that
+# (run C2, layout of run S2), so the top's groups aim that much later.
+set routed_top_group_bias 0.06
 set hold_margin 0.1
 # Shift mode is repaired for hold once, after the trees, with room for the wires to come.
 set mode_hold_margin 0.15
