@@ -14,3 +14,11 @@ lane-scan-check: $(LANE_SCAN_NETLIST)
 channelizer-scan-check: $(TOP_SCAN_NETLIST) $(LANE_SCAN_NETLIST)
 	@echo "channelizer: scan chains and shift on $(TOP_SCAN_NETLIST) with $(LANE_SCAN_NETLIST)"
 	@$(SCAN_SHIFT) $(TOP_SCAN_NETLIST) $(LANE_SCAN_NETLIST) $(TOP_SCAN_OUT)
+
+# shift hold exception proof
+# Only the top's shift constraints carry the exception, and the top holds the lanes' synchronizers too.
+.PHONY: sync-exception-check
+sync-exception-check: $(TOP_SCAN_NETLIST) $(LANE_SCAN_NETLIST)
+	@echo "channelizer: shift hold exception on $(TOP_SCAN_NETLIST) with $(LANE_SCAN_NETLIST)"
+	@python3 flow/lib/check_sync_exception.py constraints/channelizer.shift.sdc $(TOP_SCAN_NETLIST) $(LANE_SCAN_NETLIST) \
+	  $(addprefix --liberty ,$(LIBS_TYP))
