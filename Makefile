@@ -175,6 +175,16 @@ $(LANE)/lane.lef: $(LANE)/views.sdc
 $(LANE)/lane_%.lib: $(LANE)/views.sdc
 	$(call layout,lane,flow/lib/write_views.tcl,views_$*,$(LANE_SESSION) VIEW=$*)
 
+# pin order of the lane's edges, from the placed lane
+.PHONY: lane-pin-order
+lane-pin-order: $(LANE)/pin_order.csv
+
+$(LANE)/pin_order.csv: $(LANE)/placed.odb flow/lib/write_pin_order.tcl
+	@mkdir -p $(LANE)/logs
+	@PIN_DEF=$(LANE)/placed.def PIN_ORDER=$@ openroad -threads $(THREADS) -no_splash -exit flow/lib/write_pin_order.tcl \
+	  > $(LANE)/logs/pin_order.log 2>&1 || { tail -5 $(LANE)/logs/pin_order.log; exit 1; }
+	@echo "lane: pin order in $@"
+
 FORCE:
 
 -include flow/channelizer/channelizer.mk
@@ -224,9 +234,11 @@ signoff-lane: lane-gds lane-abstract
 signoff-channelizer: channelizer-gds
 	signoff run signoff/channelizer.toml -j 4 --out $(SIGNOFF_OUT)/channelizer
 
-own-checks: lane-scan-check channelizer-scan-check latency-check xcheck channelizer-check-place
+own-checks: lane-scan-check channelizer-scan-check sync-exception-check latency-check xcheck channelizer-check-place
 	$(MAKE) -k $(SIGNED) lane-clock-skew clock-skew gray-spread flat-timing
 
 early-check: lane-place channelizer-synth
 	signoff run signoff/lane.toml --early $(LANE)/placed.def --out $(SIGNOFF_OUT)/lane.early
 	signoff run signoff/channelizer.toml --early $(BUILD)/channelizer/synth.v --out $(SIGNOFF_OUT)/channelizer.early
+
+include flow/handoff.mk

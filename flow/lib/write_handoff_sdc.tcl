@@ -1,0 +1,83 @@
+# record each helper call
+# The constraints source the helper themselves, so its proc is wrapped right after that source returns.
+set resolved {}
+proc record_helper {command code result op} {
+  if {![string match */signoff/sdc.tcl* $command]} {
+    return
+  }
+  if {[info commands ::helper_at_mean_arrival] ne ""} {
+    rename ::helper_at_mean_arrival {}
+  }
+  rename ::at_mean_arrival ::helper_at_mean_arrival
+  proc ::at_mean_arrival {clock} {
+    set words [::helper_at_mean_arrival $clock]
+    lappend ::resolved $clock $words
+    return $words
+  }
+}
+trace add execution source leave record_helper
+
+source flow/lib/flat_session.tcl
+
+trace remove execution source leave record_helper
+if {![llength $resolved]} {
+  error "$sdc made no at_mean_arrival call"
+}
+
+# resolved words and the latency of each reference register
+# Input budgets count from the late arrival at the reference pin for -max and from the early one for -min, output
+# budgets the other way round. Both are kept for views that have no such pin.
+set arrivals {}
+set lines {}
+foreach {clock words} $resolved {
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} {
+    set pin_name -
+    set early -
+    set late -
+    set plain [list -clock $clock]
+  } else {
+    set pin [lindex $words $at+1]
+    set pin_name [get_full_name $pin]
+    with_output_to_variable report {report_arrival -digits 6 $pin}
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $report -> early late]} {
+      error "no rising arrival of $clock at $pin_name:\n$report"
+    }
+    set plain [list -clock $clock -reference_pin $pin_name]
+  }
+  if {[dict exists $arrivals $clock] && [dict get $arrivals $clock] ne $plain} {
+    error "at_mean_arrival $clock resolved twice to different words"
+  }
+  dict set arrivals $clock $plain
+  lappend lines [format "%-6s %-5s %-10s %10s %10s  %s" $mode $corner $clock $early $late $pin_name]
+}
+set record [open $::env(HANDOFF_ARRIVALS) w]
+puts $record [join $lines \n]
+close $record
+puts [join $lines \n]
+
+# same constraints with the resolved words
+# Every call must have the form [at_mean_arrival CLOCK], so that each can be put back as a lookup.
+set source_file [open $sdc]
+set text [read $source_file]
+close $source_file
+set helper_line {\n[ \t]*source[ \t]+\S*signoff/sdc\.tcl[ \t]*\n}
+set table "\n# the register nearest each clock's mean arrival on the routed $block_name, $corner corner\n"
+dict for {clock plain} $arrivals {
+  append table "set mean_arrival($clock) [list $plain]\n"
+}
+set found [regexp -all -indices -inline $helper_line $text]
+if {[llength $found] != 1} {
+  error "$sdc does not source the sign-off helper on a line of its own, once"
+}
+set text [string replace $text {*}[lindex $found 0] $table]
+regsub -all {\[at_mean_arrival\s+([^]\s]+)\]} $text {$mean_arrival(\1)} text
+set commands [regsub -all -line {^\s*#.*$} $text {}]
+if {[regexp {at_mean_arrival|mean_clock_arrival|(^|\n|\[|;)\s*source\s} $commands call]} {
+  error "$sdc keeps a call ($call) that the hand-off constraints cannot carry"
+}
+set out [open $::env(HANDOFF_SDC) w]
+puts $out "# written by flow/lib/write_handoff_sdc.tcl from $sdc, $corner corner"
+puts -nonewline $out $text
+close $out
+puts "wrote $::env(HANDOFF_SDC)"
