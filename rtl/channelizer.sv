@@ -375,6 +375,17 @@ module channelizer (
     .scan_out({scan_out[7], lane_scan_link[3]})
   );
 
+  // lane output rule (interface, lane outputs): out of reset and out of test, a lane's outputs are zero while its
+  // out_valid is low
+  always_ff @(posedge core_clk) begin
+    if (core_reset_async_n && !test_mode && !scan_en) begin
+      for (int k = 0; k < 4; k++) begin
+        assert (lane_out_valid[k] || (!lane_out_frame[k] && lane_out_i[k] == '0 && lane_out_q[k] == '0))
+          else $error("lane %0d output is not zero while out_valid is low", k);
+      end
+    end
+  end
+
   assign scan_out[3:0] = '0;
 
   // slot and frame timing of the lane outputs
