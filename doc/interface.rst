@@ -144,3 +144,14 @@ beam sample while its buffer is in reset               discarded
 
 The order of two events in different clock domains that fall within a
 synchronizer's delay of each other is free: either order can be seen.
+
+Lane outputs
+============
+
+The lane's ports are listed in the specification (Lane ports and timing).
+From the moment the lane's ``rst_n`` has acted, ``out_frame``, ``out_i`` and
+``out_q`` are 0 in every cycle in which ``out_valid`` is 0, including the
+cycles of the reset itself. The rule does not apply while ``test_mode`` or
+``scan_en`` is 1. The rotation's shadow compare depends on it, because it
+compares invalid slots bit for bit as well, and two lanes that are both invalid
+must compare equal.

@@ -326,6 +326,16 @@ away from zero, 16 bits each. ``sat16`` limits to -32768 .. 32767. After
 stage 4, bin ``k`` is ``z[bitreverse5(k)]``. The result is the DFT
 ``X[k] = sum y[n] * exp(-2 pi j n k / 32)`` scaled by 1/32.
 
+No legal input reaches the limits of ``sat16``. Each part of the filter output
+lies between -16376 and 16384 for any coefficient set, so its complex
+magnitude is at most 16384 x sqrt(2) = 23170.5. A butterfly halves the sum of
+its pair, and multiplies the difference by a twiddle of magnitude at most
+16384.19 (e = 2, 6, 10, 14) before the shift by 15. Neither output therefore
+exceeds the larger input magnitude by more than 0.3 for the twiddle and 0.71
+for the rounding. After five stages every value entering ``sat16`` lies within
+23175 of zero, 9592 short of the limit. The value 23164 is reached in stage 0
+with ``y[4] = 16384 + 16384j`` and ``y[20] = -16376 - 16376j``.
+
 A 32-word reorder buffer puts the bins in natural order. The lane outputs bin
 0 to 31 of a frame in 32 consecutive slots, bin 0 with ``out_frame``.
 
