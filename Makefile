@@ -237,6 +237,19 @@ signoff-channelizer: channelizer-gds
 own-checks: lane-scan-check channelizer-scan-check sync-exception-check latency-check xcheck channelizer-check-place
 	$(MAKE) -k $(SIGNED) lane-clock-skew clock-skew gray-spread flat-timing
 
+# The kit's extra DRC rules on the top, once on a release layout: the sign-off configuration leaves them out, as the
+# sign-off command does at a release over 10,000 cells, so this run reads a copy of it with the rules switched on,
+# in a folder of its own and under a time limit.
+DRC_EXTRA_LIMIT ?= 3h
+DRC_EXTRA_OUT := $(SIGNOFF_OUT)/channelizer.drc_extra
+.PHONY: drc-extra
+drc-extra: channelizer-gds
+	@mkdir -p $(SIGNOFF_OUT)
+	@{ echo 'name = "channelizer"'; sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^patience = 3/patience = 12/' \
+	  signoff/channelizer.toml; } > $(SIGNOFF_OUT)/channelizer_drc_extra.toml
+	@grep -q '^extra_rules = true' $(SIGNOFF_OUT)/channelizer_drc_extra.toml || { echo "drc-extra: rules not switched on"; exit 1; }
+	timeout $(DRC_EXTRA_LIMIT) signoff run $(SIGNOFF_OUT)/channelizer_drc_extra.toml --only drc --out $(DRC_EXTRA_OUT)
+
 early-check: lane-place channelizer-synth
 	signoff run signoff/lane.toml --early $(LANE)/placed.def --out $(SIGNOFF_OUT)/lane.early
 	signoff run signoff/channelizer.toml --early $(BUILD)/channelizer/synth.v --out $(SIGNOFF_OUT)/channelizer.early
