@@ -1,6 +1,6 @@
 # hand-off of both levels to chip integration
-# The folder holds the delivered files and their manifest alone. The sessions that write the constraints keep their
-# work in work/, and the checks theirs in check/.
+# The folder holds the delivered files and their manifest alone. The sessions that write the constraints and the
+# Liberty views keep their work in work/, and the checks theirs in check/.
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CHECK := $(HANDOFF)/check
 HANDOFF_MODES := func shift
@@ -55,6 +55,34 @@ $(TOP_HANDOFF_SDC): $(HANDOFF_WORK)/%.sdc: $(TOP_SDC) $(call signoff_spefs,lane)
 	  RESULTS=$(HANDOFF_WORK)/channelizer SDC_FUNC=constraints/channelizer.func.sdc SDC_SHIFT=constraints/channelizer.shift.sdc \
 	  MODE=$(call run_mode,$*) CORNER=$(call run_corner,$*) HANDOFF_SDC=$@ HANDOFF_ARRIVALS=$(HANDOFF_WORK)/$*.arrivals)
 
+# Liberty views on the sign-off extractions
+# The flow's own views rest on its nominal extraction, because the top's layout reads the lane's views before any
+# sign-off run exists. The hand-off writes them again with the sign-off extraction of each corner, the top's on the
+# lane's hand-off views. The view sessions read the routed database and views.sdc from their results folder, so that
+# folder links both.
+HANDOFF_VIEWS := $(HANDOFF_WORK)/views
+HANDOFF_LANE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/lane/lane_$(corner).lib)
+HANDOFF_TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/channelizer/channelizer_$(corner).lib)
+HANDOFF_TOP_KIT := MACRO_LEFS="$(MACRO_LEFS) $(LANE)/lane.lef" LIBS_SLOW="$(LIBS_SLOW) $(HANDOFF_VIEWS)/lane/lane_slow.lib" \
+  LIBS_TYP="$(LIBS_TYP) $(HANDOFF_VIEWS)/lane/lane_typ.lib" LIBS_FAST="$(LIBS_FAST) $(HANDOFF_VIEWS)/lane/lane_fast.lib"
+
+$(HANDOFF_VIEWS)/lane/views.sdc: $(LANE)/views.sdc
+$(HANDOFF_VIEWS)/channelizer/views.sdc: $(TOP)/views.sdc
+$(HANDOFF_VIEWS)/lane/views.sdc $(HANDOFF_VIEWS)/channelizer/views.sdc:
+	@mkdir -p $(@D)
+	@ln -sf $(abspath $(<D)/final.odb) $(abspath $<) $(@D)
+
+$(HANDOFF_LANE_LIBS): $(HANDOFF_VIEWS)/lane/lane_%.lib: $(HANDOFF_VIEWS)/lane/views.sdc $(call signoff_spefs,lane) \
+  flow/lib/write_views.tcl
+	$(call handoff_session,$(HANDOFF_VIEWS),flow/lib/write_views.tcl,views_lane_$*,BLOCK=lane BLOCK_DIR=flow/lane \
+	  RESULTS=$(HANDOFF_VIEWS)/lane $(LANE_SESSION) VIEW=$* VIEW_SPEF=$(call signoff_spef,lane,$*))
+
+$(HANDOFF_TOP_LIBS): $(HANDOFF_VIEWS)/channelizer/channelizer_%.lib: $(HANDOFF_VIEWS)/channelizer/views.sdc \
+  $(HANDOFF_LANE_LIBS) $(call signoff_spefs,channelizer) flow/lib/write_views.tcl
+	$(call handoff_session,$(HANDOFF_VIEWS),flow/lib/write_views.tcl,views_channelizer_$*,BLOCK=channelizer \
+	  BLOCK_DIR=flow/channelizer RESULTS=$(HANDOFF_VIEWS)/channelizer SDC_FUNC=constraints/channelizer.func.sdc \
+	  SDC_SHIFT=constraints/channelizer.shift.sdc $(HANDOFF_TOP_KIT) VIEW=$* VIEW_SPEF=$(call signoff_spef,channelizer,$*))
+
 # reference registers and their clock arrivals, for timing on the Liberty views
 $(HANDOFF_WORK)/%_clock_arrivals.txt: $(HANDOFF_WORK)/%.func.slow.sdc $(HANDOFF_WORK)/%.func.typ.sdc $(HANDOFF_WORK)/%.func.fast.sdc \
   $(HANDOFF_WORK)/%.shift.slow.sdc $(HANDOFF_WORK)/%.shift.typ.sdc $(HANDOFF_WORK)/%.shift.fast.sdc
@@ -76,8 +104,8 @@ handoff_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(cor
   $(1)_clock_arrivals.txt $(1)_pin_order.csv
 
 # source of each delivered file: $(call handoff_sources,LEVEL,FOLDER)
-handoff_sources = $(2)/final.gds $(2)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib) $(2)/final.v \
-  $(call signoff_spefs,$(1)) $(foreach run,$(call handoff_runs,$(1)),$(HANDOFF_WORK)/$(run).sdc) \
+handoff_sources = $(2)/final.gds $(2)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(1)/$(1)_$(corner).lib) \
+  $(2)/final.v $(call signoff_spefs,$(1)) $(foreach run,$(call handoff_runs,$(1)),$(HANDOFF_WORK)/$(run).sdc) \
   $(HANDOFF_WORK)/$(1)_clock_arrivals.txt $(HANDOFF_WORK)/$(1)_pin_order.csv
 
 HANDOFF_FILES := $(call handoff_files,lane) $(call handoff_files,channelizer)

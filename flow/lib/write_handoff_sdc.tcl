@@ -1,27 +1,27 @@
-# record each helper call
-# The constraints source the helper themselves, so its proc is wrapped right after that source returns.
-set resolved {}
-proc record_helper {command code result op} {
-  if {![string match */signoff/sdc.tcl* $command]} {
-    return
-  }
-  if {[info commands ::helper_at_mean_arrival] ne ""} {
-    rename ::helper_at_mean_arrival {}
-  }
-  rename ::at_mean_arrival ::helper_at_mean_arrival
-  proc ::at_mean_arrival {clock} {
-    set words [::helper_at_mean_arrival $clock]
-    lappend ::resolved $clock $words
-    return $words
-  }
-}
-trace add execution source leave record_helper
-
 source flow/lib/flat_session.tcl
 
-trace remove execution source leave record_helper
-if {![llength $resolved]} {
-  error "$sdc made no at_mean_arrival call"
+# the helper's answer for each clock the constraints pass to it
+# A call may spell the clock with a loop variable (rx${port}_clk), so such a name stands for every clock it matches.
+set source_file [open $sdc]
+set text [read $source_file]
+close $source_file
+set calls [regexp -all -inline {\[at_mean_arrival\s+([^]\s]+)\]} $text]
+if {![llength $calls]} {
+  error "$sdc makes no at_mean_arrival call"
+}
+set clock_names [lsort -dictionary [lmap clock [all_clocks] {get_full_name $clock}]]
+set resolved {}
+foreach {call name} $calls {
+  set pattern [regsub -all {\$(\{\w+\}|\w+)} $name *]
+  set matched [lsearch -all -inline -glob $clock_names $pattern]
+  if {![llength $matched]} {
+    error "$sdc calls at_mean_arrival $name, which names no clock"
+  }
+  foreach clock $matched {
+    if {![dict exists $resolved $clock]} {
+      dict set resolved $clock [at_mean_arrival $clock]
+    }
+  }
 }
 
 # resolved words and the latency of each reference register
@@ -45,9 +45,6 @@ foreach {clock words} $resolved {
     }
     set plain [list -clock $clock -reference_pin $pin_name]
   }
-  if {[dict exists $arrivals $clock] && [dict get $arrivals $clock] ne $plain} {
-    error "at_mean_arrival $clock resolved twice to different words"
-  }
   dict set arrivals $clock $plain
   lappend lines [format "%-6s %-5s %-10s %10s %10s  %s" $mode $corner $clock $early $late $pin_name]
 }
@@ -58,9 +55,6 @@ puts [join $lines \n]
 
 # same constraints with the resolved words
 # Every call must have the form [at_mean_arrival CLOCK], so that each can be put back as a lookup.
-set source_file [open $sdc]
-set text [read $source_file]
-close $source_file
 set helper_line {\n[ \t]*source[ \t]+\S*signoff/sdc\.tcl[ \t]*\n}
 set table "\n# the register nearest each clock's mean arrival on the routed $block_name, $corner corner\n"
 dict for {clock plain} $arrivals {

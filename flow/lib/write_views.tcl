@@ -19,6 +19,6 @@ if {$::env(VIEW) eq "lef"} {
   set ::clock_tree_built 1
   read_sdc $results/views.sdc
   propagate_clocks
-  read_spef $results/final.spef
+  read_spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$results/final.spef"}]
   write_timing_model -library_name ${block_name}_$::env(VIEW) $results/${block_name}_$::env(VIEW).lib
 }
