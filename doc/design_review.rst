@@ -2,10 +2,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked from the requirements and the plan alone. A second review of the
-plan followed the same rule. Each finding below was shown with a failing
-case. The fix is in the specification unless the row says otherwise.
+Each finding below is a fault, in the plan or in the block as built, shown with a failing case. The first two
+tables hold the findings on the plan, before design work; the last two hold those raised on the routed block at
+closure and at hand-off. The fix is in the specification unless the row says otherwise, and every figure names the
+run in ``runs/`` that made it.
 
 First review
 ============
@@ -35,9 +35,10 @@ R5    SEC-DED corrects but never scrubs and counts reads,    medium    A correct
       so one upset saturates a counter in 30 ms and a                  slot. Single events count once because of the
       second upset in the word goes unseen.                            write-back, double events once per address. An
                                                                        injection mask flips chosen bits at load.
-R6    The 0.7 ns core skew has no share for OCV; 3.5 ns of   medium    Top core registers are fed from below the centre       ``make clock-skew``, run T2: 0.615
-      trunk and lane tree give 0.34 ns of skew from                    split. Insertion is aimed at 3.5 ns and the skew is    ns and 3.50 ns slow, 0.211 ns and
-      derates alone.                                                   split 0.25 OCV, 0.2 lane, 0.15 matching, 0.1 margin.   1.55 ns fast; lane alone 0.187 ns
+R6    The 0.7 ns core skew has no share for OCV; 3.5 ns of   medium    Top core registers are fed from below the centre       ``make clock-skew`` on sign-off's
+      trunk and lane tree give 0.34 ns of skew from                    split. Insertion is aimed at 3.5 ns and the skew is    extraction, run P2: 0.490 ns and
+      derates alone.                                                   split 0.25 OCV, 0.2 lane, 0.15 matching, 0.1 margin.   3.83 ns slow, 0.250 ns and 1.76 ns
+                                                                                                                              fast; lane alone 0.187 ns
 R7    A 60 um south band cannot carry the output switch:     medium    The south band is sized from its wiring, with the      global routes of runs T1 and T2:
       136 bits of lane output plus selects and scan take               lane-output buses kept to 40% of the Metal3 and        no overflow at 75.6 um; detailed
       53% of its tracks.                                               Metal5 tracks (75.6 um at the first synthesis).        route of T2 with no violation
@@ -75,4 +76,49 @@ S5    A core-domain APB access during a core reset can hang  high      Soft-rese
       can never start.                                                 ``apb_pslverr``.
 S6    A pending ECC repair can overwrite a newly loaded      medium    The held correction is discarded when the datapath     bench run ``test=coef_errors``
       coefficient after a stop and reload.                             stops or any coefficient is loaded.
+====  =====================================================  ========  =====================================================  ====================================
+
+Closure findings
+================
+
+====  =====================================================  ========  =====================================================  ====================================
+ID    Failing case                                           Severity  Fix                                                    Covering test or run
+====  =====================================================  ========  =====================================================  ====================================
+C1    The lane's mutant item stood at 25 of 30 against 26    medium    The lane's outputs are zero while ``out_valid`` is     the lane's mutant check in the main
+      (run L2). A lane output bit set while ``out_valid``              low, a rule of its interface that the top asserts at   bench, runs M3 and P2: 26 of 30
+      is low passed every run, because the top's output                every lane instance's ports in every cycle. The FFT    and 14 of 20
+      switch masks it and no run looked at the lane's                  saturation bound is in the specification; no legal
+      ports.                                                           input reaches it.
+C2    The flat core skew was 0.697 ns against 0.7 ns at      high      A routed clock match measures the groups on the open   the clock group report of the route
+      the slow corner with maximum RC (run S2), with the               tool's extraction of the routed layout and buffers     stage, and ``make clock-skew`` on
+      top's group over lane 2 0.25 ns early: its tap's tree            the feed of an early group (run C2).                   sign-off's extraction, run P2:
+      was matched on estimates that the extraction does                                                                       0.490 ns slow, 0.250 ns fast
+      not bear out.
+C3    The hold exception into the synchronizers' first       medium    A script proves on the stitched netlists that every    ``make sync-exception-check``, run
+      stages in shift is inside one clock and had no proof:            excepted pin is a scan flop's ``D`` whose scan enable  X1 (42 pins), and run P2
+      a synchronizer whose scan enable were not ``scan_en``            is ``scan_en`` through buffers and its scan input is
+      would capture an untimed path.                                   driven.
+C4    The grid builder reported vias it could not make:      low       No change to the grid: run P2's record shows each      grid and ir of the sign-off runs,
+      two TopMetal1 to TopMetal2 vias at strap ends in the             stripe's connections, and why the two top vias         run P2
+      top's channels (and Metal4 to TopMetal1 vias over                cannot stand (0.33 um of overlap).
+      the lane's east history macro).
+====  =====================================================  ========  =====================================================  ====================================
+
+Hand-off findings
+=================
+
+====  =====================================================  ========  =====================================================  ====================================
+ID    Failing case                                           Severity  Fix                                                    Covering test or run
+====  =====================================================  ========  =====================================================  ====================================
+H1    The hand-off SDCs sourced the sign-off command's       high      The hand-off SDCs are written from the final layout    ``make handoff-check``: port slack
+      helper from its install folder, which chip                       with the reference pins or latencies that the helper   under the committed and the
+      integration does not have, so neither mode could be              resolved, as plain SDC.                                hand-off SDCs, run P2: 0.0 ps apart
+      read.
+H2    The hand-off carried only a nominal extraction of the  medium    The extractions at each RC corner that sign-off and    the hand-off manifest, run P2
+      top, while sign-off and the flat checks time the                 the flat checks read go into the hand-off, for both
+      slow corner with maximum RC and the fast one with                levels.
+      minimum RC.
+H3    The kit's extra DRC rules never ran on the top: the    medium    One run of the extra rules on the release GDS of the   run D1: 862 rules, 0 markers
+      configuration leaves them out, as sign-off does at               top, with its own folder and time limit.
+      a release over 10,000 cells.
 ====  =====================================================  ========  =====================================================  ====================================

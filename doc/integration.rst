@@ -4,37 +4,132 @@ Integration notes
 
 The channelizer sits between the converter-interface block along its north edge and the subchannel router along its
 south edge. The processor carries two of them, one per polarization. Ports and registers are in
-``doc/interface.rst``. This note covers what the level above needs to place, connect and time the block.
+``doc/interface.rst``. This note covers what the level above needs to place, connect, power and time the block.
+Figures name the run in ``runs/`` that made them; run P2 is the release run.
 
 Outline and pins
 ================
 
-The block is a strip of 4,574.88 x 1,134.00 um (run T1 in ``runs/``). Signal pins are on Metal4 along the north and
-south edges and on Metal3 along the west edge. Power enters on TopMetal2, which the block uses for power alone.
+The block is a strip of 4,574.88 x 1,134.00 um (5.188 mm2, aspect ratio 4.03), with four lane partitions of
+1,127.04 x 903.42 um in one row between a north and a south band. Signal pins are on Metal4 along the north and south
+edges and on Metal3 along the west edge. The east edge has no pins.
 
-=======================================  =====  ===================================================
-Pins                                     Edge   Position
-=======================================  =====  ===================================================
-``rxP_clk``, ``beamP_*``                 north  centred over lane ``P``: 565.92, 1,712.64 and 2,859.36
-                                                um from the west edge for ``P`` = 0, 1, 2
-``chanP_*``                              south  centred under lane ``P``, at the same offsets
-``core_clk``, ``rst_n``, ``apb_*``       west   within the north band
-``test_mode``, ``scan_en``, ``scan_*``   west   within the south band
-=======================================  =====  ===================================================
+=======================================  =====  =====  ===================================================
+Pins                                     Edge   Layer  Position
+=======================================  =====  =====  ===================================================
+``rxP_clk``, ``beamP_*``                 north  M4     centred over lane ``P``: 565.92, 1,712.64 and 2,859.36
+                                                       um from the west edge for ``P`` = 0, 1, 2
+``chanP_*``                              south  M4     centred under lane ``P``, at the same offsets
+``core_clk``, ``rst_n``, ``apb_*``       west   M3     within the north band
+``test_mode``, ``scan_en``, ``scan_*``   west   M3     within the south band
+=======================================  =====  =====  ===================================================
 
-The beam pins stand where this block takes the converter-interface block's ports to be, centred over lanes 0 to 2.
-The pin-order file is the agreement with that neighbour: ``make channelizer-pin-order`` writes
-``build/channelizer/pin_order.csv`` from the placed layout, one row a pin with its edge, its offset from the west or
-south end of that edge, and its layer. The floorplan check (``flow/channelizer/check_floorplan.tcl``) holds each
-group over its lane.
+The beam pins stand where this block takes the converter-interface block's ports to be. The pin-order file
+(``channelizer_pin_order.csv`` in the hand-off) is the agreement with that neighbour: one row a pin, with its edge,
+its offset from the west or south end of that edge, and its layer. The floorplan check
+(``flow/channelizer/check_floorplan.tcl``) holds each group over its lane.
+
+Keep-outs
+---------
+
+The block's abstract closes every signal layer up to TopMetal1 over the whole die, so the level above routes nothing
+across it. Inside, each lane's abstract closes Metal1 to TopMetal1 over the lane, and the top's own signals use the
+bands and the 19.68 um channels between the lanes. TopMetal2 carries power alone.
+
+Power
+=====
+
+The supplies are ``VDD`` (1.2 V) and ``VSS``. Each is brought out as 30 straps on TopMetal2, 4.0 um wide and
+37.8 um apart, which run the whole width of the block from x = 3.84 um to 4,571.04 um; they are the block's supply
+pins. TopMetal2 is the kit's top layer and the abstract closes the layers below it, so the level above joins the
+straps at their west and east ends with its own TopMetal2, or lands its supply on them from the straps' length.
+Inside, TopMetal1 straps every 20 rows take the bands' rails up, and cross the lanes' TopMetal1 supply pins. The
+coefficient SRAM has a Metal5 grid of its own joined to TopMetal1.
+
+The static IR-drop limit of 3% per rail is shared out between the levels, because their drops add:
+
+===========  ======  ==========================================  ==========================================
+Level        Share   Drop, run P2                                Fed at
+===========  ======  ==========================================  ==========================================
+lane         2%      VDD 0.025%, VSS 0.022%                                its 52 TopMetal1 pin shapes per rail
+top          1%      VDD 0.152%, VSS 0.167%                                 the 30 TopMetal2 straps per rail
+chip         0%      the rest is not budgeted here               the level above
+===========  ======  ==========================================  ==========================================
+
+No bump map is given, so each level is fed over all of its supply pins (``[power]`` sources are not set). The level
+above must keep its own drop up to these straps out of the 3%.
+
+Power on the workload run (``test=workload``, func, typical corner, activity from the bench without cell delays, so
+glitch power is left out) was 56.8 mW for a lane alone and 279.0 mW for the whole block, of which the SRAMs and the lanes take 229.8 mW
+(run P2).
 
 Clocks and resets
 =================
 
-``core_clk`` (137.5 MHz) is the reference clock of the block. ``rx0_clk`` to ``rx2_clk`` (68.75 MHz) are recovered per
-link and are asynchronous to the core clock and to each other. ``apb_pclk`` (25 MHz) is asynchronous too. In scan shift
-``test_mode`` selects ``core_clk`` for every domain. ``rst_n`` and ``apb_presetn`` may be asserted at any time and are
-released through the block's own synchronizers.
+``core_clk`` (137.5 MHz) is the reference clock of the block. ``rx0_clk`` to ``rx2_clk`` (68.75 MHz) are recovered
+per link and are asynchronous to the core clock and to each other. ``apb_pclk`` (25 MHz) is asynchronous too. In
+scan shift ``test_mode`` selects ``core_clk`` for every domain.
+
+The core clock reaches the registers through a trunk of placed buffers from the west pin to a balanced split, with
+one branch into each lane and a tap beside it for the top's registers over and under that lane. The rx and APB clocks
+each have a tree of their own behind their clock mux. Latency from the pin to the registers, flat, on the sign-off
+extraction (run P2):
+
+===========================  ==========================  ==========================  ==========================
+Clock (ns)                   slow, max RC: mean (max)    fast, min RC: mean (max)    skew slow / fast
+===========================  ==========================  ==========================  ==========================
+``core_clk``                 3.552 (3.833)               1.580 (1.759)               0.490 / 0.250
+``rx0_clk``                  1.122 (1.191)               0.465 (0.496)               0.084 / 0.038
+``rx1_clk``                  1.143 (1.211)               0.468 (0.496)               0.089 / 0.032
+``rx2_clk``                  1.158 (1.226)               0.479 (0.509)               0.082 / 0.033
+``apb_pclk``                 1.060 (1.117)               0.440 (0.465)               0.038 / 0.016
+===========================  ==========================  ==========================  ==========================
+
+The timing views carry these latencies, so the level above balances its own clocks against the views rather than
+against the pins.
+
+Every reset is asserted asynchronously and released through a two-stage synchronizer in each domain it reaches. Both
+pins may be asserted at any time. No port accepts a transfer while the logic behind it is in reset.
+
+===================  ========================================================  ==========================================
+Reset                What it resets                                            Seen at the ports
+===================  ========================================================  ==========================================
+``rst_n``            the core domain, every rx domain, every lane, the core     streams go invalid; beam samples are
+                     side of the APB crossing                                   discarded; a core register access
+                                                                                completes with ``apb_pslverr``
+``apb_presetn``      the APB domain alone, ``RESET_CTRL`` included              ``apb_pready`` is held low
+core soft reset      as ``rst_n``, by ``RESET_CTRL`` bit 0                      as for ``rst_n``
+link soft reset P    elastic buffer ``P``, both sides, by ``RESET_CTRL`` bit    port ``P``'s samples are discarded; the
+                     ``P + 1``                                                  port is readmitted at a frame marker
+===================  ========================================================  ==========================================
+
+The coefficient SRAM keeps its contents through every reset, so a reset needs no reload.
+
+Scan
+====
+
+There are eight chains. Chains 0 to 3 hold the top's own registers and chains 4 to 7 run through lanes 0 to 3, each
+through both of its lane's chains. A chain changes clock domain only through a lockup latch (``sg13g2_dllrq_1``, open
+while its clock is low), and never ends on a synchronizer's first stage.
+
+=======  ================================  ==================================  ============================
+Chain    Ports                             Cells, run P2                       Lockup latches
+=======  ================================  ==================================  ============================
+0        ``scan_in[0]``, ``scan_out[0]``   1,134 flops: APB, rx0, core         2 (APB to rx0, rx0 to core)
+1        ``scan_in[1]``, ``scan_out[1]``   1,134 flops: rx1, core              1
+2        ``scan_in[2]``, ``scan_out[2]``   1,134 flops: rx2, core              1
+3        ``scan_in[3]``, ``scan_out[3]``   1,132 flops: core                   0
+4 to 7   ``scan_in[4..7]``,                3,505 flops each, through both      0
+         ``scan_out[4..7]``                chains of lane 0 to 3 (1,753 and
+                                           1,752 flops)
+=======  ================================  ==================================  ============================
+
+Shift set-up: hold ``test_mode`` at 1 (every domain then runs on ``core_clk``, the reset synchronizers are bypassed
+and the SRAMs are disabled), hold ``rst_n`` and ``apb_presetn`` high, set ``scan_en`` to 1, and shift at up to 25 MHz
+(the shift mode is signed off at a 40 ns period). Capture cycles, with ``scan_en`` at 0 and ``test_mode`` at 1, are
+not a signed-off mode of this block. The soft resets are scan cells, so in ``test_mode`` they reset nothing.
+``make channelizer-scan-check`` traces every chain of the routed netlist and shifts a pattern through it in
+simulation.
 
 Constraints
 ===========
@@ -51,33 +146,83 @@ Port budgets count from the mean clock arrival at the block's port registers. Be
 edge at their rx clock pin. The driver of every input is taken as ``sg13g2_buf_4`` and the load of every output as
 20 fF.
 
-Clock latency
-=============
+The committed constraints take the reference of each port budget from a helper of the sign-off tools
+(``at_mean_arrival``), which the level above does not have. The hand-off constraints are the committed ones with every
+such call replaced by the clock and the register nearest that clock's mean arrival (``-reference_pin``), as the helper
+resolved them on the routed level with the sign-off extraction of the corner. The reference register can differ by
+corner, so there is one file for each mode and corner (``LEVEL.MODE.CORNER.sdc``). Timed flat on the routed netlists
+and the sign-off extractions, they give every port the same worst setup and hold slack as the committed constraints
+(``make handoff-check``; 0.0 ps apart on every port, in both modes at the three corners, in run P2). They are valid
+only with the delivered netlists and extractions of both levels: the top's ``core_clk`` reference register lies inside
+a lane.
 
-The core clock reaches the block's registers about 3.5 ns after the pin at the slow corner and 1.55 ns at the fast
-corner (run T2 in ``runs/``), through a trunk of placed buffers with no tree in front of it. The rx and APB clocks
-reach their registers 1.0 to 1.2 ns after their pins at the slow corner. The timing views carry these latencies, so
-the level above balances its own clocks against the views rather than against the pins.
+A timing view has no pin inside the block. On the views a budget that counts from a reference register therefore
+counts from the clock pin, moved by that register's arrival in ``LEVEL_clock_arrivals.txt``: the late arrival for an
+input's -max and an output's -min check, the early one for the others. Clocks must be propagated for the views'
+latency to count. The Gray pointer bounds and the shift-mode synchronizer exception name cells inside the block and
+do not apply to the views.
 
 Views
 =====
 
-``make handoff`` gathers the hand-off views in ``build/handoff``.
+``make handoff`` gathers the hand-off of both levels in ``build/handoff`` and lists every file with its size and
+sha256 in ``manifest.txt``. It needs the sign-off runs of both levels on the current layouts (``make -k signoff``)
+and stops with a message when an extraction is missing or older than its layout. In the table ``LEVEL`` is
+``channelizer`` or ``lane``.
 
-=============================  ===================================================================================
-File                           Contents
-=============================  ===================================================================================
-``channelizer.gds``            the routed block with fill, the lanes, cells and SRAMs merged in
-``channelizer.lef``            abstract, with every layer up to TopMetal1 closed over the die and the supply pins
-                               on TopMetal2
-``channelizer_slow.lib``       timing view at 1.08 V and 125 C, and likewise ``_typ`` and ``_fast``, each written in
-                               a session of its own from the routed layout and its extraction
-``channelizer.v``              routed netlist, with the lanes as instances of ``lane``
-``lane.v``, ``lane.spef``      the lane's routed netlist and extraction, for flat timing of the level above
-``channelizer.spef``           the block's own extraction, nominal
-``channelizer.*.sdc``          the constraints of both modes, as above
-``pin_order.csv``              the pin-order file
-=============================  ===================================================================================
+===============================================  ===================================================================
+File                                             Contents
+===============================================  ===================================================================
+``LEVEL.gds``                                    the routed level with fill, cells and SRAMs, and at the top the
+                                                 lanes, merged in
+``LEVEL.lef``                                    abstract, with the signal layers closed over the die
+``LEVEL_slow.lib``, ``_typ``, ``_fast``          timing views at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
+``LEVEL.v``                                      routed netlist; the top's holds the lanes as instances of ``lane``
+``LEVEL_maxrc_slow.spef``, ``_nominal_typ``,     the sign-off extractions, for flat timing of the level above
+``_minrc_fast``
+``LEVEL.MODE.CORNER.sdc``                        stand-alone constraints of each mode (func, shift) and corner
+``LEVEL_clock_arrivals.txt``                     reference register of each clock with its early and late arrival
+``LEVEL_pin_order.csv``                          pin-order file, from the placed layout
+===============================================  ===================================================================
 
-The timing views are written from the functional constraints without their driving cells, so that the clock pin's
-driver is not counted into every arc.
+Each timing view is written in a session of its own from the routed layout and the sign-off extraction of its corner
+(maximum RC at slow, nominal at typical, minimum RC at fast), from the functional constraints without their driving
+cells, so that the clock pin's driver is not counted into every arc. The top's views are written on the lane's
+hand-off views. The SRAM's Liberty has its own tables at every corner (its fast view is characterized at -55 C, not
+-40 C), and no port-to-port arc of either level passes through an SRAM in func mode, so no arc of the views rests on
+a typical-only or abstract SRAM model.
+
+Accuracy of the views
+---------------------
+
+The read-back (``make handoff-readback``) times each view in a wrapper under the hand-off constraints, as the level
+above would, and compares every port group with the flat timing. In func mode at the three corners the views differed
+from flat timing by these amounts in run P2 (positive means more slack on the views):
+
+=====================================  =================  =================
+Ports                                  Setup (ps)         Hold (ps)
+=====================================  =================  =================
+lane sample and coefficient inputs     +1.5 to +2.5       -1.7 to -2.8
+lane outputs                           -16 to -56         -19 to -30
+lane scan                              -16 to -56         -1.7 to -2.8
+beam inputs                            +1.6 to +6.7       -1.7 to -7.4
+stream outputs                         -52 to -113        -64 to -174
+APB inputs                             +14 to +18         -17 to -22
+APB outputs                            -55 to -106        -17 to -74
+=====================================  =================  =================
+
+The stream and APB outputs read pessimistic on the views, and the cause is not found. The reset inputs, which the
+constraints bound with ``set_max_delay -ignore_clock_latency``, show more setup slack on the views than flat, because
+a view folds the clock latency into its setup arcs. The views must not be used to sign off the reset paths. The views
+model func mode only: shift mode and the reset paths are timed flat with the routed netlists and extractions.
+
+Do not
+======
+
+- Load coefficients while the datapath runs: a load with ``CTRL.run`` at 1 is refused with ``apb_pslverr`` and
+  writes nothing.
+- Route signals over the block, or use its TopMetal2 for anything but ``VDD`` and ``VSS``.
+- Tie ``test_mode`` or ``scan_en`` high in mission mode, or change ``test_mode`` while the block runs: it switches
+  the clock muxes and bypasses the reset synchronizers.
+- Time the block from its Liberty views alone in shift mode, or for the reset paths (above).
+- Use the hand-off constraints with other netlists or extractions than the delivered ones.

@@ -531,7 +531,13 @@ their shortest and longest clock tree paths. The flow then adds buffers ahead
 of a lane's last buffer or ahead of a tap until the mean clock arrival of each
 lane and of each group of top registers is within half a buffer (0.094 ns at
 the slow corner) of the latest of them at the start
-(``flow/channelizer/clock.tcl``).
+(``flow/channelizer/clock.tcl``). It matches again on global routes, and once
+more on the routed layout, where each group is measured on an extraction by the
+same extractor as sign-off's and a group early of the lanes' mean by more than
+half a buffer gets buffers ahead of its tap (``flow/channelizer/eco_clock.tcl``).
+The top's groups aim 0.06 ns later than the lanes there, because the lanes'
+views come from their own nominal extraction. The groups must then lie within
+0.1 ns of their aims.
 
 ==============================  ===========  =======================================
 Item                            Budget       Derivation

@@ -21,6 +21,14 @@ S1     10c7a21  channelizer  sign-off       +0.021    0    -0.0005     0        
                                                                                  run   shift hold missed by 0.5 ps
 S2     d1ee1cc  channelizer  sign-off       +0.433    0    +0.069      0         0     5,144,677 um2 core, 89.3% with the
                                                                                        lanes; SIGNOFF OPEN (levels)
+C2     d1ee1cc  channelizer  routed match   +0.433    0    +0.069      0         none  arrivals by clock group; flat skew
+                                                                                       0.697 ns before, 0.490 ns after
+P1     2f12438  both         sign-off       +0.433    0    +0.069      0         0     lane SIGNOFF PASS; top FAIL on record
+                                                                                       alone (aspect-ratio figure unrecorded)
+P2     7a1e8fb  both         sign-off,      +0.433    0    +0.069      0         0     SIGNOFF PASS at both levels; every
+                             hand-off                                                  project check passes; release 1.0
+D1     2f12438  channelizer  extra DRC      --        --   --          --        0     862 rules with the kit's extra ones,
+                                                                                       80 minutes
 =====  =======  ===========  =============  ========  ===  ==========  ========  ====  =====================================
 
 Function
@@ -32,7 +40,14 @@ Run    Commit   Level        Check                Result
 B1     75171e3  both         lock, design, bench  passed; 12 runs, 2.0 cycles per sample
 M1     2946ee4  channelizer  mutants              27 of 30 overall, 12 of 20 in control logic: failed (bar 14)
 M2     ab53581  channelizer  mutants              28 of 30 overall, 15 of 20 in control logic: passed
+M3     4355e3f  both         mutants              lane 26 of 30 and 14 of 20 with the lane output assertion:
+                                                  passed; top 29 of 30 and 15 of 20
+X1     1776dec  channelizer  shift exception      42 excepted pins, each a scan flop enabled by ``scan_en``:
+                                                  passed; ten broken copies fail
 =====  =======  ===========  ===================  ============================================================
 
 Records: ``L1_lane_first_placement.rst``, ``T1_top_first_placement.rst``, ``B1_bench_and_mutants.rst`` (B1, M1
-and M2), ``L2_lane_routed_signoff.rst``, ``T2_top_routed.rst``, ``S1_top_signoff.rst`` and ``S2_top_signoff.rst``.
+and M2), ``L2_lane_routed_signoff.rst``, ``T2_top_routed.rst``, ``S1_top_signoff.rst``, ``S2_top_signoff.rst``,
+``M3_lane_mutants.rst``, ``X1_shift_exception_proof.rst``, ``C2_clock_groups.rst``, ``P1_first_full_signoff.rst``,
+``P2_release.rst`` and ``D1_top_drc_extra_rules.rst``. ``signoff.csv`` holds the main figures that the sign-off
+command writes with ``--record``.
