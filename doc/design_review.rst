@@ -111,7 +111,7 @@ Hand-off findings
 ID    Failing case                                           Severity  Fix                                                    Covering test or run
 ====  =====================================================  ========  =====================================================  ====================================
 H1    The hand-off SDCs sourced the sign-off command's       high      The hand-off SDCs are written from the final layout    ``make handoff-check``: port slack
-      helper from its install folder, which chip                       with the reference pins or latencies that the helper   under the committed and the
+      SDC procedures from its install folder, which chip               with the reference pins that those procedures          under the committed and the
       integration does not have, so neither mode could be              resolved, as plain SDC.                                hand-off SDCs, run P2: 0.0 ps apart
       read.
 H2    The hand-off carried only a nominal extraction of the  medium    The extractions at each RC corner that sign-off and    the hand-off manifest, run P2

@@ -146,9 +146,9 @@ Port budgets count from the mean clock arrival at the block's port registers. Be
 edge at their rx clock pin. The driver of every input is taken as ``sg13g2_buf_4`` and the load of every output as
 20 fF.
 
-The committed constraints take the reference of each port budget from a helper of the sign-off tools
+The committed constraints take the reference of each port budget from an SDC procedure of the sign-off tools
 (``at_mean_arrival``), which the level above does not have. The hand-off constraints are the committed ones with every
-such call replaced by the clock and the register nearest that clock's mean arrival (``-reference_pin``), as the helper
+such call replaced by the clock and the register nearest that clock's mean arrival (``-reference_pin``), as the procedure
 resolved them on the routed level with the sign-off extraction of the corner. The reference register can differ by
 corner, so there is one file for each mode and corner (``LEVEL.MODE.CORNER.sdc``). Timed flat on the routed netlists
 and the sign-off extractions, they give every port the same worst setup and hold slack as the committed constraints

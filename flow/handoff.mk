@@ -40,7 +40,7 @@ define handoff_session
 	@! grep -E "$(CONSTRAINT_FAULTS)" $(1)/logs/$(3).log || { echo "hand-off: $(3): constraint fault"; exit 1; }
 endef
 
-# stand-alone constraints, one file a mode and corner, with what the sign-off helper resolved on the routed level
+# stand-alone constraints, one file a mode and corner, with what the sign-off command's SDC procedures resolved on the routed level
 LANE_HANDOFF_SDC := $(foreach run,$(call handoff_runs,lane),$(HANDOFF_WORK)/$(run).sdc)
 TOP_HANDOFF_SDC := $(foreach run,$(call handoff_runs,channelizer),$(HANDOFF_WORK)/$(run).sdc)
 

@@ -1,6 +1,6 @@
 source flow/lib/flat_session.tcl
 
-# the helper's answer for each clock the constraints pass to it
+# the answer of at_mean_arrival for each clock the constraints pass to it
 # A call may spell the clock with a loop variable (rx${port}_clk), so such a name stands for every clock it matches.
 set source_file [open $sdc]
 set text [read $source_file]
@@ -55,14 +55,14 @@ puts [join $lines \n]
 
 # same constraints with the resolved words
 # Every call must have the form [at_mean_arrival CLOCK], so that each can be put back as a lookup.
-set helper_line {\n[ \t]*source[ \t]+\S*signoff/sdc\.tcl[ \t]*\n}
+set procedure_source {\n[ \t]*source[ \t]+\S*signoff/sdc\.tcl[ \t]*\n}
 set table "\n# the register nearest each clock's mean arrival on the routed $block_name, $corner corner\n"
 dict for {clock plain} $arrivals {
   append table "set mean_arrival($clock) [list $plain]\n"
 }
-set found [regexp -all -indices -inline $helper_line $text]
+set found [regexp -all -indices -inline $procedure_source $text]
 if {[llength $found] != 1} {
-  error "$sdc does not source the sign-off helper on a line of its own, once"
+  error "$sdc does not source the sign-off command's SDC procedures on a line of its own, once"
 }
 set text [string replace $text {*}[lindex $found 0] $table]
 regsub -all {\[at_mean_arrival\s+([^]\s]+)\]} $text {$mean_arrival(\1)} text
