@@ -8,7 +8,9 @@ and every project check ran on the result. ``make -k signoff`` took 80 minutes (
 
 Release 1.0 contains the RTL frozen at ``537d5ae`` with the lane output assertion (run M3), both levels' layouts
 with the routed clock match (run C2), the sign-off configurations and locked limits, and the hand-off of both levels.
-Commits after ``7a1e8fb`` change documents and run records only.
+Commits after ``7a1e8fb`` change documents, run records and the wording of the hand-off
+scripts' comments and messages; ``make handoff`` and ``make -k handoff-check`` on P2's layout gave the same 34 files
+and the same 12 passing comparisons after that change.
 
 Verdicts
 ========
