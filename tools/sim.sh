@@ -11,6 +11,8 @@ import json, os, sys
 design = json.load(open(sys.argv[1]))
 sram = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
 lines = ["+define+FUNCTIONAL", f"{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v", f"{sram}/RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
+cells = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog")
+lines += [f"{cells}/sg13g2_udp.v", f"{cells}/sg13g2_stdcell.v"]
 lines += design["files"] + design["bench"]["files"]
 open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 PY
