@@ -23,7 +23,8 @@
     "rtl/lane_history.sv",
     "rtl/polyphase_filter.sv",
     "rtl/reorder_buffer.sv",
-    "rtl/fft_stage.sv"
+    "rtl/fft_stage.sv",
+    "rtl/clock_gate.sv"
   ],
   "inc": [],
   "clocks": [

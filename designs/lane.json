@@ -10,7 +10,8 @@
     "rtl/reorder_buffer.sv",
     "rtl/reset_sync.sv",
     "rtl/fft_stage.sv",
-    "rtl/sram_64x64.sv"
+    "rtl/sram_64x64.sv",
+    "rtl/clock_gate.sv"
   ],
   "inc": [],
   "clocks": [

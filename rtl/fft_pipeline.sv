@@ -1,5 +1,6 @@
 module fft_pipeline (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        phase,
   input  logic [4:0]  branch,
   input  logic [15:0] x_i,
@@ -28,6 +29,7 @@ module fft_pipeline (
       .STAGE(s)
     ) u_stage (
       .clk(clk),
+      .scan_en(scan_en),
       .phase(phase),
       .index(index),
       .x_i(data_i[s]),

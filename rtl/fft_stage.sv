@@ -2,6 +2,7 @@ module fft_stage #(
   parameter int STAGE = 0
 ) (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               phase,
   input  logic [4:0]         index,
   input  logic signed [15:0] x_i,
@@ -12,10 +13,11 @@ module fft_stage #(
 
   localparam int SPAN = 16 >> STAGE;
 
-  logic               second;
-  logic               first_slot;
-  logic signed [16:0] line_i [SPAN];
-  logic signed [16:0] line_q [SPAN];
+  logic            second;
+  logic            first_slot;
+  logic [SPAN-1:0] line_clk;
+  logic            sum_clk;
+  logic            out_clk;
   logic signed [16:0] head_i;
   logic signed [16:0] head_q;
   logic signed [16:0] difference_i;
@@ -38,8 +40,8 @@ module fft_stage #(
 
   // pairs sit SPAN slots apart, x arrives in the second cycle of its slot
   assign second = index[4 - STAGE];
-  assign head_i = line_i[SPAN-1];
-  assign head_q = line_q[SPAN-1];
+  assign head_i = g_line[SPAN-1].entry_i;
+  assign head_q = g_line[SPAN-1].entry_q;
 
   // butterfly
   assign difference_i = head_i - 17'(x_i);
@@ -47,18 +49,53 @@ module fft_stage #(
   assign total_i = head_i + 17'(x_i) + 17'sd1;
   assign total_q = head_q + 17'(x_q) + 17'sd1;
 
-  always_ff @(posedge clk) begin
-    if (phase) begin
-      line_i[0] <= second ? difference_i : 17'(x_i);
-      line_q[0] <= second ? difference_q : 17'(x_q);
-      for (int k = 1; k < SPAN; k++) begin
-        line_i[k] <= line_i[k-1];
-        line_q[k] <= line_q[k-1];
+  // Every register below loads only in the strobe cycle, so its clock is gated by the strobe. No gate drives more
+  // than 64 flip-flops, which one driver and eight leaf buffers of eight can clock.
+  for (genvar k = 0; k < SPAN; k++) begin : g_line_gate
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(phase),
+      .test_enable(scan_en),
+      .gated_clk(line_clk[k])
+    );
+  end
+
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(phase),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  clock_gate u_out_gate (
+    .clk(clk),
+    .enable(phase),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  // delay line
+  for (genvar k = 0; k < SPAN; k++) begin : g_line
+    logic signed [16:0] entry_i;
+    logic signed [16:0] entry_q;
+
+    if (k == 0) begin : g_first
+      always_ff @(posedge line_clk[0]) begin
+        entry_i <= second ? difference_i : 17'(x_i);
+        entry_q <= second ? difference_q : 17'(x_q);
       end
-      sum_i <= 16'(total_i >>> 1);
-      sum_q <= 16'(total_q >>> 1);
-      first_slot <= !second;
+    end else begin : g_next
+      always_ff @(posedge line_clk[k]) begin
+        entry_i <= g_line[k-1].entry_i;
+        entry_q <= g_line[k-1].entry_q;
+      end
     end
+  end
+
+  always_ff @(posedge sum_clk) begin
+    sum_i <= 16'(total_i >>> 1);
+    sum_q <= 16'(total_q >>> 1);
+    first_slot <= !second;
   end
 
   // twiddle of the difference leaving the line
@@ -185,11 +222,18 @@ module fft_stage #(
     assign lift_i = (minus_j ? 18'(head_q) : 18'(head_i)) + 18'sd1;
     assign lift_q = (minus_j ? -18'(head_i) : 18'(head_q)) + 18'sd1;
 
-    always_ff @(posedge clk) begin
-      if (phase) begin
-        part_i <= 17'(lift_i >>> 1);
-        part_q <= 17'(lift_q >>> 1);
-      end
+    logic part_clk;
+
+    clock_gate u_part_gate (
+      .clk(clk),
+      .enable(phase),
+      .test_enable(scan_en),
+      .gated_clk(part_clk)
+    );
+
+    always_ff @(posedge part_clk) begin
+      part_i <= 17'(lift_i >>> 1);
+      part_q <= 17'(lift_q >>> 1);
     end
 
     assign turned_i = saturate(19'(part_i));
@@ -197,11 +241,9 @@ module fft_stage #(
   end
 
   // stage output, SPAN slots and two pipeline slots behind the input
-  always_ff @(posedge clk) begin
-    if (phase) begin
-      z_i <= first_slot ? turned_i : sum_i;
-      z_q <= first_slot ? turned_q : sum_q;
-    end
+  always_ff @(posedge out_clk) begin
+    z_i <= first_slot ? turned_i : sum_i;
+    z_q <= first_slot ? turned_q : sum_q;
   end
 
 endmodule

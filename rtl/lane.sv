@@ -72,6 +72,7 @@ module lane
 
   lane_history u_history (
     .clk(core_clk),
+    .scan_en(scan_en),
     .reset_n(reset_n),
     .test_mode(test_mode),
     .strobe(strobe),
@@ -93,6 +94,7 @@ module lane
 
   fft_pipeline u_fft (
     .clk(core_clk),
+    .scan_en(scan_en),
     .phase(strobe),
     .branch(branch),
     .x_i(filter_i),
@@ -104,6 +106,7 @@ module lane
 
   reorder_buffer u_reorder (
     .clk(core_clk),
+    .scan_en(scan_en),
     .reset_n(reset_n),
     .phase(strobe),
     .index(bin),

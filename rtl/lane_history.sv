@@ -2,6 +2,7 @@ module lane_history
   import chn_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset_n,
   input  logic        test_mode,
   input  logic        strobe,
@@ -20,6 +21,7 @@ module lane_history
   logic [2:0]            write_tap;
   logic [2:0]            tap_base;
   logic                  write_cycle;
+  logic                  sample_clk;
   logic [4:0]            address;
   logic [TAP_WIDTH-1:0]  new_sample;
   logic [TAPS-1:0]       write_select;
@@ -58,12 +60,17 @@ module lane_history
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (strobe) begin
-      new_sample <= valid ? sample : '0;
-      for (int t = 0; t < TAPS; t++) begin
-        write_select[t] <= write_tap == 3'(t);
-      end
+  clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(strobe),
+    .test_enable(scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    new_sample <= valid ? sample : '0;
+    for (int t = 0; t < TAPS; t++) begin
+      write_select[t] <= write_tap == 3'(t);
     end
   end
 

@@ -1,5 +1,6 @@
 module reorder_buffer (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset_n,
   input  logic        phase,
   input  logic [4:0]  index,
@@ -26,10 +27,23 @@ module reorder_buffer (
 
   assign address = reversed ? {index[0], index[1], index[2], index[3], index[4]} : index;
 
-  always_ff @(posedge clk) begin
-    if (phase) begin
-      words[address] <= {z_q, z_i};
+  // one gate a word, opened by the write of that word
+  for (genvar w = 0; w < 32; w++) begin : g_word
+    logic        word_clk;
+    logic [31:0] word;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(phase && address == 5'(w)),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= {z_q, z_i};
     end
+
+    assign words[w] = word;
   end
 
   assign {bin_q, bin_i} = words[address];
