@@ -102,7 +102,7 @@ $(LANE)/placed.odb: $(STAMPS)/lane-place.hash
 	$(call picture,lane,$(LANE)/placed.def,$(LANE)/reports/placed.png)
 
 $(STAMPS)/lane-cts.hash: $(LANE)/placed.odb FORCE
-	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/lane/scan.tcl flow/lane/clock.tcl flow/lib/report_timing.tcl \
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/lib/clock_subtrees.tcl flow/lane/scan.tcl flow/lane/clock.tcl flow/lib/report_timing.tcl \
 	  $(PNR_INPUTS) $(call pnr_hooks,cts cts_options report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
 
 $(LANE)/cts.odb: $(STAMPS)/lane-cts.hash

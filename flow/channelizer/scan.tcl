@@ -1,5 +1,6 @@
 # flops by the clock pin that their domain comes from
 proc clock_source {net} {
+  set net [clock_root_net $net]
   foreach bterm [$net getBTerms] {
     return [$bterm getName]
   }

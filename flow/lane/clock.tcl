@@ -1,5 +1,20 @@
-# one tree from the clock pin over every register and the three macros
+source flow/lib/clock_subtrees.tcl
+
+# The gates are the kit's, instantiated in the RTL, and keep their size.
+set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+set_dont_touch $gates
+
+# subtrees behind the gates, then one tree from the clock pin over the gates, the other registers and the macros
+build_gate_trees sg13g2_slgcp_1 $gate_driver $gate_leaf $gate_leaf_size
+legalize
 set cts_tool_options {}
 run_hook cts_options
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets [get_nets $clock_port] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$cts_tool_options
+legalize
+
+# macro clock pins to the registers' mean
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+propagate_clocks
+balance_macro_clocks $macro_clock_delay $macro_clock_tolerance 3

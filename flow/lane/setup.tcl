@@ -26,7 +26,13 @@ set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set clock_max_skew 0.15
+set clock_max_skew 0.05
+set clock_port core_clk
+set gate_driver sg13g2_buf_8
+set gate_leaf sg13g2_buf_4
+set gate_leaf_size 8
+set macro_clock_delay sg13g2_buf_1
+set macro_clock_tolerance 0.06
 set hold_margin 0.1
 # Extraction at sign-off reads about a tenth more capacitance at the slow corner than the flow does.
 set setup_margin 0.2

@@ -12,6 +12,22 @@ proc clock_net_name {flop} {
   return [[[$flop findITerm CLK] getNet] getName]
 }
 
+# the net ahead of any clock gates, so that registers behind gates of one clock share a domain
+proc clock_root_net {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_*lgcp* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm CLK] getNet]
+  }
+}
+
 # rows of flops from north to south, alternately west to east and back
 proc serpentine {insts band} {
   set band_dbu [dbu $band]
@@ -85,7 +101,7 @@ proc stitch_chain {chain_index in_port out_port groups} {
   foreach group $groups {
     foreach flop $group {
       set clock [[$flop findITerm CLK] getNet]
-      if {$previous_clock ne "" && $clock ne $previous_clock} {
+      if {$previous_clock ne "" && [clock_root_net $clock] ne [clock_root_net $previous_clock]} {
         set latch [new_cell $::lockup_latch scan_lockup_${chain_index}_$latches [inst_center $last_flop]]
         [$latch findITerm D] connect $previous
         [$latch findITerm GATE_N] connect $previous_clock
