@@ -206,6 +206,7 @@ module channelizer (
       .core_clk(core_clk),
       .unit_rst_n(unit_reset_n[p]),
       .test_mode(test_mode),
+      .scan_en(scan_en),
       .beam_i(beam_i[p]),
       .beam_q(beam_q[p]),
       .beam_frame(beam_frame[p]),
@@ -220,6 +221,7 @@ module channelizer (
   deskew u_deskew (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .run(ctrl_run),
     .read_valid(read_valid),
     .read_frame(read_frame),
@@ -272,6 +274,7 @@ module channelizer (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .running(running),
     .read_enable(read_enable),
     .read_address(read_address),

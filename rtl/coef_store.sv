@@ -2,6 +2,7 @@ module coef_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        running,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
@@ -20,6 +21,7 @@ module coef_store (
   logic        held_valid;
   logic [5:0]  held_address;
   logic [54:0] held_word;
+  logic        held_clk;
   logic        scrub;
   logic        macro_enable;
   logic        macro_write;
@@ -155,10 +157,17 @@ module coef_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (new_single && (!held_valid || scrub)) begin
-      held_word <= corrected_word;
-    end
+  // The enable comes straight through the syndrome tree, about a dozen levels deep, because it must be exactly the
+  // load condition of the held word.
+  clock_gate u_held_gate (
+    .clk(clk),
+    .enable(new_single && (!held_valid || scrub)),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_word <= corrected_word;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module deskew (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             run,
   input  logic [2:0]       read_valid,
   input  logic [2:0]       read_frame,
@@ -24,6 +25,7 @@ module deskew (
   logic [2:0][15:0]       line_frame;
   logic [2:0][15:0][11:0] line_i;
   logic [2:0][15:0][11:0] line_q;
+  logic [2:0]             line_clk;
 
   logic [2:0][15:0] hit;
   logic [2:0][15:0] older_hit;
@@ -62,24 +64,27 @@ module deskew (
     end
   end
 
-  // line shift
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_valid <= '0;
-    end else if (decide) begin
-      for (int p = 0; p < 3; p++) begin
+  // line shift, one gate a line
+  for (genvar p = 0; p < 3; p++) begin : g_line
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(decide),
+      .test_enable(scan_en),
+      .gated_clk(line_clk[p])
+    );
+
+    always_ff @(posedge line_clk[p] or negedge rst_n) begin
+      if (!rst_n) begin
+        line_valid[p] <= '0;
+      end else begin
         line_valid[p] <= {line_valid[p][14:0], read_valid[p]};
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (decide) begin
-      for (int p = 0; p < 3; p++) begin
-        line_frame[p] <= {line_frame[p][14:0], read_frame[p]};
-        line_i[p] <= {line_i[p][14:0], read_i[p]};
-        line_q[p] <= {line_q[p][14:0], read_q[p]};
-      end
+    always_ff @(posedge line_clk[p]) begin
+      line_frame[p] <= {line_frame[p][14:0], read_frame[p]};
+      line_i[p] <= {line_i[p][14:0], read_i[p]};
+      line_q[p] <= {line_q[p][14:0], read_q[p]};
     end
   end
 

@@ -3,6 +3,7 @@ module elastic_buffer (
   input  logic        core_clk,
   input  logic        unit_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [11:0] beam_i,
   input  logic [11:0] beam_q,
   input  logic        beam_frame,
@@ -35,6 +36,7 @@ module elastic_buffer (
   logic core_rst_n;
 
   logic [24:0] storage [16];
+  logic [15:0] entry_clk;
   logic [24:0] beam_sample;
 
   logic read_ready;
@@ -126,9 +128,17 @@ module elastic_buffer (
     end
   end
 
-  always_ff @(posedge rx_clk) begin
-    if (write) begin
-      storage[write_binary[3:0]] <= beam_sample;
+  // one gate an entry, opened by the write of that entry
+  for (genvar e = 0; e < 16; e++) begin : g_entry
+    clock_gate u_gate (
+      .clk(rx_clk),
+      .enable(write && write_binary[3:0] == 4'(e)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      storage[e] <= beam_sample;
     end
   end
 
