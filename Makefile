@@ -234,7 +234,7 @@ signoff-lane: lane-gds lane-abstract
 signoff-channelizer: channelizer-gds
 	signoff run signoff/channelizer.toml -j 4 --out $(SIGNOFF_OUT)/channelizer
 
-own-checks: lane-scan-check channelizer-scan-check sync-exception-check latency-check xcheck channelizer-check-place
+own-checks: lane-scan-check channelizer-scan-check sync-exception-check latency-check xcheck gate-test-check channelizer-check-place
 	$(MAKE) -k $(SIGNED) lane-clock-skew clock-skew gray-spread flat-timing
 
 # The kit's extra DRC rules on the top, once on a release layout: the sign-off configuration leaves them out, as the

@@ -2,7 +2,7 @@
 SIM_EXTRA := $(BUILD)/sim_extra
 SIM_ONE := tools/sim_one.sh
 
-.PHONY: latency-check xcheck
+.PHONY: latency-check xcheck gate-test-check
 
 latency-check:
 	@echo "bench: coefficient and output latencies in every lane and lane-to-port assignment"
@@ -12,3 +12,16 @@ latency-check:
 xcheck:
 	@echo "bench: control outputs known after reset, from unknown registers and memories"
 	@$(SIM_ONE) designs/channelizer.json $(SIM_EXTRA) xcheck_tb tb/xcheck_tb.sv
+
+# the second run holds one gate's scan enable low and must fail on that gate alone, in both phases
+gate-test-check:
+	@echo "bench: every clock gate passes every clock edge while scan_en is high, with and without test_mode"
+	@$(SIM_ONE) designs/channelizer.json $(SIM_EXTRA) gate_test_tb tb/gate_test_tb.sv; status=$$?; \
+	  grep -E "^([0-9]+ clock gate|scan_en|FAIL)" $(SIM_EXTRA)/gate_test_tb.log; exit $$status
+	@log=$(SIM_EXTRA)/break_gate/gate_test_tb.log; \
+	  if $(SIM_ONE) designs/channelizer.json $(SIM_EXTRA)/break_gate gate_test_tb tb/gate_test_tb.sv +break_gate \
+	    > /dev/null; then echo "FAIL gate_test_tb +break_gate passed; log in $$log"; exit 1; fi; \
+	  if [ "$$(grep -cE '^scan_en.*: [0-9]+ gates, 1 short,' $$log)" -ne 2 ] || \
+	    ! grep -qE '^FAIL .*u_lane0\.u_reorder\.g_word\[0\]\.u_gate\.u_edge_counter passed' $$log; then \
+	    echo "FAIL gate_test_tb +break_gate failed, but not on the broken gate alone; log in $$log"; exit 1; fi; \
+	  echo "pass gate_test_tb +break_gate (fails on the broken gate, as it must)"
