@@ -425,6 +425,66 @@ port to lane input                         fixed  the same stages from each port
 Every lane port is registered on the lane side, so the lane and the top each
 get half of the period on a boundary path.
 
+Clock gating
+============
+
+A register that loads on a condition is clocked through a clock gate
+(``clock_gate``, the kit's ``sg13g2_slgcp_1``) whose enable is exactly the
+load condition, so the register needs no feedback multiplexer. The gate's
+latch is open while the clock is low, and its test enable is ORed ahead of the
+latch. Every gate's test enable is ``scan_en``, so in ``shift`` every gated
+register is clocked and shifts. In ``func`` ``scan_en`` is 0 and the enable
+alone opens the gate. A register that loads in every cycle is never gated:
+the filter's coefficient, product and accumulator registers, the history read
+register and the FFT's twiddle pipeline, which take the two coefficient halves
+of a slot on consecutive edges. Counters, state machines, synchronizers, Gray
+pointers, reset synchronizers, single control bits and groups of fewer than 8
+flip-flops keep their multiplexers.
+
+No gate drives more than 64 flip-flops in a lane, so one driver and eight leaf
+buffers of eight can clock each group. The gates are instantiated by hand and
+keep their size through synthesis and layout.
+
+=========================================  ==================  =============================  =====  ==========
+Gate instances                             Clock               Enable                         Gates  Flip-flops
+=========================================  ==================  =============================  =====  ==========
+lane ``u_fft.g_stage[s].u_stage``          ``core_clk``        sample strobe                  43     1,447
+``.g_line_gate[k].u_gate``, one per
+delay line slot ``k`` (34 flip-flops);
+``.u_sum_gate``, butterfly sums and
+first-slot flag (33); ``.u_out_gate``,
+stage output (32);
+``.g_rotate.u_part_gate``, rotation
+parts of stages 3 and 4 (34)
+lane ``u_reorder.g_word[w].u_gate``        ``core_clk``        sample strobe and write        32     1,024
+                                                               address ``w``
+lane ``u_history.u_sample_gate``           ``core_clk``        sample strobe                  1      32
+top ``g_port[p].u_elastic_buffer``         ``rxP_clk`` after   write of entry ``e``           48     1,200
+``.g_entry[e].u_gate``                     its clock mux
+top ``u_deskew.g_line[p].u_gate``          ``core_clk``        deskew decide cycle            3      1,248
+top ``u_coef_store.u_held_gate``           ``core_clk``        held word load                 1      55
+=========================================  ==================  =============================  =====  ==========
+
+Each lane thus has 76 gates over 2,503 of its 3,505 flip-flops, and the top
+52 gates over 2,503 of its own. The APB domain has no register of 8 bits or
+more. The core-domain registers that APB writes (``COEF_DATA0``,
+``COEF_DATA1`` and the two inject registers) keep their multiplexers, because
+their write decode comes across the APB crossing from the APB domain's bus
+address register and its path already leaves less margin than a gate's
+earlier check would need.
+
+An asynchronous reset acts whatever the gate does. A register without reset
+behind a gate may hold an unknown until its group's first enable, as it did
+with a multiplexer. The gate's latch is known after the first low phase of
+the clock, because every enable is known once reset is asserted.
+
+Each enable is checked against the gate's own clock pin, which sees the clock
+earlier than the registers behind it, with the same uncertainty and derates
+as other paths. Scan chains take no gate latch. The wrapper checks in
+simulation that the gated clock follows the clock while the test enable is
+high, and ``tb/gate_test_tb.sv`` raises ``scan_en`` with the datapath stopped
+to exercise that check at every gate.
+
 Floorplan
 =========
 
