@@ -28,8 +28,9 @@ module clock_gate (
     test_at_rise <= test_enable;
   end
 
+  // The test enable must still be high at the falling edge, so that a random start state raises no false alarm.
   always @(negedge clk) begin
-    if (test_at_rise === 1'b1) begin
+    if (test_at_rise === 1'b1 && test_enable === 1'b1) begin
       assert (gated_rise === 1'b1)
         else $error("clock gate %m passed no edge while test_enable was high");
     end
