@@ -205,7 +205,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 CI_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check function-check early-check sim
-ci: model-check function-check sim latency-check xcheck lane-place lane-equiv lane-scan-check early-check
+ci: model-check function-check sim latency-check xcheck gate-test-check lane-place lane-equiv lane-scan-check early-check
 
 # every bench run in the four-state simulator
 sim:
@@ -235,7 +235,16 @@ signoff-channelizer: channelizer-gds
 	signoff run signoff/channelizer.toml -j 4 --out $(SIGNOFF_OUT)/channelizer
 
 own-checks: lane-scan-check channelizer-scan-check sync-exception-check latency-check xcheck gate-test-check channelizer-check-place
-	$(MAKE) -k $(SIGNED) lane-clock-skew clock-skew gray-spread flat-timing
+	$(MAKE) -k $(SIGNED) lane-clock-skew clock-skew gray-spread flat-timing power-groups
+
+# power by group from the sign-off runs' power checks; the top counts each lane with the lane's own run
+POWER_GROUPS := python3 flow/lib/power_groups.py
+.PHONY: power-groups
+power-groups:
+	@echo "power by group, lane and top, from the sign-off runs"
+	@$(POWER_GROUPS) lane $(SIGNOFF_OUT)/lane/power/instances.tsv --report $(SIGNOFF_OUT)/lane/report.json
+	@$(POWER_GROUPS) channelizer $(SIGNOFF_OUT)/channelizer/power/instances.tsv \
+	  --lane $(SIGNOFF_OUT)/lane/power/instances.tsv --report $(SIGNOFF_OUT)/channelizer/report.json
 
 # The kit's extra DRC rules on the top, once on a release layout: the sign-off configuration leaves them out, as the
 # sign-off command does at a release over 10,000 cells, so this run reads a copy of it with the rules switched on,
