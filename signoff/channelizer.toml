@@ -115,3 +115,8 @@ reason = "the read state is reset to wait and only ever loaded with wait, flow o
 module = "lane_history"
 text = ["end else if (age < TAPS) begin"]
 reason = "with TAPS = 8 the ages 0 to 7 of both halves are all below TAPS, and the other arm serves TAPS = 6"
+
+[[extra_bench]]
+top = "top_read_hold_tb"
+files = ["tb/top_read_hold_tb.sv"]
+plusargs = ["+apb_phase_ns=21.3", "+apb_phase_ns=3.9"]
