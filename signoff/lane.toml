@@ -57,3 +57,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 module = "lane_history"
 text = ["end else if (age < TAPS) begin"]
 reason = "with TAPS = 8 the ages 0 to 7 of both halves are all below TAPS, and the other arm serves TAPS = 6"
+
+[[extra_bench]]
+top = "reset_pulse_tb"
+files = ["tb/reset_pulse_tb.sv"]
+plusargs = ["+test=reset_pulse"]
+
+[[extra_bench]]
+top = "lane_release_tb"
+files = ["tb/lane_release_tb.sv"]
+plusargs = ["+release=126", "+release=127", "+release=128", "+release=161"]
