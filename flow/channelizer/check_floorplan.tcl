@@ -51,6 +51,11 @@ proc inside {value low high} {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
+# outline of release 1.0, which a later netlist keeps
+set target_die {4574.88 1134.00}
+set outline [list [format %.2f [um [$die dx]]] [format %.2f [um [$die dy]]]]
+verdict outline [expr {$outline eq $target_die}] "die [join $outline { x }] um"
+
 # blocks
 set lanes {}
 set macros {}
@@ -132,8 +137,10 @@ foreach inst [$block getInsts] {
 }
 set north_utilization [expr {$band_area(north) / ([um [$core dx]] * $north_height)}]
 set south_utilization [expr {$band_area(south) / ([um [$core dx]] * $south_height)}]
+# The bands keep release 1.0's heights, which its netlist filled to the starting utilization, so a smaller netlist
+# starts below it.
 if {$::env(CHECK_STAGE) eq "floorplan"} {
-  verdict north_utilization [expr {abs($north_utilization - $target_utilization) <= $utilization_tolerance}] \
+  verdict north_utilization [expr {$north_utilization <= $target_utilization + $utilization_tolerance}] \
     [format "%.1f%% of a %.2f um band, coefficient macro included" [expr {100 * $north_utilization}] $north_height]
 }
 verdict south_utilization [expr {$south_utilization <= $target_utilization + $utilization_tolerance}] \

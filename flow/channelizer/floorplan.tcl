@@ -109,9 +109,8 @@ foreach inst [lrange $lanes 1 end] {
 }
 set core_width [expr {ceil(([lindex $lane_offsets end] + $lane_width) / $site_width) * $site_width}]
 set lane_row_height [expr {ceil($lane_height / $row_height) * $row_height}]
-set north_height [expr {($north_area + $macro_width * $macro_height) / $core_utilization / $core_width}]
-set north_height [expr {max($north_height, $macro_height + 2 * $macro_halo)}]
-set north_height [expr {ceil($north_height / $row_height) * $row_height}]
+set north_need [expr {($north_area + $macro_width * $macro_height) / $core_utilization / $core_width}]
+set north_need [expr {max($north_need, $macro_height + 2 * $macro_halo)}]
 
 set bus_bits 0
 foreach mterm [[[lindex $lanes 0] getMaster] getMTerms] {
@@ -124,8 +123,14 @@ foreach layer $south_bus_layers {
   set tracks_per_um [expr {$tracks_per_um + 1.0 / [microns [[[ord::get_db_tech] findLayer $layer] getPitch]]}]
 }
 set bus_height [expr {$bus_bits / $south_bus_share / $tracks_per_um}]
-set south_height [expr {max($south_area / $core_utilization / $core_width, $bus_height)}]
-set south_height [expr {ceil($south_height / $row_height) * $row_height}]
+set south_need [expr {max($south_area / $core_utilization / $core_width, $bus_height)}]
+
+# The bands keep the heights of release 1.0, so that the outline stays, as long as they still hold what they need.
+lassign $band_heights north_height south_height
+if {$north_need > $north_height || $south_need > $south_height} {
+  error [format "floorplan: the bands need %.2f and %.2f um, over the %.2f and %.2f um of the outline" \
+    $north_need $south_need $north_height $south_height]
+}
 
 set core_height [expr {$south_height + $lane_row_height + $north_height}]
 set margin_y $row_height

@@ -10,8 +10,9 @@ set macro_master [[lindex $macros 0] getMaster]
 set macro_long [microns [$macro_master getWidth]]
 set macro_short [microns [$macro_master getHeight]]
 
-# The upright macros stand on the south edge, so the core must be taller than them with a halo of logic above.
-# It must also be wide enough for the south macro between them and the output pins beside it.
+# The core keeps the outline of release 1.0, sized from the first synthesis at the starting utilization, so that a
+# later netlist drops into the same top. It must stay taller than the upright macros with a halo of logic above, and
+# wide enough for the south macro between them and the output pins beside it.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} break
@@ -19,12 +20,11 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set output_count [llength [get_ports -quiet * -filter "direction == output"]]
-set core_area [expr {$cell_area / $core_utilization}]
-set core_height [expr {max(sqrt($core_area * $core_aspect), $macro_long + 2 * $macro_halo)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+lassign $core_size core_width core_height
 set least_width [expr {2 * $macro_short + $macro_long + 3 * $macro_halo + ($output_count + 1) * $output_pin_pitch}]
-set core_width [expr {max($core_area / $core_height, $least_width)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+if {$core_height < $macro_long + 2 * $macro_halo || $core_width < $least_width} {
+  error "floorplan: a core of $core_width x $core_height um cannot hold the macros and the output pins"
+}
 
 # A margin of one row keeps the outer rails and their vias inside the die.
 set margin_y $row_height
@@ -33,7 +33,8 @@ set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $site_name -die_area "0 0 $die_width $die_height" \
   -core_area "$margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]"
-puts [format "core %.2f x %.2f um for %.0f um2 of cells and macros" $core_width $core_height $cell_area]
+puts [format "core %.2f x %.2f um for %.0f um2 of cells and macros, %.1f%% used" $core_width $core_height $cell_area \
+  [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 # tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

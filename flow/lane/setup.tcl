@@ -1,7 +1,7 @@
 # floorplan
 set site_name CoreSite
-set core_utilization 0.52
-set core_aspect [expr {880.0 / 1100.0}]
+# release 1.0's core, from 521,100 um2 of cells and macros at the first synthesis and 52% utilization
+set core_size {1119.36 895.86}
 set macro_halo 20.0
 set pin_layer Metal4
 set pin_pitch 4.8

@@ -1,4 +1,4 @@
-# CHECK_STAGE is floorplan, for the starting utilization, or place, for placed cells and scan flops.
+# CHECK_STAGE is floorplan, for the outline and the starting utilization, or place, for placed cells and scan flops.
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
@@ -7,8 +7,9 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(CHECK_DEF)
 
 # targets
+# the core of release 1.0, which sized the outline at 52% utilization; a smaller netlist starts below that
+set target_core {1119.36 895.86}
 set target_utilization 0.52
-set utilization_tolerance 0.01
 set least_keepout 10.0
 set pin_layer Metal4
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -167,8 +168,8 @@ verdict clock_pin [expr {$clock_x ne "" && abs($clock_x - $middle) <= $clock_win
 # the flow's own settings
 interp create settings
 settings eval [list source $::env(CHECK_SETUP)]
-set utilization_setting [settings eval {set core_utilization}]
-verdict setting_utilization [expr {$utilization_setting == $target_utilization}] "starts at $utilization_setting"
+set core_setting [settings eval {set core_size}]
+verdict setting_outline [expr {$core_setting eq $target_core}] "core $core_setting"
 lassign [split [settings eval {set signal_layers}] -] lowest highest
 set within [expr {$lowest in $signal_layers && $highest eq [lindex $signal_layers end]}]
 verdict setting_layers $within "signals routed on $lowest to $highest"
@@ -258,8 +259,10 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$cell_area / ([um [$core dx]] * [um [$core dy]])}]
 if {$::env(CHECK_STAGE) eq "floorplan"} {
-  verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "%.1f%% of a %.1f x %.1f um core" [expr {100 * $utilization}] [um [$core dx]] [um [$core dy]]]
+  set outline [list [format %.2f [um [$core dx]]] [format %.2f [um [$core dy]]]]
+  verdict outline [expr {$outline eq $target_core}] "core [join $outline { x }] um"
+  verdict utilization [expr {$utilization <= $target_utilization}] \
+    [format "%.1f%% of the core, at most %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 } else {
   verdict placed [expr {$unplaced == 0}] "$unplaced cells unplaced, utilization [format %.1f%% [expr {100 * $utilization}]]"
 
