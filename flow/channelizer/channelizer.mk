@@ -58,7 +58,7 @@ $(TOP)/placed.odb: $(STAMPS)/channelizer-place.hash
 
 $(STAMPS)/channelizer-cts.hash: $(TOP)/placed.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/channelizer/pre_cts.tcl flow/channelizer/scan.tcl \
-	  flow/channelizer/clock.tcl flow/channelizer/matching.tcl flow/lib/repair_hold.tcl flow/lib/report_timing.tcl $(PNR_INPUTS) $(call pnr_hooks,cts cts_options report_timing) \
+	  flow/channelizer/clock.tcl flow/channelizer/matching.tcl flow/lib/clock_subtrees.tcl flow/lib/repair_hold.tcl flow/lib/report_timing.tcl $(PNR_INPUTS) $(call pnr_hooks,cts cts_options report_timing) \
 	  -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
 
 $(TOP)/cts.odb: $(STAMPS)/channelizer-cts.hash

@@ -1,5 +1,11 @@
 source flow/channelizer/matching.tcl
+source flow/lib/clock_subtrees.tcl
 set block [ord::get_db_block]
+
+# gated subtrees first, so that the core domain's gates hang on the taps like registers
+split_wide_gates $gate_cell $gate_span $gate_most_registers
+build_gate_trees $gate_cell $gate_driver $gate_leaf $gate_leaf_size
+legalize
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 
 proc trunk_buffer {name x y input} {
@@ -31,7 +37,7 @@ foreach iterm [$pin_net getITerms] {
   set master [[$iterm getInst] getMaster]
   if {[$master getName] eq $lane_master} {
     lappend lane_pins $iterm
-  } elseif {[$master isBlock] || [$master isSequential]} {
+  } elseif {[$master isBlock] || [$master isSequential] || [$master getName] eq $gate_cell} {
     lappend top_sinks $iterm
   }
 }
@@ -71,16 +77,27 @@ foreach pair {{0 1} {2 3}} side {west east} {
   }
 }
 
+# Each tap drives one buffer beside it that heads the tree of its registers and gates. With the tree hung on the tap
+# itself, the routed groups came out 0.113 ns apart against 0.058 ns with the buffer (same netlist, two layouts).
+set tree_roots {}
+foreach tap $top_taps lane {0 1 2 3} {
+  lassign [inst_center [driver_of $tap]] x y
+  lappend tree_roots [trunk_buffer clock_top${lane}_tree [microns $x] [microns $y] $tap]
+}
+
 # The top's registers go to the tap of the lane over or under which they stand.
 foreach iterm $top_sinks {
-  set tap [lindex $top_taps [quarter_of [$iterm getInst]]]
+  set root [lindex $tree_roots [quarter_of [$iterm getInst]]]
   $iterm disconnect
-  $iterm connect $tap
+  $iterm connect $root
 }
+
+# The gates are the kit's, instantiated in the RTL, and keep their size.
+set_dont_touch [get_cells -hierarchical -filter "ref_name == $gate_cell" *]
 
 # trees
 # Only the top's core taps and the rx and APB clock mux outputs get trees: the trunk and the lane branches are built above.
-set tree_nets $top_taps
+set tree_nets $tree_roots
 foreach port $local_clock_ports {
   set source [[[$block findBTerm $port] getNet] getITerms]
   foreach iterm $source {

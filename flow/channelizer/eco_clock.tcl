@@ -4,7 +4,7 @@ source flow/channelizer/matching.tcl
 # latency matching on the routed database
 # The groups were matched on estimates, and the taps' long wires beside the lanes came out up to 0.3 ns apart once
 # extracted. Here each group is measured on the extraction of the routed layout, and one that is early of the lanes'
-# mean by more than half a step gets buffers ahead of its feed; only those nets are routed again.
+# mean, or of a later group, by more than half a step gets buffers ahead of its feed; only those nets are routed again.
 # ECO_CLOCK=report measures and checks the groups without changes.
 read_corners
 read_db $results/final.odb
@@ -49,6 +49,13 @@ if {$::env(ECO_CLOCK) eq "report"} {
   exit 0
 }
 
+# A group late of the lanes' mean by more than half a step sets the aim instead, and the others are brought to it.
+set latest [tcl::mathfunc::max {*}$offsets]
+if {$latest > $matching_step / 2} {
+  set offsets [lmap offset $offsets {expr {$offset - $latest}}]
+  puts [format "clock: a group is %.3f ns late of the lanes' mean, and the others aim at it" $latest]
+}
+
 # The buffers go in together: the new wires have no extraction until the layout is extracted again.
 set plan {}
 foreach feed $feeds offset $offsets {
@@ -70,6 +77,9 @@ set touched {}
 foreach {feed count} $plan {
   set feed_name [[$feed getInst] getName]
   set source [$feed getNet]
+  if {$source eq "NULL"} {
+    error "clock: $feed_name has no clock net"
+  }
   lappend touched $source
   unset_dont_touch [get_cells $feed_name]
   for {set step 0} {$step < $count} {incr step} {

@@ -1,5 +1,7 @@
 # floorplan
 set core_utilization 0.52
+# north and south band heights of release 1.0's outline, sized by the first synthesis
+set band_heights {147.42 75.60}
 set lane_master lane
 set lane_channel 20.0
 set macro_halo 10.0
@@ -42,6 +44,12 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.15
+set gate_cell sg13g2_slgcp_1
+set gate_driver sg13g2_buf_8
+set gate_leaf sg13g2_buf_4
+set gate_leaf_size 8
+set gate_span 500.0
+set gate_most_registers 64
 # No tree is delayed to spare hold cells on paths from another tree: the matching in clock.tcl sets the latencies.
 set clock_keep_tree_latency 1
 set matching_steps 12

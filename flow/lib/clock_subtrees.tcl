@@ -1,70 +1,136 @@
 # Subtrees behind the clock gates, built ahead of the tree builder. Each gate gets a driver beside it and one leaf
-# buffer for every eight of its registers, in runs along the longer side of the group, and moves to the middle of
-# its leaves. The builder then times every gate subtree as a fixed delay behind its gate and balances the root tree
-# against it.
+# buffer for every eight of its registers, in runs along the longer side of the group, with a level of buffers of
+# eight leaves each where there are more than eight, and moves to the middle of its leaves. The builder then times
+# every gate subtree as a fixed delay behind its gate and balances the tree above against it.
+proc runs_of {members size} {
+  set xs [lmap member $members {lindex [inst_center [$member getInst]] 0}]
+  set ys [lmap member $members {lindex [inst_center [$member getInst]] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set order [lsort -integer -indices [expr {$width >= $height ? $xs : $ys}]]
+  set count [expr {([llength $members] + $size - 1) / $size}]
+  set runs {}
+  for {set run 0} {$run < $count} {incr run} {
+    set first [expr {$run * [llength $members] / $count}]
+    set last [expr {($run + 1) * [llength $members] / $count - 1}]
+    lappend runs [lmap index [lrange $order $first $last] {lindex $members $index}]
+  }
+  return $runs
+}
+
+# one buffer for each run of loads, at the runs' centre; gives the buffers' input pins
+proc buffer_runs {loads size master name} {
+  set inputs {}
+  set index 0
+  foreach members [runs_of $loads $size] {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign [inst_center [$member getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set cell [new_cell $master ${name}_$index [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]]
+    set net [new_net ${name}_net_$index]
+    [$cell findITerm X] connect $net
+    foreach member $members {
+      $member disconnect
+      $member connect $net
+    }
+    lappend inputs [$cell findITerm A]
+    incr index
+  }
+  return $inputs
+}
+
+# A gate whose registers spread wider than the span, or that clocks more than the most registers, gets copies, one
+# for each run of registers along the longer side, each on the gate's own clock, enable and test enable, so that no
+# subtree crosses a long way or takes more than a driver and a level of leaves.
+proc split_wide_gates {gate_master span most} {
+  set block [ord::get_db_block]
+  set copies 0
+  foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne $gate_master} continue
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set xs [lmap load $loads {lindex [inst_center [$load getInst]] 0}]
+    set ys [lmap load $loads {lindex [inst_center [$load getInst]] 1}]
+    set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set count [expr {max(int(ceil([microns $extent] / $span)), ([llength $loads] + $most - 1) / $most)}]
+    if {$count < 2} continue
+    set runs [runs_of $loads [expr {([llength $loads] + $count - 1) / $count}]]
+    set index 0
+    foreach members [lrange $runs 1 end] {
+      incr index
+      lassign [inst_center [[lindex $members 0] getInst]] x y
+      set copy [new_cell $gate_master [$gate getName]_copy_$index [list $x $y]]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [new_net [$gate getName]_copy_net_$index]
+      [$copy findITerm GCLK] connect $net
+      foreach member $members {
+        $member disconnect
+        $member connect $net
+      }
+      incr copies
+    }
+  }
+  puts "gate trees: $copies copies of gates with registers spread over more than $span um or more than $most of them"
+}
+
 proc build_gate_trees {gate_master driver_master leaf_master leaf_size} {
   set block [ord::get_db_block]
   set built 0
-  set leaves 0
+  set buffers 0
   foreach gate [$block getInsts] {
     if {[[$gate getMaster] getName] ne $gate_master} continue
     set gated [[$gate findITerm GCLK] getNet]
-    set sinks {}
+    set loads {}
     foreach iterm [$gated getITerms] {
       if {![$iterm isOutputSignal]} {
-        lappend sinks $iterm
+        lappend loads $iterm
       }
     }
-    if {[llength $sinks] <= $leaf_size} continue
+    if {[llength $loads] <= $leaf_size} continue
 
-    # runs of registers along the longer side
-    set xs [lmap sink $sinks {lindex [[$sink getInst] getLocation] 0}]
-    set ys [lmap sink $sinks {lindex [[$sink getInst] getLocation] 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set order [lsort -integer -indices [expr {$axis == 0 ? $xs : $ys}]]
-    set count [expr {([llength $sinks] + $leaf_size - 1) / $leaf_size}]
     set base [$gate getName]
-    set driver_net [new_net ${base}_gated]
-    set leaf_x 0
-    set leaf_y 0
-    for {set run 0} {$run < $count} {incr run} {
-      set first [expr {$run * [llength $sinks] / $count}]
-      set last [expr {($run + 1) * [llength $sinks] / $count - 1}]
-      set members [lmap index [lrange $order $first $last] {lindex $sinks $index}]
-      set sum_x 0
-      set sum_y 0
-      foreach sink $members {
-        lassign [inst_center [$sink getInst]] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set x [expr {$sum_x / [llength $members]}]
-      set y [expr {$sum_y / [llength $members]}]
-      set leaf [new_cell $leaf_master ${base}_leaf_$run [list $x $y]]
-      set leaf_net [new_net ${base}_leaf_$run]
-      [$leaf findITerm A] connect $driver_net
-      [$leaf findITerm X] connect $leaf_net
-      foreach sink $members {
-        $sink disconnect
-        $sink connect $leaf_net
-      }
-      incr leaf_x $x
-      incr leaf_y $y
-      incr leaves
+    set loads [buffer_runs $loads $leaf_size $leaf_master ${base}_leaf]
+    incr buffers [llength $loads]
+    set level 0
+    while {[llength $loads] > $leaf_size} {
+      set loads [buffer_runs $loads $leaf_size $driver_master ${base}_branch${level}]
+      incr buffers [llength $loads]
+      incr level
     }
 
-    # gate and driver in the middle of the leaves
-    set x [expr {$leaf_x / $count}]
-    set y [expr {$leaf_y / $count}]
-    $gate setLocation $x $y
-    set driver [new_cell $driver_master ${base}_driver [list $x $y]]
+    # gate and driver in the middle of the level below
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [inst_center [$load getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set middle [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+    $gate setLocation {*}$middle
+    set driver [new_cell $driver_master ${base}_driver $middle]
+    set driver_net [new_net ${base}_driver_net]
     [$driver findITerm A] connect $gated
     [$driver findITerm X] connect $driver_net
+    foreach load $loads {
+      $load disconnect
+      $load connect $driver_net
+    }
+    incr buffers
     incr built
   }
-  puts "gate trees: $built gates, $leaves leaf buffers"
+  puts "gate trees: $built gates, $buffers buffers"
 }
 
 # The tree builder clocks the macros ahead of the registers. Each macro clock pin that lies more than the tolerance
@@ -95,7 +161,7 @@ proc balance_macro_clocks {delay_master tolerance rounds} {
       set upstream [$iterm getNet]
       set name [$inst getName]_clock_delay_$round
       set cell [new_cell $delay_master $name [inst_center $inst]]
-      set own [new_net $name]
+      set own [new_net ${name}_net]
       $iterm disconnect
       $iterm connect $own
       [$cell findITerm A] connect $upstream
