@@ -259,6 +259,26 @@ drc-extra: channelizer-gds
 	@grep -q '^extra_rules = true' $(SIGNOFF_OUT)/channelizer_drc_extra.toml || { echo "drc-extra: rules not switched on"; exit 1; }
 	timeout $(DRC_EXTRA_LIMIT) signoff run $(SIGNOFF_OUT)/channelizer_drc_extra.toml --only drc --out $(DRC_EXTRA_OUT)
 
+# The kit's density rules on both levels, once on a release layout. They judge the metal and active fill that chip
+# integration adds, which the blocks do not carry, so the sign-off configurations leave them out. Each run reads a
+# copy of its level's configuration with them switched on, in a folder of its own and under a time limit.
+DRC_DENSITY_LIMIT ?= 2h
+.PHONY: drc-density drc-density-lane drc-density-channelizer
+drc-density: drc-density-lane drc-density-channelizer
+
+drc-density-lane: lane-gds
+	@mkdir -p $(SIGNOFF_OUT)
+	@{ echo 'name = "lane"'; cat signoff/lane.toml; printf '\n[decks]\ndensity = true\n'; } > $(SIGNOFF_OUT)/lane_drc_density.toml
+	timeout $(DRC_DENSITY_LIMIT) signoff run $(SIGNOFF_OUT)/lane_drc_density.toml --only drc --out $(SIGNOFF_OUT)/lane.drc_density
+
+drc-density-channelizer: channelizer-gds
+	@mkdir -p $(SIGNOFF_OUT)
+	@{ echo 'name = "channelizer"'; sed -e 's/^\[decks\]$$/[decks]\ndensity = true/' signoff/channelizer.toml; } \
+	  > $(SIGNOFF_OUT)/channelizer_drc_density.toml
+	@grep -q '^density = true' $(SIGNOFF_OUT)/channelizer_drc_density.toml || { echo "drc-density: rules not switched on"; exit 1; }
+	timeout $(DRC_DENSITY_LIMIT) signoff run $(SIGNOFF_OUT)/channelizer_drc_density.toml --only drc \
+	  --out $(SIGNOFF_OUT)/channelizer.drc_density
+
 early-check: lane-place channelizer-synth
 	signoff run signoff/lane.toml --early $(LANE)/placed.def --out $(SIGNOFF_OUT)/lane.early
 	signoff run signoff/channelizer.toml --early $(BUILD)/channelizer/synth.v --out $(SIGNOFF_OUT)/channelizer.early
