@@ -35,7 +35,7 @@ module elastic_buffer (
   logic rx_rst_n;
   logic core_rst_n;
 
-  logic [24:0] storage [16];
+  logic [15:0][24:0] storage;
   logic [15:0] entry_clk;
   logic [24:0] beam_sample;
 
