@@ -47,7 +47,7 @@ set start 0
 foreach chain {0 1 2 3} heads $chain_heads size $core_sizes {
   set groups {}
   foreach domain $heads {
-    lappend groups [serpentine [dict get $domains $domain] $scan_band]
+    lappend groups [end_off_synchronizer [serpentine [dict get $domains $domain] $scan_band]]
   }
   set core [lrange $core_flops $start [expr {$start + $size - 1}]]
   set start [expr {$start + $size}]
