@@ -28,9 +28,10 @@ module clock_gate (
     test_at_rise <= test_enable;
   end
 
-  // The test enable must still be high at the falling edge, so that a random start state raises no false alarm.
+  // A falling edge at time 0 and a test enable that fell since the rising edge come from the start state or the
+  // bench, not from the gate, so neither raises an alarm.
   always @(negedge clk) begin
-    if (test_at_rise === 1'b1 && test_enable === 1'b1) begin
+    if ($time > 0 && test_at_rise === 1'b1 && test_enable === 1'b1) begin
       assert (gated_rise === 1'b1)
         else $error("clock gate %m passed no edge while test_enable was high");
     end
