@@ -1,3 +1,34 @@
+# port buffers
+# An input port that runs straight into a lane, as the lane scan inputs do, gets a buffer beside its pin, which
+# placement did not give it, so that the wire to the lane has a driver that repair can size.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+  set loads {}
+  set reaches_lane 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads $iterm
+    if {[[[$iterm getInst] getMaster] getName] eq $lane_master} {
+      set reaches_lane 1
+    }
+  }
+  if {!$reaches_lane} continue
+  set box [$bterm getBBox]
+  set name port_buffer_[string map {[ _ ] {}} [$bterm getName]]
+  set buffer [new_cell $port_buffer_cell $name [list [$box xMin] [$box yMin]]]
+  set inner [new_net ${name}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  incr port_buffers
+}
+puts "ports: $port_buffers input ports that reach a lane directly given a buffer"
+
 # antenna diodes at the lanes' inputs
 # The lanes' view carries no gate area, so the router cannot see the gates that a long top net reaches inside a lane.
 # A diode beside each input pin protects them.
