@@ -1,33 +1,46 @@
 # port buffers
-# An input port that runs straight into a lane, as the lane scan inputs do, gets a buffer beside its pin, which
-# placement did not give it, so that the wire to the lane has a driver that repair can size.
+# An input port that runs straight into a lane, as the lane scan inputs do, gets a buffer beside its pin and
+# repeaters at even steps to the lane's pin, which neither placement nor repair gives it, since case analysis holds
+# the scan inputs constant in func.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
   set loads {}
-  set reaches_lane 0
+  set lane_pin ""
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     lappend loads $iterm
     if {[[[$iterm getInst] getMaster] getName] eq $lane_master} {
-      set reaches_lane 1
+      set lane_pin $iterm
     }
   }
-  if {!$reaches_lane} continue
-  set box [$bterm getBBox]
-  set name port_buffer_[string map {[ _ ] {}} [$bterm getName]]
-  set buffer [new_cell $port_buffer_cell $name [list [$box xMin] [$box yMin]]]
-  set inner [new_net ${name}_net]
+  if {$lane_pin eq ""} continue
+  set from [$bterm getBBox]
+  set to [$lane_pin getBBox]
+  set x0 [expr {([$from xMin] + [$from xMax]) / 2}]
+  set y0 [expr {([$from yMin] + [$from yMax]) / 2}]
+  set x1 [expr {([$to xMin] + [$to xMax]) / 2}]
+  set y1 [expr {([$to yMin] + [$to yMax]) / 2}]
+  set steps [expr {max(1, int(ceil([microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] / $port_repeater_spacing)))}]
+  set base port_buffer_[string map {[ _ ] {}} [$bterm getName]]
+  set source $net
+  for {set step 0} {$step < $steps} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / $steps}]
+    set buffer [new_cell $port_buffer_cell ${base}_$step [list $x $y]]
+    set output [new_net ${base}_net_$step]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $output
+    set source $output
+    incr port_buffers
+  }
   foreach iterm $loads {
     $iterm disconnect
-    $iterm connect $inner
+    $iterm connect $source
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $inner
-  incr port_buffers
 }
-puts "ports: $port_buffers input ports that reach a lane directly given a buffer"
+puts "ports: $port_buffers buffers on input ports that reach a lane directly"
 
 # antenna diodes at the lanes' inputs
 # The lanes' view carries no gate area, so the router cannot see the gates that a long top net reaches inside a lane.

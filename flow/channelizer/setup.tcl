@@ -28,6 +28,7 @@ set place_density 0.80
 set scan_band 15.12
 set scan_port_buffer sg13g2_buf_2
 set port_buffer_cell sg13g2_buf_4
+set port_repeater_spacing 500.0
 set scan_hop_buffer sg13g2_buf_1
 set scan_hop_limit 40.0
 set lockup_latch sg13g2_dllrq_1
