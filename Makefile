@@ -261,14 +261,16 @@ drc-extra: channelizer-gds
 
 # The kit's density rules on both levels, once on a release layout. They judge the metal and active fill that chip
 # integration adds, which the blocks do not carry, so the sign-off configurations leave them out. Each run reads a
-# copy of its level's configuration with them switched on, in a folder of its own and under a time limit.
+# copy of its level's configuration with them switched on, in a folder of its own and under a time limit. The lane's
+# extra rules, which its sign-off runs, are left out here as they are at the top.
 DRC_DENSITY_LIMIT ?= 2h
 .PHONY: drc-density drc-density-lane drc-density-channelizer
 drc-density: drc-density-lane drc-density-channelizer
 
 drc-density-lane: lane-gds
 	@mkdir -p $(SIGNOFF_OUT)
-	@{ echo 'name = "lane"'; cat signoff/lane.toml; printf '\n[decks]\ndensity = true\n'; } > $(SIGNOFF_OUT)/lane_drc_density.toml
+	@{ echo 'name = "lane"'; cat signoff/lane.toml; printf '\n[decks]\ndensity = true\nextra_rules = false\n'; } \
+	  > $(SIGNOFF_OUT)/lane_drc_density.toml
 	timeout $(DRC_DENSITY_LIMIT) signoff run $(SIGNOFF_OUT)/lane_drc_density.toml --only drc --out $(SIGNOFF_OUT)/lane.drc_density
 
 drc-density-channelizer: channelizer-gds
