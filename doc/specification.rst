@@ -480,7 +480,11 @@ the clock, because every enable is known once reset is asserted.
 
 Each enable is checked against the gate's own clock pin, which sees the clock
 earlier than the registers behind it, with the same uncertainty and derates
-as other paths. Scan chains take no gate latch. The wrapper checks in
+as other paths. The strobe-driven enables are one level of logic from a
+register. The write enables of the reorder words, the elastic buffer entries
+and the held coefficient word are the release 1.0 selects, which decode
+several levels of logic from registers of the same clock. Every enable meets
+its gating check with at least 1.1 ns at the slow corner (run P3). Scan chains take no gate latch. The wrapper checks in
 simulation that the gated clock follows the clock while the test enable is
 high, and ``tb/gate_test_tb.sv`` raises ``scan_en`` with the datapath stopped
 to exercise that check at every gate.
@@ -516,6 +520,11 @@ gives 147.42 um. The south band is sized by its wiring: the 144 bits of lane
 output that may run the whole length, kept to 40% of the Metal3 and Metal5
 tracks at the 0.48 um pitch, need 75.6 um, where its cells alone would need
 24 um. The die is 4,574.88 x 1,134.00 um.
+
+Release 1.1 keeps both outlines. With the clock gates the lane synthesizes to
+19,047 cells and the top's own logic to 11,668 (run P3), so the lane's core
+starts at 47% utilization instead of 52% and the bands hold less than they
+were sized for.
 
 =============  ==========  ===================================================
 Region         Height      Contents
@@ -598,6 +607,26 @@ half a buffer gets buffers ahead of its tap (``flow/channelizer/eco_clock.tcl``)
 The top's groups aim 0.06 ns later than the lanes there, because the lanes'
 views come from their own nominal extraction. The groups must then lie within
 0.1 ns of their aims.
+
+Clock gates root their own subtrees. Each gate stands in the middle of its
+registers and drives a buffer beside it (``sg13g2_buf_8``), which drives one
+leaf buffer (``sg13g2_buf_4``) for each run of up to eight registers along the
+longer side of the group, with a level of ``sg13g2_buf_8`` between where there
+are more than eight leaves (``flow/lib/clock_subtrees.tcl``). In a lane the
+tree builder then builds one tree from the clock pin over the 76 gates, the
+1,002 ungated registers and the three macros, taking each gated subtree as a
+fixed delay behind its gate, and a macro clock pin more than 60 ps ahead of the
+registers' mean gets a delay cell. The lane's own skew must stay within its
+0.2 ns share.
+
+At the top a gate whose registers spread over more than 500 um, or number more
+than 64, is copied in the layout, one copy for each run of registers along the
+longer side, each on the gate's clock, enable and test enable, so that each
+deskew line's gate becomes seven of 59 or 60 registers. Every gate is then a
+sink of its domain's tree, the tap trees of the core domain or the rx and APB
+trees, which the builder balances in the same way. On the routed layout a top
+group that comes out later than the lanes' mean by more than half a buffer
+becomes the aim of the routed match, and the other groups are brought to it.
 
 ==============================  ===========  =======================================
 Item                            Budget       Derivation
