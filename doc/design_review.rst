@@ -122,3 +122,35 @@ H3    The kit's extra DRC rules never ran on the top: the    medium    One run o
       configuration leaves them out, as sign-off does at               top, with its own folder and time limit.
       a release over 10,000 cells.
 ====  =====================================================  ========  =====================================================  ====================================
+
+Clock gating review
+===================
+
+These findings were raised on the plan of release 1.1 before its design work.
+
+====  =====================================================  ========  =====================================================  ====================================
+ID    Failing case                                           Severity  Fix                                                    Covering test or run
+====  =====================================================  ========  =====================================================  ====================================
+G1    The first draft gated the filter's coefficient,        high      A gate replaces a release 1.0 feedback multiplexer     the main bench on RTL and in
+      product and accumulator registers on the sample                  and takes exactly its select. Registers that load in   sign-off's gate-level runs of both
+      strobe. Coefficient half 0 of a branch reaches the               every cycle (filter coefficient, product and           levels' netlists, the handover run
+      multiplier register on one edge and half 1 on the                accumulator, history read, FFT twiddle pipeline) are   included, bit-exact; the latency
+      next, so a strobe-gated register drops one half and              not gated. The specification lists every gate with     bench (4 cycles in every lane and
+      four of eight taps take the wrong coefficients. All              its enable.                                            assignment); run P3
+      four lanes fail alike, so the shadow compare still
+      agrees.
+G2    The draft put the gates at the first level under the   medium    A short buffered tree carries the clock from the       the sign-off clocks and electrical
+      lane's clock pin and also beside their groups. About             lane pin to the gates and the ungated registers. Each  checks of both levels; the flat
+      60 gates spread over the lane would hang on one                  gate stands in the middle of its registers and drives  skew check (lane alone 0.2 ns, core
+      clock net of the order of 1 pF, failing slew and                 a driver and one leaf buffer for eight registers.      0.7 ns, both corners) after the
+      capacitance and using up the lane's 0.2 ns skew                  Gate delay and these buffers count in the lane's       routed clock match on the new
+      share before any subtree is balanced.                            insertion and the top's matched latency.               lane views; run P3
+G3    The cell target gave no base, so it could not be       low       The bases are run P2's: 24,860 lane cells at           the cell and power figures of run
+      judged against the change.                                       synthesis (8% fewer is 22,870), 56.8 mW a lane and     P3 beside run P2's in the README
+                                                                       279.0 mW for the block.                                and the run record
+G4    A mutant that ties a gate's test enable to 0 changes   low       Every gate checks in simulation that its gated clock   ``make gate-test-check``: all 356
+      nothing in ``func``. The mutant check sets it aside,             follows the clock while its test enable is high, and   gates pass every edge with
+      so no RTL test shows a dead test enable.                         a bench run raises ``scan_en`` with the datapath       ``scan_en`` high, and one gate held
+                                                                       stopped. The scan shift simulation covers the          shut fails; the scan shift
+                                                                       netlists.                                              simulation of both levels, run P3
+====  =====================================================  ========  =====================================================  ====================================
