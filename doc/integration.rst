@@ -5,7 +5,7 @@ Integration notes
 The channelizer sits between the converter-interface block along its north edge and the subchannel router along its
 south edge. The processor carries two of them, one per polarization. Ports and registers are in
 ``doc/interface.rst``. This note covers what the level above needs to place, connect, power and time the block.
-Figures name the run in ``runs/`` that made them; run P2 is the release run.
+Figures name the run in ``runs/`` that made them; run P3 is the release run of release 1.1, and run P2 that of release 1.0.
 
 Outline and pins
 ================
@@ -49,10 +49,10 @@ coefficient SRAM has a Metal5 grid of its own joined to TopMetal1.
 The static IR-drop limit of 3% per rail is shared out between the levels, because their drops add:
 
 ===========  ======  ==========================================  ==========================================
-Level        Share   Drop, run P2                                Fed at
+Level        Share   Drop, run P3                                Fed at
 ===========  ======  ==========================================  ==========================================
-lane         2%      VDD 0.025%, VSS 0.022%                                its 52 TopMetal1 pin shapes per rail
-top          1%      VDD 0.152%, VSS 0.167%                                 the 30 TopMetal2 straps per rail
+lane         2%      VDD 0.025%, VSS 0.036%                      its 52 TopMetal1 pin shapes per rail
+top          1%      VDD 0.153%, VSS 0.162%                      the 30 TopMetal2 straps per rail
 chip         0%      the rest is not budgeted here               the level above
 ===========  ======  ==========================================  ==========================================
 
@@ -60,8 +60,9 @@ No bump map is given, so each level is fed over all of its supply pins (``[power
 above must keep its own drop up to these straps out of the 3%.
 
 Power on the workload run (``test=workload``, func, typical corner, activity from the bench without cell delays, so
-glitch power is left out) was 56.8 mW for a lane alone and 279.0 mW for the whole block, of which the SRAMs and the lanes take 229.8 mW
-(run P2).
+glitch power is left out) was 45.6 mW for a lane alone and 224.9 mW for the whole block, of which the four
+lanes take 182.4 mW and the top's coefficient SRAM 2.6 mW (run P3; release 1.0 gave 56.8 and 279.0 mW in run
+P2), the clock gates having cut the clock pins' power of the registers that load on a condition.
 
 Clocks and resets
 =================
@@ -73,16 +74,16 @@ scan shift ``test_mode`` selects ``core_clk`` for every domain.
 The core clock reaches the registers through a trunk of placed buffers from the west pin to a balanced split, with
 one branch into each lane and a tap beside it for the top's registers over and under that lane. The rx and APB clocks
 each have a tree of their own behind their clock mux. Latency from the pin to the registers, flat, on the sign-off
-extraction (run P2):
+extraction (run P3). The lanes' clock gates, their drivers and leaf buffers count in the core clock's latency:
 
 ===========================  ==========================  ==========================  ==========================
 Clock (ns)                   slow, max RC: mean (max)    fast, min RC: mean (max)    skew slow / fast
 ===========================  ==========================  ==========================  ==========================
-``core_clk``                 3.552 (3.833)               1.580 (1.759)               0.490 / 0.250
-``rx0_clk``                  1.122 (1.191)               0.465 (0.496)               0.084 / 0.038
-``rx1_clk``                  1.143 (1.211)               0.468 (0.496)               0.089 / 0.032
-``rx2_clk``                  1.158 (1.226)               0.479 (0.509)               0.082 / 0.033
-``apb_pclk``                 1.060 (1.117)               0.440 (0.465)               0.038 / 0.016
+``core_clk``                 3.701 (4.038)               1.652 (1.813)               0.487 / 0.236
+``rx0_clk``                  1.237 (1.337)               0.514 (0.556)               0.142 / 0.057
+``rx1_clk``                  1.274 (1.365)               0.527 (0.564)               0.110 / 0.044
+``rx2_clk``                  1.286 (1.371)               0.534 (0.568)               0.121 / 0.048
+``apb_pclk``                 1.007 (1.065)               0.426 (0.450)               0.039 / 0.017
 ===========================  ==========================  ==========================  ==========================
 
 The timing views carry these latencies, so the level above balances its own clocks against the views rather than
@@ -113,7 +114,7 @@ through both of its lane's chains. A chain changes clock domain only through a l
 while its clock is low), and never ends on a synchronizer's first stage.
 
 =======  ================================  ==================================  ============================
-Chain    Ports                             Cells, run P2                       Lockup latches
+Chain    Ports                             Cells, run P3                       Lockup latches
 =======  ================================  ==================================  ============================
 0        ``scan_in[0]``, ``scan_out[0]``   1,134 flops: APB, rx0, core         2 (APB to rx0, rx0 to core)
 1        ``scan_in[1]``, ``scan_out[1]``   1,134 flops: rx1, core              1
@@ -128,6 +129,11 @@ Shift set-up: hold ``test_mode`` at 1 (every domain then runs on ``core_clk``, t
 and the SRAMs are disabled), hold ``rst_n`` and ``apb_presetn`` high, set ``scan_en`` to 1, and shift at up to 25 MHz
 (the shift mode is signed off at a 40 ns period). Capture cycles, with ``scan_en`` at 0 and ``test_mode`` at 1, are
 not a signed-off mode of this block. The soft resets are scan cells, so in ``test_mode`` they reset nothing.
+
+The block has 356 clock gates (``sg13g2_slgcp_1``, 76 in each lane and 52 at the top, which the layout copies to 70)
+and ``scan_en`` is the test enable of every one of them. With ``scan_en`` at 1 every gate passes the clock, so every
+register shifts. With ``scan_en`` at 0, in capture cycles as in mission mode, a gated register is clocked only when
+its functional enable is 1. No gate latch lies on a chain.
 ``make channelizer-scan-check`` traces every chain of the routed netlist and shifts a pattern through it in
 simulation.
 
@@ -152,7 +158,7 @@ such call replaced by the clock and the register nearest that clock's mean arriv
 resolved them on the routed level with the sign-off extraction of the corner. The reference register can differ by
 corner, so there is one file for each mode and corner (``LEVEL.MODE.CORNER.sdc``). Timed flat on the routed netlists
 and the sign-off extractions, they give every port the same worst setup and hold slack as the committed constraints
-(``make handoff-check``; 0.0 ps apart on every port, in both modes at the three corners, in run P2). They are valid
+(``make handoff-check``; 0.0 ps apart on every port, in both modes at the three corners, in run P3). They are valid
 only with the delivered netlists and extractions of both levels: the top's ``core_clk`` reference register lies inside
 a lane.
 
@@ -197,24 +203,35 @@ Accuracy of the views
 
 The read-back (``make handoff-readback``) times each view in a wrapper under the hand-off constraints, as the level
 above would, and compares every port group with the flat timing. In func mode at the three corners the views differed
-from flat timing by these amounts in run P2 (positive means more slack on the views):
+from flat timing by these amounts in run P3 (positive means more slack on the views):
 
 =====================================  =================  =================
 Ports                                  Setup (ps)         Hold (ps)
 =====================================  =================  =================
-lane sample and coefficient inputs     +1.5 to +2.5       -1.7 to -2.8
-lane outputs                           -16 to -56         -19 to -30
-lane scan                              -16 to -56         -1.7 to -2.8
-beam inputs                            +1.6 to +6.7       -1.7 to -7.4
-stream outputs                         -52 to -113        -64 to -174
-APB inputs                             +14 to +18         -17 to -22
-APB outputs                            -55 to -106        -17 to -74
+lane sample and coefficient inputs     +0.9 to +1.6       -1.1 to -1.8
+lane outputs                           -14 to -31         -12 to -28
+lane scan                              -14 to -31         -1.0 to -1.8
+beam inputs                            +2.4 to +8.4       -2.6 to -9.3
+stream outputs                         -76 to -191        -75 to -145
+APB inputs                             +12 to +17         -13 to -18
+APB outputs                            -44 to -96         -20 to -62
 =====================================  =================  =================
 
-The stream and APB outputs read pessimistic on the views, and the cause is not found. The reset inputs, which the
-constraints bound with ``set_max_delay -ignore_clock_latency``, show more setup slack on the views than flat, because
-a view folds the clock latency into its setup arcs. The views must not be used to sign off the reset paths. The views
-model func mode only: shift mode and the reset paths are timed flat with the routed netlists and extractions.
+The outputs read pessimistic on the views because of clock reconvergence pessimism removal. Each output's budget is
+timed against a reference register inside the block, so flat timing treats that register's clock path as the capture
+clock and removes the derate on the clock path that the launching register shares with it: the trunk up to the centre
+split for streams 0 and 1 (0.10 ns at the slow corner), down to lane 2's branch for stream 2 (0.18 ns), and 0.08 to
+0.11 ns on the APB outputs. A view carries the launching register's whole clock insertion inside its clock-to-output
+arc and has no shared point to give that credit back. At the chip the capturing register lies outside the block, so no
+such credit exists there, and the views' output figures are the ones to use. Without the credit (flat timing with the
+removal switched off, on run P2's views) the views differ from flat timing by 11 ps or less on the stream outputs and
+by 25 ps or less on the APB outputs. Those parts were measured on run P2's views only, and run P3's larger stream
+figures were not split up in the same way. What remains is the wrapper's lumped drive of each clock pin, 6 ps on
+``core_clk`` and 16 to 18 ps on ``apb_pclk``, which makes inputs read up to 18 ps better on setup than flat, and the
+views' own arc error of 7 ps or less. The reset inputs, which the constraints bound with ``set_max_delay
+-ignore_clock_latency``, show more setup slack on the views than flat, because a view folds the clock latency into its
+setup arcs. The views must not be used to sign off the reset paths. The views model func mode only: shift mode and the
+reset paths are timed flat with the routed netlists and extractions.
 
 Do not
 ======
