@@ -29,6 +29,15 @@ P2     7a1e8fb  both         sign-off,      +0.433    0    +0.069      0        
                              hand-off                                                  project check passes; release 1.0
 D1     2f12438  channelizer  extra DRC      --        --   --          --        0     862 rules with the kit's extra ones,
                                                                                        80 minutes
+Q1     7a64ae7  both         sign-off with  +0.412    0    +0.039      0         0     release 1.1 figures recorded; lane
+                             --record                                                  FAIL in gatesim (gate check at time
+                                                                                       0, fixed in 7a64ae7), top FAIL in
+                                                                                       electrical (scan inputs into lanes
+                                                                                       unbuffered, fixed in 0cb2f2a)
+P3     3e4269e  both         sign-off,      +0.350    0    +0.039      0         0     SIGNOFF PASS at both levels; every
+                             hand-off                                                  project check passes; release 1.1
+D2     3e4269e  both         density DRC    --        --   --          --        12    density rules fail at both levels
+                                                                                       (no fill); main deck clean
 =====  =======  ===========  =============  ========  ===  ==========  ========  ====  =====================================
 
 Function
@@ -44,10 +53,15 @@ M3     4355e3f  both         mutants              lane 26 of 30 and 14 of 20 wit
                                                   passed; top 29 of 30 and 15 of 20
 X1     1776dec  channelizer  shift exception      42 excepted pins, each a scan flop enabled by ``scan_en``:
                                                   passed; ten broken copies fail
+G4     7a64ae7  channelizer  gate test enable     356 gates pass every edge with ``scan_en`` high; one gate
+                                                  held shut fails, as it must
+M4     7a64ae7  both         mutants              release 1.1's draws: lane 28 of 30 and 15 of 20, top 28 of
+                                                  30 and 15 of 20; with three extra benches lane 28 and 18,
+                                                  top 30 and 16: passed
 =====  =======  ===========  ===================  ============================================================
 
-Records: ``L1_lane_first_placement.rst``, ``T1_top_first_placement.rst``, ``B1_bench_and_mutants.rst`` (B1, M1
-and M2), ``L2_lane_routed_signoff.rst``, ``T2_top_routed.rst``, ``S1_top_signoff.rst``, ``S2_top_signoff.rst``,
+Records: ``L1_lane_first_placement.rst``, ``T1_top_first_placement.rst``, ``B1_bench_and_mutants.rst`` (B1, M1 and
+M2), ``L2_lane_routed_signoff.rst``, ``T2_top_routed.rst``, ``S1_top_signoff.rst``, ``S2_top_signoff.rst``,
 ``M3_lane_mutants.rst``, ``X1_shift_exception_proof.rst``, ``C2_clock_groups.rst``, ``P1_first_full_signoff.rst``,
-``P2_release.rst`` and ``D1_top_drc_extra_rules.rst``. ``signoff.csv`` holds the main figures that the sign-off
-command writes with ``--record``.
+``P2_release.rst``, ``D1_top_drc_extra_rules.rst`` and ``P3_release.rst`` (P3, Q1, G4, M4 and D2). ``signoff.csv``
+holds the main figures that the sign-off command writes with ``--record``.
