@@ -286,3 +286,5 @@ early-check: lane-place channelizer-synth
 	signoff run signoff/channelizer.toml --early $(BUILD)/channelizer/synth.v --out $(SIGNOFF_OUT)/channelizer.early
 
 include flow/handoff.mk
+
+include flow/eco/eco.mk
