@@ -233,6 +233,33 @@ views' own arc error of 7 ps or less. The reset inputs, which the constraints bo
 setup arcs. The views must not be used to sign off the reset paths. The views model func mode only: shift mode and the
 reset paths are timed flat with the routed netlists and extractions.
 
+Registers
+=========
+
+Release 1.2 changes the register file and nothing at the ports. The registers are listed in the ports and registers
+document (Register file), and software sees these changes:
+
+=====================  ==================================================================================================
+Register               Release 1.2
+=====================  ==================================================================================================
+``ID`` (0x000)         reads 0x43484E02, against 0x43484E01 in release 1.1
+``CTRL`` (0x100)       new bit 2 ``hold`` (RW, reset 0). While ``rotate`` and ``hold`` are both 1 the spare lane stays on
+                       one port and compares every output frame. A write to ``CTRL`` sets all three bits, so a driver
+                       that sets ``run`` or ``rotate`` must write ``hold`` as it wants it.
+``SHADOW_FRAMES``      new register (RO, reset 0, a write clears) that counts the frames compared in rotation and
+(0x130)                saturates at 0xFFFFFFFF. A frame in which both lanes are invalid throughout is not counted.
+``SHADOW_MISMATCH``    counts only while ``SHADOW_FRAMES`` is below 0xFFFFFFFF, so that the pair gives a rate over the
+(0x12C)                same frames
+0x134 and up           still refused with ``apb_pslverr``, while 0x130 no longer is
+=====================  ==================================================================================================
+
+The mismatch rate is ``SHADOW_MISMATCH`` over ``SHADOW_FRAMES``. Read ``SHADOW_MISMATCH`` first and ``SHADOW_FRAMES``
+in the next transfer, and clear them by writing ``SHADOW_FRAMES`` first and ``SHADOW_MISMATCH`` next. Each is a separate
+access, so in this order ``SHADOW_FRAMES`` covers every frame of the mismatch count and at most one frame more for the
+reads and one for the clears. A held rotation compares a frame every 465 ns, so ``SHADOW_FRAMES`` saturates after
+about 33 minutes, and both counters then stop until ``SHADOW_FRAMES`` is cleared. Once ``SHADOW_MISMATCH`` reads 0xFFFF
+the rate is a lower bound.
+
 Do not
 ======
 

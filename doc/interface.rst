@@ -2,8 +2,10 @@
 Gangway-CHN channelizer: ports and registers
 ============================================
 
-This is what the neighbours and software see of the channelizer. Timing
-budgets and the behaviour behind the ports are in ``doc/specification.rst``.
+This is what the neighbours and software see of the channelizer in release
+1.2. Timing budgets and the behaviour behind the ports are in the
+specification. Release 1.2 changes the register file only, and the ports are
+those of release 1.1.
 
 Ports
 =====
@@ -47,12 +49,30 @@ slots, and the three streams carry the same frame in the same cycle.
 Register file
 =============
 
-The register file is an APB3 slave. Registers at 0x000 to 0x0FF live in the
-APB domain and complete with no wait state. Registers at 0x100 to 0x1FF live
+The register file is an APB3 slave. Registers at 0x000 to 0x008 live in the
+APB domain and complete with no wait state. Registers at 0x100 to 0x130 live
 in the core domain. An access to them crosses by a request and acknowledge
-handshake and completes after a few APB cycles. An access to an unmapped
-address completes at once with ``apb_pslverr``, reads 0 and has no effect.
-Reserved bits read 0 and ignore writes.
+handshake and completes after a few APB cycles. An access to any other
+address (0x00C to 0x0FF and 0x134 to 0xFFF) completes at once with
+``apb_pslverr``, reads 0 and has no effect. Reserved bits read 0 and ignore
+writes.
+
+Changes in release 1.2
+----------------------
+
+===================  ============================================================
+Register             Change
+===================  ============================================================
+``ID``               reads 0x43484E02 (0x43484E01 in release 1.1)
+``CTRL``             bit 2 ``hold`` keeps the rotation on one port
+``SHADOW_MISMATCH``  counts only while ``SHADOW_FRAMES`` is below 0xFFFFFFFF
+``SHADOW_FRAMES``    new at 0x130, the number of frames compared in rotation
+address 0x130        now mapped, and refusal starts at 0x134
+===================  ============================================================
+
+Software written for release 1.1 that writes 0 to ``CTRL`` bit 2 sees the
+release 1.1 behaviour. The bit was reserved in release 1.1, so a write of 1
+there used to have no effect and now holds the rotation.
 
 APB domain
 ----------
@@ -60,7 +80,7 @@ APB domain
 =======  ==============  ====  ==========  ==================================================
 Offset   Name            Type  Reset       Fields
 =======  ==============  ====  ==========  ==================================================
-0x000    ``ID``          RO    0x43484E01  block identifier
+0x000    ``ID``          RO    0x43484E02  block identifier (release 1.2)
 0x004    ``RESET_CTRL``  RW    0           bit 0 core soft reset; bits 3:1 link soft reset of
                                            ports 0 to 2
 0x008    ``CORE_STATE``  RO    0           bit 0 the core side is out of reset and accepts
@@ -78,7 +98,8 @@ These registers are reset by ``rst_n`` and by the core soft reset.
 =======  ===================  ====  =====  ===========================================
 Offset   Name                 Type  Reset  Fields
 =======  ===================  ====  =====  ===========================================
-0x100    ``CTRL``             RW    0      bit 0 ``run``; bit 1 ``rotate``
+0x100    ``CTRL``             RW    0      bit 0 ``run``; bit 1 ``rotate``; bit 2
+                                           ``hold`` (release 1.2)
 0x104    ``STATUS``           RO    0      bit 0 acquired; bits 3:1 ports admitted;
                                            bits 5:4 spare lane; bits 7:6, 9:8, 11:10
                                            lane of stream 0, 1, 2; bit 12 running
@@ -100,7 +121,11 @@ Offset   Name                 Type  Reset  Fields
 0x128    ``ALIGN_LOST``       RO    0      bits 7:0, 15:8, 23:16 drops of port 0, 1, 2,
                                            saturating; a write clears
 0x12C    ``SHADOW_MISMATCH``  RO    0      bits 15:0 frames that disagreed, saturating;
-                                           bits 17:16 last port; a write clears
+                                           bits 17:16 last port; a write clears; both
+                                           fields hold while ``SHADOW_FRAMES`` reads
+                                           0xFFFFFFFF (release 1.2)
+0x130    ``SHADOW_FRAMES``    RO    0      bits 31:0 frames compared in rotation,
+                                           saturating; a write clears (release 1.2)
 =======  ===================  ====  =====  ===========================================
 
 ``run`` takes effect at the next frame boundary of the branch index. While it
@@ -116,6 +141,73 @@ The remap states read in ``REMAP`` bits 6:4 are 0 idle, 1 rotation fill,
 2 rotation compare, 3 remap fill, 4 remap compare. ``busy`` is 1 in states 3
 and 4. ``failed`` and ``done`` are cleared by a write with ``start``.
 
+Rotation and hold
+-----------------
+
+While ``rotate`` is 1 and no remap runs, the spare lane shadows ports 0, 1
+and 2 in turn. For each port it fills for ``TAPS + 4`` output frame
+boundaries (state 1), compares one output frame (state 2) and moves to the
+next port. The decision to move is taken at the end of each compared frame,
+and ``hold`` is read there only. While ``hold`` is 1 the rotation stays on its
+port and compares every output frame after the fill (release 1.2).
+
+=========================================  ==================  ==============================  ============================
+Event                                      States              Spare lane                      Frames counted
+=========================================  ==================  ==============================  ============================
+``rotate`` set, ``hold`` 0                 1 for ``TAPS + 4``  each port in turn               one frame per port
+                                           frames, 2 for one
+                                           frame, then 1 for
+                                           the next port
+``hold`` set during a fill                 1 to the end of     stays on the port being         every frame from the end
+                                           the fill, then 2    filled                          of the fill
+                                           from then on
+``hold`` set in state 2                    2 from then on      stays on the port being         every frame
+                                                               compared
+``hold`` set while ``rotate`` is 0         0                   selects no port                 none, and the hold acts
+                                                                                               from the first compare
+                                                                                               after ``rotate`` is set
+``hold`` cleared while held                2 to the end of     moves to the next port          the frame in progress, then
+                                           the frame in                                        one frame per port
+                                           progress, then 1
+``rotate`` cleared while held              0 at once           selects no port, and the        none, the frame in progress
+                                                               rotation keeps its port         included
+``rotate`` set again, ``hold`` still 1     1, then 2 from      the port that was held          every frame from the end
+                                           then on                                             of the fill
+remap requested while held (``start``)     3, 4 until the      the remap's port; afterwards    none until the rotation's
+                                           switch or failure,  the spare, which is the         fill ends, then every frame
+                                           then 1, then 2      remapped port's old lane after
+                                           from then on        a switch, fills the port that
+                                                               was held
+forced remap requested while held          3, 4 for one        as for a remap, and the switch  as for a remap
+(``start`` and ``force``)                  frame, then 1,      is made without agreement
+                                           then 2 from then
+                                           on
+``force`` alone while held                 2, unchanged        unchanged                       unchanged, and the write is
+                                                                                               refused (below)
+=========================================  ==================  ==============================  ============================
+
+After a remap the sequencer passes through state 0 for one cycle. A core
+reset clears ``hold`` and restarts the rotation at port 0. No register shows
+the port that the rotation shadows. After a disagreeing frame it reads in
+``SHADOW_MISMATCH`` bits 17:16.
+
+Shadow counters
+---------------
+
+Every rotation compare decision counts its frame in ``SHADOW_FRAMES`` if the
+frame was active, and in ``SHADOW_MISMATCH`` if the frame disagreed. A frame
+is active if any of its 32 slots holds a valid sample in the live lane or in
+the spare. A frame in which both lanes are invalid throughout, as with a
+dropped port or ``run`` at 0, compares equal and is not counted, so an outage
+neither dilutes the rate nor shows as a clean record. Remap compares are not
+counted. Both counters are reset by ``rst_n`` and the core soft reset.
+
+``SHADOW_FRAMES`` saturates at 0xFFFFFFFF, and while it reads 0xFFFFFFFF
+``SHADOW_MISMATCH`` does not count either, so the pair always gives a rate
+over the same frames. A held rotation decides once a frame (465 ns), so
+``SHADOW_FRAMES`` saturates after about 33 minutes of holding. Once
+``SHADOW_MISMATCH`` reads 0xFFFF, the rate that it gives is a lower bound.
+
 Accesses that meet
 ------------------
 
@@ -127,7 +219,9 @@ write to ``COEF_DATA1`` while ``run`` or running       ``apb_pslverr``; nothing 
 write to ``REMAP`` with ``start`` while busy           ``apb_pslverr``; no effect
 write to ``REMAP`` with ``start`` and port 3           ``apb_pslverr``; no effect
 write to ``REMAP`` with only ``force``, not busy       ``apb_pslverr``; no effect
-write to ``REMAP`` with ``start`` during rotation      accepted; the rotation stops and the remap fills
+write to ``REMAP`` with ``start`` during rotation      accepted; the rotation stops, the remap fills, and
+                                                       the rotation resumes from its port when the remap
+                                                       ends (Rotation and hold)
 core-domain access while the core side is in reset     ``apb_pslverr`` at once; no effect
 core side enters reset during a core-domain access     ``apb_pslverr`` within 4 APB cycles; the access
                                                        took effect or not, and ``RESET_CTRL`` is always
@@ -140,6 +234,23 @@ access in the first cycle after ``apb_presetn`` ends   ``apb_pready`` stays low 
                                                        synchronizer releases, 2 APB cycles later, then
                                                        normal completion
 beam sample while its buffer is in reset               discarded
+write to ``ECC_SINGLE`` in the cycle in which a         the write wins, and the correction is not counted
+correction is counted
+write to ``ECC_DOUBLE`` in the cycle in which an        the write wins, and the event is not counted
+uncorrectable event is counted
+write to ``ALIGN_LOST`` in the cycle in which a drop    the write wins, and the drop is not counted
+is counted
+write to ``SHADOW_MISMATCH`` in the cycle in which a    the write wins, and the frame is not counted
+disagreeing frame is counted
+write to ``SHADOW_FRAMES`` in the cycle in which a      the write wins, and the frame is not counted there,
+frame is counted (release 1.2)                         though ``SHADOW_MISMATCH`` counts it if it disagreed
+reads of ``SHADOW_MISMATCH`` and ``SHADOW_FRAMES``      either counter can gain the events of at most one
+for a rate, in consecutive transfers (release 1.2)     frame that the other has not; with
+                                                       ``SHADOW_MISMATCH`` read first, ``SHADOW_FRAMES``
+                                                       holds at most one frame more
+writes that clear both shadow counters, in             with ``SHADOW_FRAMES`` written first,
+consecutive transfers (release 1.2)                    ``SHADOW_FRAMES`` holds at most one frame more and
+                                                       ``SHADOW_MISMATCH`` never exceeds it
 =====================================================  ==================================================
 
 The order of two events in different clock domains that fall within a

@@ -7,8 +7,8 @@ and delivers three streams of 32 subchannels to the subchannel router. Four
 identical lane partitions run a 32-branch polyphase filter and a 32-point FFT.
 Three lanes are live and the fourth is a spare that shadows one live lane at a
 time and takes over a port on a remap. The block is built in IHP SG13G2 with a
-137.5 MHz core clock. Ports and registers are specified in
-``doc/interface.rst``. The plan's review is kept in ``doc/design_review.rst``.
+137.5 MHz core clock. Ports and registers are specified in the ports and
+registers document, and the plan's review is kept in the design review.
 
 Levels
 ======
@@ -387,6 +387,53 @@ Between remaps, with ``CTRL.rotate`` set, the spare shadows the live ports in
 turn (0, 1, 2): it selects the port, fills, compares one frame and moves on. A
 frame that does not agree adds one to ``SHADOW_MISMATCH``.
 
+Rotation hold
+-------------
+
+Release 1.2 adds ``CTRL.hold``. While ``rotate`` and ``hold`` are both 1, the
+rotation stays on its port. After the fill it compares every output frame,
+each disagreeing frame adds one to ``SHADOW_MISMATCH``, and it does not move
+on. The sequencer stays in the rotation compare state (code 2 in ``REMAP``
+bits 6:4) and the spare keeps selecting the port.
+
+The sequencer reads ``hold`` only at a rotation compare decision, at the end
+of a compared frame, where it moves to the next port if ``hold`` is 0.
+Clearing ``hold`` therefore lets the rotation move on at its next compare
+decision, and a ``hold`` set during a rotation fill holds the port being
+filled. ``hold`` has no effect while ``rotate`` is 0 or during a remap.
+
+Clearing ``rotate`` while held returns the sequencer to idle and the spare to
+no port, as in release 1.1. The rotation keeps its port, so setting ``rotate``
+again fills the same port. A remap request stops the rotation as before and
+runs the remap states. Once the remap ends, by a switch or a failure, the
+sequencer returns to idle and, if ``rotate`` is 1, starts a new rotation fill
+of the same port on the spare, which after a switch is the remapped port's old
+lane. The rotation is held again after that fill if ``hold`` is still 1.
+
+Frame count
+-----------
+
+Beside its frame-equal flag the sequencer keeps a frame activity flag. Any
+slot in which the live or the spare sample is valid sets it, and the frame's
+first slot restarts it. At each rotation compare decision the sequencer raises
+``mismatch_event`` for one cycle if the frame was not equal, and
+``frame_event`` if it was active. The register file counts both one core cycle
+later.
+
+``SHADOW_FRAMES`` counts ``frame_event`` in 32 bits and saturates.
+``SHADOW_MISMATCH`` counts ``mismatch_event``, and updates its last port, only
+while ``SHADOW_FRAMES`` is below 0xFFFFFFFF, judged in the same cycle. A frame
+that disagrees has a valid sample in one of the lanes, so it is always active,
+and no frame counts in ``SHADOW_MISMATCH`` without counting in
+``SHADOW_FRAMES``. A frame in which both lanes are invalid in every slot
+compares equal, because invalid lane outputs are zero, and it counts in
+neither. A remap's compare counts nowhere. Where a clearing write meets a
+counted event in the same cycle, the write wins, as for every counter since
+release 1.1.
+
+A held rotation decides once a frame, every 465 ns. ``SHADOW_FRAMES`` has 32
+bits because 16 bits would saturate after 30 ms of holding.
+
 Requests that meet
 ------------------
 
@@ -395,7 +442,10 @@ Case                                       Outcome
 =========================================  ============================================
 remap requested while a remap runs         refused with ``apb_pslverr``, no effect
 remap requested while the spare rotates    the rotation stops and the remap starts with
-                                           a fill
+                                           a fill; the rotation resumes from its port
+                                           when the remap ends
+remap requested while the rotation is      as above; the rotation is held again after
+held                                       its fill if ``hold`` is still 1
 core soft reset or ``rst_n`` during remap  remap abandoned, default mapping restored
 link soft reset of the remapped port       the compare cannot agree; the remap fails by
                                            time-out or is forced
@@ -543,6 +593,77 @@ south band     75.60 um    capture registers, relays, switch, port registers
 
 The south band carries the lane outputs that may run the whole length, plus
 selects and scan, on Metal3 and Metal5.
+
+A placed cell is a standard cell of the routed level other than a fill cell
+(the flow places no decap cells). SRAMs and, at the top, the lanes count at
+neither stage, so the top's figures are its own logic. Antenna diodes, tie
+cells and every buffer count. Run P3 of release 1.1 placed 23,114 cells in a
+lane against 19,047 at synthesis, and 18,373 at the top against 11,668.
+
+The gap is made of the cells that layout adds, less the synthesized cells
+that it removes. ``flow/lib/cell_classes.py`` compares the synthesized netlist
+with the final DEF and classes every cell that is in only one of them by its
+instance name and master. The tables give its result on run P3.
+
+==========================================  ======  ======================================
+Lane cells                                  Count   Origin
+==========================================  ======  ======================================
+clock tree buffers                          +298    tree builder
+clock gate drivers and leaf buffers         +418    gate subtrees of the 76 gates
+rebuffering buffers and inverters           +2,663  timing-driven global placement
+slew, load and fanout repair buffers        +230    design rule repair at placement and
+                                                    after chain stitching
+hold buffers                                +399    hold repair after the tree (224) and
+                                                    on global routes (175)
+tie cells                                   +412    one for each tied SRAM pin
+port buffers                                +111    77 inputs, 34 outputs
+scan hop and scan input buffers             +213    chain stitching
+antenna diode                               +1      antenna repair
+cells of rebuilt logic cones                +69     setup repair after the tree
+synthesized cells of those cones            -72
+synthesized buffers and inverters removed   -675    repair
+gap                                         +4,067
+==========================================  ======  ======================================
+
+==========================================  ======  ======================================
+Top cells                                   Count   Origin
+==========================================  ======  ======================================
+clock tree buffers                          +560    tree builder, under the core taps and
+                                                    the rx and APB clock muxes
+clock trunk, branches, taps and shift       +36     clock script
+feeds
+clock latency matching buffers              +60     matching at placement, on global
+                                                    routes and on the routed layout
+clock gate copies                           +18     six more of each deskew line's gate
+clock gate drivers and leaf buffers         +437    gate subtrees of the 70 gates
+rebuffering buffers and inverters           +827    setup repair after the trees
+slew, load, fanout and length repair        +2,670  design rule repair at placement,
+buffers                                             after chain stitching and on long nets
+                                                    before routing
+hold buffers and delay cells                +1,209  hold repair after the trees (635 func,
+                                                    278 shift), on global routes (253) and
+                                                    in the routed ECO (33 func, 10 shift)
+tie cells                                   +678    reset pins of registers without reset,
+                                                    up to eight a tie (463), SRAM pins
+                                                    (212), lockup latch resets (3)
+port buffers                                +262    122 inputs, 140 outputs
+repeaters from scan inputs to lanes         +29     ``scan_in[4..7]``, at most 500 um
+                                                    apart
+scan lockup latches                         +4      chain stitching
+scan hop and scan input buffers             +168    chain stitching
+antenna diodes                              +328    one beside each input pin of a lane,
+                                                    ``core_clk`` included
+cells of rebuilt logic cones                +59     setup repair after the trees
+synthesized cells of those cones            -32
+synthesized buffers and inverters removed   -608    repair
+gap                                         +6,705
+==========================================  ======  ======================================
+
+Repair and the clock trees make most of the gap. The lane's rebuffering alone
+is two thirds of its gap, and the top's design rule repair, hold repair and
+clock cells together are three quarters of its own. The block places about 110,800
+cells (4 x 23,114 + 18,373), 27% more than the requirements' figure of about
+87,000 placed cells. At synthesis it has about 87,900 (4 x 19,047 + 11,668).
 
 Pins
 ----
@@ -703,3 +824,20 @@ frames bit-exactly by the rules above. The top-level testbench checks each
 valid output frame against the model, and checks that consecutive valid frames
 of a stream follow the frame timing with no loss or repeat, and that the three
 streams carry the same frame index in the same cycle.
+
+Release 1.2
+===========
+
+Release 1.2 adds the rotation hold and the frame count (Shadow compare and
+remap) and changes nothing in the lanes. It is made as an ECO on the routed
+top of release 1.1. The lanes, the floorplan and the top's placed and routed
+layout of release 1.1 are kept, and only the change is added to them.
+
+The RTL and the scripts of release 1.1 are unchanged. The change is kept as a
+patch of the RTL in ``eco/``, which the flow applies to a copy of the sources
+before synthesizing them with release 1.1's synthesis script. An ECO script
+then works on the routed top database of release 1.1. Where a register of
+release 1.1 changes, its old logic is kept and only the difference is added.
+The new registers take their clock from ungated leaves of the core clock tree
+and are spread over the four scan chains of the top's core domain. The ECO's
+figures are in the run record of release 1.2.
