@@ -7,6 +7,28 @@ synth = "build/eco/synth.v"
 def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
+# Release 1.2 is an ECO on release 1.1's routed top. The new registers join the clock tree as sinks of ungated
+# leaves, which the clock tree comparison sees as changed sinks.
+[frozen]
+start = "build/channelizer/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_core_registers.shadow_frames*", "u_core_registers.ctrl_hold*", "u_remap_sequencer.frame_active*",
+  "u_remap_sequencer.frame_event*"]
+reason = "the new registers SHADOW_FRAMES, CTRL.hold and the sequencer's frame activity flag and frame event are new sinks of ungated leaves of the core clock tree, where the ECO hangs them"
+
+# the ECO's own targets
+[[goal]]
+figure = "cells_added"
+max = 500
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
+
 # The kit's extra rules run on one core and had not finished on the top after 50 minutes (run S1), where the
 # main deck runs in tiles; the sign-off command leaves them out at a release over 10,000 cells as well.
 [decks]
