@@ -98,3 +98,84 @@ $(ECO)/pin_order.csv: $(ECO)/final.odb flow/lib/write_pin_order.tcl
 	@PIN_DEF=$(ECO)/final.def PIN_ORDER=$@ MACRO_LEFS="$(MACRO_LEFS) $(LANE_VIEWS)/lane.lef" \
 	  openroad -threads $(THREADS) -no_splash -exit flow/lib/write_pin_order.tcl > $(ECO)/logs/pin_order.log 2>&1 \
 	  || { tail -5 $(ECO)/logs/pin_order.log; exit 1; }
+
+# release 1.1's bench, unchanged, on the ECO's netlist: every failing check must trace to a register change
+OLD_BENCH := $(ECO)/release11_bench
+.PHONY: eco-old-bench
+eco-old-bench: $(ECO)/final.v $(LANE)/final.v flow/eco/old_bench_check.py
+	@echo "eco: release 1.1's bench on the ECO's netlist"
+	@mkdir -p $(OLD_BENCH)
+	@python3 -c 'import json, sys; design = json.load(open("designs/channelizer.json")); \
+	  design["files"] = ["rtl/chn_pkg.sv", sys.argv[1], sys.argv[2]]; json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	  $(ECO)/final.v $(LANE)/final.v $(OLD_BENCH)/design.json
+	@$(SIM) $(OLD_BENCH)/design.json $(OLD_BENCH)/runs > $(OLD_BENCH)/summary.txt; \
+	  status=$$?; tail -1 $(OLD_BENCH)/summary.txt; [ $$status -le 1 ] || { echo "eco: the simulator stopped ($$status)"; exit 1; }
+	@python3 flow/eco/old_bench_check.py $(OLD_BENCH)/runs $(OLD_BENCH)/summary.txt | tee $(OLD_BENCH)/causes.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# scan of the ECO's top: the chains traced from its netlist, shifted, and held to the ECO's scan target, which is
+# release 1.1's chains with the 35 new flops spread so that the top's own chains differ by one flop at most
+ECO_SCAN_OUT := $(ECO)/scan
+ECO_CHAIN_LENGTHS := 1143 1142 1142 1142 3505 3505 3505 3505
+.PHONY: eco-scan-check eco-sync-exception-check
+eco-scan-check: $(ECO)/final.v $(LANE)/final.v
+	@echo "eco: scan chains and shift on $(ECO)/final.v with $(LANE)/final.v"
+	@$(SCAN_SHIFT) $(ECO)/final.v $(LANE)/final.v $(ECO_SCAN_OUT)
+	@python3 -c 'import json, sys; lengths = [chain["length"] for chain in json.load(open(sys.argv[1]))["chains"]]; \
+	  target = [int(word) for word in sys.argv[2].split()]; \
+	  print(("pass" if lengths == target else "FAIL") + f" chain lengths {lengths}, scan target {target}"); \
+	  sys.exit(lengths != target)' $(ECO_SCAN_OUT)/chains.json "$(ECO_CHAIN_LENGTHS)"
+
+eco-sync-exception-check: $(ECO)/final.v $(LANE)/final.v
+	@echo "eco: shift hold exception on $(ECO)/final.v with $(LANE)/final.v"
+	@python3 flow/lib/check_sync_exception.py constraints/channelizer.shift.sdc $(ECO)/final.v $(LANE)/final.v \
+	  $(addprefix --liberty ,$(LIBS_TYP))
+
+# the own benches of release 1.1 on the patched copy
+ECO_SIM_EXTRA := $(ECO)/sim_extra
+.PHONY: eco-latency-check eco-xcheck eco-gate-test-check
+eco-latency-check: $(ECO_SRC)/applied
+	@echo "eco: coefficient and output latencies on the patched RTL"
+	@$(SIM_ONE) designs/channelizer_eco.json $(ECO_SIM_EXTRA) latency_tb $(ECO_SRC)/tb/latency_tb.sv; status=$$?; \
+	  grep -E "^(latency|FAIL)" $(ECO_SIM_EXTRA)/latency_tb.log; exit $$status
+
+eco-xcheck: $(ECO_SRC)/applied
+	@echo "eco: control outputs known after reset on the patched RTL"
+	@$(SIM_ONE) designs/channelizer_eco.json $(ECO_SIM_EXTRA) xcheck_tb $(ECO_SRC)/tb/xcheck_tb.sv
+
+eco-gate-test-check: $(ECO_SRC)/applied
+	@echo "eco: every clock gate passes every clock edge while scan_en is high, on the patched RTL"
+	@$(SIM_ONE) designs/channelizer_eco.json $(ECO_SIM_EXTRA) gate_test_tb $(ECO_SRC)/tb/gate_test_tb.sv; status=$$?; \
+	  grep -E "^([0-9]+ clock gate|scan_en|FAIL)" $(ECO_SIM_EXTRA)/gate_test_tb.log; exit $$status
+	@log=$(ECO_SIM_EXTRA)/break_gate/gate_test_tb.log; \
+	  if $(SIM_ONE) designs/channelizer_eco.json $(ECO_SIM_EXTRA)/break_gate gate_test_tb $(ECO_SRC)/tb/gate_test_tb.sv \
+	    +break_gate > /dev/null; then echo "FAIL gate_test_tb +break_gate passed; log in $$log"; exit 1; fi; \
+	  if [ "$$(grep -cE '^scan_en.*: [0-9]+ gates, 1 short,' $$log)" -ne 2 ] || \
+	    ! grep -qE '^FAIL .*u_lane0\.u_reorder\.g_word\[0\]\.u_gate\.u_edge_counter passed' $$log; then \
+	    echo "FAIL gate_test_tb +break_gate failed, but not on the broken gate alone; log in $$log"; exit 1; fi; \
+	  echo "pass gate_test_tb +break_gate (fails on the broken gate, as it must)"
+
+# placement, register groups and scan flops of the ECO's top, and its pins against release 1.1's
+.PHONY: eco-check-place eco-pins-check
+eco-check-place: $(ECO)/final.odb
+	$(call top_check,$(ECO)/final.def,place,$(ECO)/reports/check_place.txt)
+
+eco-pins-check: $(ECO)/channelizer.lef $(ECO)/pin_order.csv $(TOP)/channelizer.lef $(TOP)/pin_order.csv
+	@echo "eco: pin order and LEF pin shapes of the ECO's top against release 1.1's"
+	@cmp $(ECO)/pin_order.csv $(TOP)/pin_order.csv && echo "pass pin order equal to release 1.1's"
+	@python3 flow/eco/lef_pins.py $(ECO)/channelizer.lef $(TOP)/channelizer.lef
+
+# equivalence of the ECO's routed netlist with the patched RTL, every clock listed, the lanes and SRAMs at their pins
+.PHONY: eco-equiv
+eco-equiv: $(ECO)/final.v $(ECO_SRC)/applied
+	@echo "eco: equivalence of the ECO's netlist with the patched RTL"
+	@$(TOP_KIT) $(EQUIV_ECO) channelizer $(ECO)/final.v $(ECO)/equiv "core_clk rx0_clk rx1_clk rx2_clk apb_pclk" scan_out \
+	  "rst_n=0 apb_presetn=0" \
+	  -- $(ECO_RTL) > $(ECO)/logs/equiv.log 2>&1 || { tail -5 $(ECO)/logs/equiv.log; exit 1; }
+	@grep -h "Verdict" $(ECO)/logs/equiv.log | cut -c1-160
+
+# picture of the ECO's cells on the routed top, for the run record
+.PHONY: eco-picture
+eco-picture: $(ECO)/final.odb flow/eco/picture.py
+	@$(PYTHON_EXE) flow/eco/picture.py $(ECO)/final.def $(TOP)/final.def runs/channelizer_eco_cells.png \
+	  $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LANE_VIEWS)/lane.lef --width 2400

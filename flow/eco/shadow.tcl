@@ -50,21 +50,27 @@ proc q {name} {
   return [pin_net [old_register $name] Q]
 }
 
-# an input port's signal behind its port buffer
+# an input port's signal behind its port buffer, which hold repair may have made a delay cell
 proc port_signal {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
     error "eco: no port $name"
   }
   set net [$bterm getNet]
-  set loads [$net getITerms]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       return [pin_net $inst X]
     }
   }
-  return $net
+  error "eco: port $name has no port buffer"
 }
 
 # new cells and nets, with the database's escapes in their names
@@ -230,11 +236,12 @@ eco_cell sg13g2_and2_1 "eco_[incr eco_serial]" [list A $event B $not_full X $gat
 puts "eco: mismatch event gated at $moved loads"
 
 # ID 0x43484E02 and word 12 forwarded by the APB side
+# the registers are word-addressed, so byte-address bits 1:0 are not read
 set paddr {}
-for {set bit 0} {$bit < 12} {incr bit} {
+for {set bit 2} {$bit < 12} {incr bit} {
   lappend paddr [port_signal "apb_paddr\[$bit\]"]
 }
-lassign $paddr p0 p1 p2 p3 p4 p5 p6 p7 p8 p9 p10 p11
+lassign $paddr p2 p3 p4 p5 p6 p7 p8 p9 p10 p11
 set not_waiting [gate sg13g2_inv_1 Y [list A [q u_apb_slave.waiting]]]
 set not_done [gate sg13g2_nand2_1 Y [list A [port_signal apb_penable] B [q u_apb_slave.apb_pready]]]
 set start [gate sg13g2_and3_1 X [list A [port_signal apb_psel] B $not_done C $not_waiting]]
@@ -633,8 +640,10 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+# The new counter's carry chain came out 0.2 ns slower at sign-off than the estimate that a margin of 0.2 ns was set
+# against, so the new paths are repaired with twice that.
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin [expr {2 * $setup_margin}] -hold_margin $hold_margin
 report_worst_slack -max
 report_worst_slack -min
 foreach object $held {
