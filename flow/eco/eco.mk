@@ -76,6 +76,10 @@ $(ECO)/final.odb: $(STAMPS)/eco-route.hash
 
 $(ECO)/final.v $(ECO)/final.def $(ECO)/final.spef: $(ECO)/final.odb ;
 
+# the placed state of the ECO's top for the floorplan checks: the routed DEF without fill and wires
+$(ECO)/placed.def: $(ECO)/final.def flow/eco/placed_def.py
+	@python3 flow/eco/placed_def.py $< $@
+
 # the ECO's layout stream, with the lane's stream of release 1.1
 .PHONY: eco-gds eco-abstract
 eco-gds: $(ECO)/final.gds
@@ -157,8 +161,8 @@ eco-gate-test-check: $(ECO_SRC)/applied
 
 # placement, register groups and scan flops of the ECO's top, and its pins against release 1.1's
 .PHONY: eco-check-place eco-pins-check
-eco-check-place: $(ECO)/final.odb
-	$(call top_check,$(ECO)/final.def,place,$(ECO)/reports/check_place.txt)
+eco-check-place: $(ECO)/placed.def
+	$(call top_check,$(ECO)/placed.def,place,$(ECO)/reports/check_place.txt)
 
 eco-pins-check: $(ECO)/channelizer.lef $(ECO)/pin_order.csv $(TOP)/channelizer.lef $(TOP)/pin_order.csv
 	@echo "eco: pin order and LEF pin shapes of the ECO's top against release 1.1's"
