@@ -183,3 +183,12 @@ eco-equiv: $(ECO)/final.v $(ECO_SRC)/applied
 eco-picture: $(ECO)/final.odb flow/eco/picture.py
 	@$(PYTHON_EXE) flow/eco/picture.py $(ECO)/final.def $(TOP)/final.def runs/channelizer_eco_cells.png \
 	  $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LANE_VIEWS)/lane.lef --width 2400
+
+# forced disagreements and deposited counts on the patched RTL, which the main bench cannot make because it never
+# reaches inside the design
+.PHONY: eco-shadow-check
+eco-shadow-check: $(ECO_SRC)/applied
+	@echo "bench: shadow counters under a forced disagreement, at saturation and at clearing writes"
+	@$(SIM_ONE) designs/channelizer_eco.json $(ECO_SIM_EXTRA) shadow_tb $(ECO_SRC)/tb/shadow_tb.sv; status=$$?; \
+	  grep -E "^(disagreement|after saturation|SHADOW_MISMATCH|remap while held|FAIL)" $(ECO_SIM_EXTRA)/shadow_tb.log; \
+	  exit $$status
