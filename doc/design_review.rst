@@ -3,8 +3,9 @@ Design review
 =============
 
 Each finding below is a fault, in the plan or in the block as built, shown with a failing case. The first two
-tables hold the findings on the plan, before design work; the last two hold those raised on the routed block at
-closure and at hand-off. The fix is in the specification unless the row says otherwise, and every figure names the
+tables hold the findings on the plan, before design work, and the next two those raised on the routed block at
+closure and at hand-off. The last two hold the findings on the plans of releases 1.1 and 1.2, each raised before
+that release's design work. The fix is in the specification unless the row says otherwise, and every figure names the
 run in ``runs/`` that made it.
 
 First review
@@ -153,4 +154,42 @@ G4    A mutant that ties a gate's test enable to 0 changes   low       Every gat
       so no RTL test shows a dead test enable.                         a bench run raises ``scan_en`` with the datapath       ``scan_en`` high, and one gate held
                                                                        stopped. The scan shift simulation covers the          shut fails; the scan shift
                                                                        netlists.                                              simulation of both levels, run P3
+====  =====================================================  ========  =====================================================  ====================================
+
+Shadow diagnostics review
+=========================
+
+These findings were raised on the plan of release 1.2, the rotation hold and frame count made as an ECO on release
+1.1's routed top, before its design work.
+
+====  =====================================================  ========  =====================================================  ====================================
+ID    Failing case                                           Severity  Fix                                                    Covering test or run
+====  =====================================================  ========  =====================================================  ====================================
+E1    A 16-bit ``SHADOW_FRAMES`` saturates after 30.5 ms of  high      ``SHADOW_FRAMES`` has 32 bits (33 minutes held), and   ``make eco-shadow-check``: counts
+      held rotation while ``SHADOW_MISMATCH`` counts on,               while it reads 0xFFFFFFFF ``SHADOW_MISMATCH`` does     deposited near the maximum stop
+      so a lane that disagrees once in 1,000 frames, polled            not count either, judged in the same cycle, so the     together at saturation and count
+      each second, reads 65,535 frames and about 2,148                 pair covers the same frames.                           again after the clearing writes
+      mismatches: 3.3% for 0.1%.
+E2    Frames with no data count as compared and agreeing.    high      A decision counts only if either lane had a valid      bench runs ``test=link_reset`` and
+      With the held port's link down both lanes are                    output in at least one slot of the frame (the          ``test=remap``: a link soft reset of
+      invalid and compare equal, so ``SHADOW_FRAMES``                  sequencer's frame activity flag).                      the held port leaves
+      reaches about 43,000 in 20 ms with no mismatch, a                                                                       ``SHADOW_FRAMES`` still, and it
+      clean record for a lane never compared.                                                                                 counts again after readmission; on
+                                                                                                                              RTL and in gate-level runs, run P4
+E3    Replacing the fan-in cones of the changed registers    high      At a changed register the old cone stays and only the  the ``[frozen]`` figures of run P4
+      from the new netlist replaces the whole core read                difference is added at its D pin: one AND-OR term a    within the ECO's targets; the
+      multiplexer (213 readable bits), about 150 to 250                bit of the new register in the read data, the hold     equivalence of the ECO's netlist
+      new cells and about 240 rewired nets, breaking the               term in the sequencer. Targets of 500 cells added and  with the patched RTL
+      ECO's own cell and net targets through its method.               1,000 nets rerouted, with the patch's own count
+                                                                       stated.
+E4    A clock leaf with fanout to spare may lie below a      high      New registers go only on ungated leaves of the core    sign-off's equiv (clocks compared
+      clock gate (a deskew copy, the held coefficient                  tree: the ECO script traces each leaf to the clock     by source) and the patched bench in
+      word). A new register hung there is clocked only in              port and skips any behind a gate. A new leaf buffer    gate-level runs of the ECO's
+      the gate's enable cycle, so a ``CTRL`` write or a                on an ungated branch would be a named frozen           netlist; the clock leaf list of
+      counter clear in another cycle is lost.                          exception; none was needed.                            run P4
+E5    Stitching the new flops into one chain makes it 17 or  medium    The new flops are spread over the four core-domain     ``make eco-scan-check``: every
+      more flops longer than the top's other three,                    chains, each on the chain that is shortest at that     chain shifted from the ECO's
+      breaking the balanced chains, and a shift simulation             point; the new lengths are the ECO's scan target and   netlist with 0 mismatches, and the
+      that takes release 1.1's lengths fails on it.                    the shift simulation traces its chains from the        lengths held to the target (1,143,
+                                                                       ECO's netlist.                                         1,142, 1,142, 1,142), run P4
 ====  =====================================================  ========  =====================================================  ====================================
