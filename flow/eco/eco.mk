@@ -192,3 +192,10 @@ eco-shadow-check: $(ECO_SRC)/applied
 	@$(SIM_ONE) designs/channelizer_eco.json $(ECO_SIM_EXTRA) shadow_tb $(ECO_SRC)/tb/shadow_tb.sv; status=$$?; \
 	  grep -E "^(disagreement|after saturation|SHADOW_MISMATCH|remap while held|FAIL)" $(ECO_SIM_EXTRA)/shadow_tb.log; \
 	  exit $$status
+
+# the small picture of the routed top for the README and the run records, from the ECO's layout
+.PHONY: eco-runs-picture
+eco-runs-picture: $(ECO)/final.odb
+	@QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=5 PICTURE_DEF=$(ECO)/final.def PICTURE_PNG=runs/channelizer_routed.png \
+	  MACRO_LEFS="$(MACRO_LEFS) $(LANE_VIEWS)/lane.lef" \
+	  openroad -threads $(THREADS) -no_splash -exit flow/lib/picture.tcl > $(ECO)/logs/picture_runs.log 2>&1

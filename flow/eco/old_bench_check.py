@@ -13,7 +13,8 @@ import sys
 from pathlib import Path
 
 CAUSES = [
-    (re.compile(r"^ID\b.* gives 43484e02(, expected 43484e01 under mask ffffffff|, error 0, 0 waits)$"),
+    (re.compile(r"^([a-z ]+: )?(first )?ID\b[^:]* gives 43484e02"
+                r"(, expected 43484e01 under mask ffffffff|, error 0, (after )?\d+ waits)$"),
      "ID reads release 1.2's value 0x43484E02"),
     (re.compile(r"^unmapped 130: error 0, data 00000000, \d+ waits$"),
      "0x130 is SHADOW_FRAMES in release 1.2, so it is mapped and its read is not refused"),
