@@ -70,7 +70,7 @@ reset_cycles: 2
 reset: {$(echo $resets | sed -e 's/=/: /g' -e 's/ \([a-z]\)/, \1/g')}
 report_json: 'report.json'
 log_file: 'equiv.log'
-budget_wall_s: 1800
+budget_wall_s: 900
 threads: ${THREADS:-4}
 JOB
 if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
