@@ -38,6 +38,13 @@ P3     3e4269e  both         sign-off,      +0.350    0    +0.039      0        
                              hand-off                                                  project check passes; release 1.1
 D2     3e4269e  both         density DRC    --        --   --          --        12    density rules fail at both levels
                                                                                        (no fill); main deck clean
+V1     7fceddc  ECO top      sign-off       -0.001    <0   +0.137      0         0     release 1.2's ECO: 426 cells added,
+                                                                                       0 moved; FAIL in slack (counter carry
+                                                                                       chain) and electrical (apb_paddr[3])
+V2     19da71a  ECO top      slack only     +0.197    0    +0.138      0         none  twice the setup margin on new paths;
+                                                                                       every port buffered
+V3     b2c8dcf  ECO top      sign-off with  +0.197    0    +0.138      0         0     SIGNOFF PASS; release 1.2's figures
+                             --record                                                  recorded; 743 nets rerouted
 =====  =======  ===========  =============  ========  ===  ==========  ========  ====  =====================================
 
 Function
@@ -58,6 +65,9 @@ G4     7a64ae7  channelizer  gate test enable     356 gates pass every edge with
 M4     7a64ae7  both         mutants              release 1.1's draws: lane 28 of 30 and 15 of 20, top 28 of
                                                   30 and 15 of 20; with three extra benches lane 28 and 18,
                                                   top 30 and 16: passed
+M5     b2c8dcf  ECO top      mutants, coverage    release 1.2's patched RTL: 30 of 30 and 15 of 20 by the main
+                                                  bench, 16 with the extra bench: passed; lines 100%, branches
+                                                  99.4%
 =====  =======  ===========  ===================  ============================================================
 
 Records: ``L1_lane_first_placement.rst``, ``T1_top_first_placement.rst``, ``B1_bench_and_mutants.rst`` (B1, M1 and
