@@ -5,7 +5,9 @@ Integration notes
 The channelizer sits between the converter-interface block along its north edge and the subchannel router along its
 south edge. The processor carries two of them, one per polarization. Ports and registers are in
 ``doc/interface.rst``. This note covers what the level above needs to place, connect, power and time the block.
-Figures name the run in ``runs/`` that made them; run P3 is the release run of release 1.1, and run P2 that of release 1.0.
+Figures name the run in ``runs/`` that made them; run P4 is the release run of release 1.2, run P3 that of release
+1.1, and run P2 that of release 1.0. Release 1.2 is an ECO on release 1.1's top: its lanes are release 1.1's, and its
+top keeps release 1.1's outline, pins, pin order and placed cells.
 
 Outline and pins
 ================
@@ -60,9 +62,9 @@ No bump map is given, so each level is fed over all of its supply pins (``[power
 above must keep its own drop up to these straps out of the 3%.
 
 Power on the workload run (``test=workload``, func, typical corner, activity from the bench without cell delays, so
-glitch power is left out) was 45.6 mW for a lane alone and 224.9 mW for the whole block, of which the four
-lanes take 182.4 mW and the top's coefficient SRAM 2.6 mW (run P3; release 1.0 gave 56.8 and 279.0 mW in run
-P2), the clock gates having cut the clock pins' power of the registers that load on a condition.
+glitch power is left out) was 45.6 mW for a lane alone and 225.3 mW for the whole block, of which the four
+lanes take 182.4 mW and the top's coefficient SRAM 2.6 mW (run P4; release 1.1 gave 224.9 mW in run P3 and release
+1.0 279.0 mW in run P2), the clock gates having cut the clock pins' power of the registers that load on a condition.
 
 Clocks and resets
 =================
@@ -74,16 +76,16 @@ scan shift ``test_mode`` selects ``core_clk`` for every domain.
 The core clock reaches the registers through a trunk of placed buffers from the west pin to a balanced split, with
 one branch into each lane and a tap beside it for the top's registers over and under that lane. The rx and APB clocks
 each have a tree of their own behind their clock mux. Latency from the pin to the registers, flat, on the sign-off
-extraction (run P3). The lanes' clock gates, their drivers and leaf buffers count in the core clock's latency:
+extraction (run P4). The lanes' clock gates, their drivers and leaf buffers count in the core clock's latency:
 
 ===========================  ==========================  ==========================  ==========================
 Clock (ns)                   slow, max RC: mean (max)    fast, min RC: mean (max)    skew slow / fast
 ===========================  ==========================  ==========================  ==========================
-``core_clk``                 3.701 (4.038)               1.652 (1.813)               0.487 / 0.236
-``rx0_clk``                  1.237 (1.337)               0.514 (0.556)               0.142 / 0.057
-``rx1_clk``                  1.274 (1.365)               0.527 (0.564)               0.110 / 0.044
+``core_clk``                 3.713 (4.050)               1.657 (1.817)               0.489 / 0.237
+``rx0_clk``                  1.246 (1.349)               0.517 (0.559)               0.142 / 0.057
+``rx1_clk``                  1.275 (1.365)               0.527 (0.564)               0.109 / 0.044
 ``rx2_clk``                  1.286 (1.371)               0.534 (0.568)               0.121 / 0.048
-``apb_pclk``                 1.007 (1.065)               0.426 (0.450)               0.039 / 0.017
+``apb_pclk``                 1.023 (1.086)               0.433 (0.457)               0.043 / 0.016
 ===========================  ==========================  ==========================  ==========================
 
 The timing views carry these latencies, so the level above balances its own clocks against the views rather than
@@ -114,12 +116,12 @@ through both of its lane's chains. A chain changes clock domain only through a l
 while its clock is low), and never ends on a synchronizer's first stage.
 
 =======  ================================  ==================================  ============================
-Chain    Ports                             Cells, run P3                       Lockup latches
+Chain    Ports                             Cells, run P4                       Lockup latches
 =======  ================================  ==================================  ============================
-0        ``scan_in[0]``, ``scan_out[0]``   1,134 flops: APB, rx0, core         2 (APB to rx0, rx0 to core)
-1        ``scan_in[1]``, ``scan_out[1]``   1,134 flops: rx1, core              1
-2        ``scan_in[2]``, ``scan_out[2]``   1,134 flops: rx2, core              1
-3        ``scan_in[3]``, ``scan_out[3]``   1,132 flops: core                   0
+0        ``scan_in[0]``, ``scan_out[0]``   1,143 flops: APB, rx0, core         2 (APB to rx0, rx0 to core)
+1        ``scan_in[1]``, ``scan_out[1]``   1,142 flops: rx1, core              1
+2        ``scan_in[2]``, ``scan_out[2]``   1,142 flops: rx2, core              1
+3        ``scan_in[3]``, ``scan_out[3]``   1,142 flops: core                   0
 4 to 7   ``scan_in[4..7]``,                3,505 flops each, through both      0
          ``scan_out[4..7]``                chains of lane 0 to 3 (1,753 and
                                            1,752 flops)
@@ -134,8 +136,9 @@ The block has 356 clock gates (``sg13g2_slgcp_1``, 76 in each lane and 52 at the
 and ``scan_en`` is the test enable of every one of them. With ``scan_en`` at 1 every gate passes the clock, so every
 register shifts. With ``scan_en`` at 0, in capture cycles as in mission mode, a gated register is clocked only when
 its functional enable is 1. No gate latch lies on a chain.
-``make channelizer-scan-check`` traces every chain of the routed netlist and shifts a pattern through it in
-simulation.
+``make eco-scan-check`` traces every chain of release 1.2's routed netlist and shifts a pattern through it in
+simulation. Release 1.2's 35 new flops joined chains 0 to 3 (9, 8, 8 and 10 flops; release 1.1 had 1,134, 1,134,
+1,134 and 1,132), so test patterns made for release 1.1's top must be made again.
 
 Constraints
 ===========
@@ -171,8 +174,8 @@ do not apply to the views.
 Views
 =====
 
-``make handoff`` gathers the hand-off of both levels in ``build/handoff`` and lists every file with its size and
-sha256 in ``manifest.txt``. It needs the sign-off runs of both levels on the current layouts (``make -k signoff``)
+``make handoff-eco`` gathers the hand-off of release 1.2, the lane and the ECO's top, in ``build/handoff`` and lists
+every file with its size and sha256 in ``manifest.txt`` (``make handoff`` gathers release 1.1's). It needs the sign-off runs of both levels on the current layouts (``make -k signoff``)
 and stops with a message when an extraction is missing or older than its layout. In the table ``LEVEL`` is
 ``channelizer`` or ``lane``.
 
@@ -190,6 +193,11 @@ File                                             Contents
 ``LEVEL_clock_arrivals.txt``                     reference register of each clock with its early and late arrival
 ``LEVEL_pin_order.csv``                          pin-order file, from the placed layout
 ===============================================  ===================================================================
+
+Release 1.2 changes only the top's files. The lane's 17 files are equal, by sha256, to those of release 1.1's
+hand-off, and the top's pin-order file and the pins of its LEF, antenna figures included, are equal to release
+1.1's (``make eco-pins-check``). The top's netlist, GDS, extractions, timing views and constraints are new. Release 1.1's test patterns do not
+fit release 1.2's chains (Scan).
 
 Each timing view is written in a session of its own from the routed layout and the sign-off extraction of its corner
 (maximum RC at slow, nominal at typical, minimum RC at fast), from the functional constraints without their driving

@@ -95,7 +95,7 @@ Figure                             Release 1.1 (run P3)          ECO (run V3)
 =================================  ============================  ============================
 cells added, removed, moved        --                            426, 0, 0 (target 500, -, 0)
 cells resized                      --                            0
-nets rerouted                      --                            743 (target 1,000)
+nets rerouted                      --                            753 (target 1,000)
 top cells at synthesis             11,668                        11,894
 top setup, hold (sign-off)         +0.363, +0.142 ns             +0.197, +0.138 ns
 block power, typical               224.9 mW                      225.3 mW

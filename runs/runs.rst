@@ -44,7 +44,7 @@ V1     7fceddc  ECO top      sign-off       -0.001    <0   +0.137      0        
 V2     19da71a  ECO top      slack only     +0.197    0    +0.138      0         none  twice the setup margin on new paths;
                                                                                        every port buffered
 V3     b2c8dcf  ECO top      sign-off with  +0.197    0    +0.138      0         0     SIGNOFF PASS; release 1.2's figures
-                             --record                                                  recorded; 743 nets rerouted
+                             --record                                                  recorded; 753 nets rerouted
 =====  =======  ===========  =============  ========  ===  ==========  ========  ====  =====================================
 
 Function
