@@ -309,8 +309,12 @@ signoff-eco: eco-gds lane-abstract
 	@ln -sfn ../lane $(RELEASE_OUT)/lane
 	@ln -sfn ../channelizer_eco $(RELEASE_OUT)/channelizer
 
+# The flat checks are a prerequisite of their own, so that make -k runs them when another check fails.
 own-checks-eco: lane-scan-check eco-scan-check eco-sync-exception-check eco-latency-check eco-xcheck eco-gate-test-check \
-  eco-check-place eco-pins-check eco-old-bench eco-shadow-check eco-equiv
+  eco-check-place eco-pins-check eco-old-bench eco-shadow-check eco-equiv eco-flat-checks
+
+.PHONY: eco-flat-checks
+eco-flat-checks:
 	$(MAKE) -k SIGNOFF_OUT=$(RELEASE_OUT) $(ECO_SIGNED) lane-clock-skew clock-skew gray-spread flat-timing power-groups
 
 # the hand-off of release 1.2: the lane of release 1.1 and the ECO's top, whose files stand in for the top's
