@@ -194,8 +194,8 @@ File                                             Contents
 ``LEVEL_pin_order.csv``                          pin-order file, from the placed layout
 ===============================================  ===================================================================
 
-Release 1.2 changes only the top's files. The lane's 17 files are equal, by sha256, to those of release 1.1's
-hand-off, and the top's pin-order file and the pins of its LEF, antenna figures included, are equal to release
+Release 1.2 changes only the top's files. Of the lane's 17 files, 14 are equal by sha256 to those of release
+1.1's hand-off (run P3), and its three extractions differ only in the ``*DATE`` line of their header (run P4); the top's pin-order file and the pins of its LEF, antenna figures included, are equal to release
 1.1's (``make eco-pins-check``). The top's netlist, GDS, extractions, timing views and constraints are new. Release 1.1's test patterns do not
 fit release 1.2's chains (Scan).
 

@@ -58,6 +58,12 @@ Clock leaves (``build/eco/reports/eco_clock_leaves.txt``, register, leaf, leaf l
 
 The 35 registers sit on 21 leaves of the ``clock_top0`` tree, none below a gate.
 
+The ECO's cells on the routed top (``make eco-picture``, red; release 1.1's cells grey, lanes and SRAM outlined):
+the counter block beside the register file in the north band, the sequencer's share in the south band.
+
+.. image:: channelizer_eco_cells.png
+   :alt: routed top with the ECO's added cells in red
+
 What failed on the way
 ======================
 
