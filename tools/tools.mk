@@ -14,7 +14,6 @@ pnr_hooks = $(wildcard $(foreach name,$(1),$(PNR_HOOKS)/$(name).tcl))
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIV = tools/equiv.sh
 EQUIV_INPUTS := tools/equiv.sh tools/tools.mk
-EQUIV_ECO = tools/equiv_eco.sh
 
 # simulation
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
