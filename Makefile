@@ -204,9 +204,9 @@ runs-pictures: lane-route channelizer-route
 SIGNOFF_OUT := $(BUILD)/signoff
 CI_FUNCTION := lock,design,bench,mutants,coverage
 
-.PHONY: ci model-check function-check early-check sim eco-function-check
-ci: model-check function-check sim latency-check xcheck gate-test-check lane-place lane-equiv lane-scan-check early-check \
-  eco-function-check eco-shadow-check
+.PHONY: ci model-check function-check early-check sim
+ci: model-check function-check sim latency-check xcheck gate-test-check shadow-check lane-place lane-equiv lane-scan-check \
+  early-check
 
 # every bench run in the four-state simulator
 sim:
@@ -222,20 +222,12 @@ function-check:
 	signoff run signoff/lane.toml --only $(CI_FUNCTION) -j 8 --out $(SIGNOFF_OUT)/lane.function
 	signoff run signoff/channelizer.toml --only $(CI_FUNCTION) -j 8 --out $(SIGNOFF_OUT)/channelizer.function
 
-# release 1.2's function groups, on the patched copy
-eco-function-check: eco-sources
-	signoff run signoff/channelizer_eco.toml --only $(CI_FUNCTION) -j 8 --out $(SIGNOFF_OUT)/channelizer_eco.function
-
-# whole sign-off of release 1.2: both levels of release 1.1 to GDS, the ECO on release 1.1's top, the sign-off
-# command on the lane and on the ECO's top, then the project's own checks on the netlists and parasitics of those
-# runs; run it as make -k signoff, so that every check reports
+# whole sign-off: both levels to GDS, the sign-off command on each level, then the project's own checks on the
+# netlists and parasitics of those runs; run it as make -k signoff, so that every check reports
 SIGNED := CHECK_PARASITICS=$(SIGNOFF_OUT) CHECK_TOP_NETLIST=$(SIGNOFF_OUT)/channelizer/layout/final.v \
   CHECK_LANE_NETLIST=$(SIGNOFF_OUT)/lane/layout/final.v
-.PHONY: signoff signoff-lane signoff-channelizer own-checks signoff-release11
-signoff: signoff-lane signoff-eco own-checks-eco
-
-# release 1.1's top and its checks, kept for comparison
-signoff-release11: signoff-lane signoff-channelizer own-checks
+.PHONY: signoff signoff-lane signoff-channelizer own-checks flat-checks
+signoff: signoff-lane signoff-channelizer own-checks
 
 signoff-lane: lane-gds lane-abstract
 	signoff run signoff/lane.toml -j 4 --out $(SIGNOFF_OUT)/lane
@@ -243,7 +235,11 @@ signoff-lane: lane-gds lane-abstract
 signoff-channelizer: channelizer-gds
 	signoff run signoff/channelizer.toml -j 4 --out $(SIGNOFF_OUT)/channelizer
 
-own-checks: lane-scan-check channelizer-scan-check sync-exception-check latency-check xcheck gate-test-check channelizer-check-place
+# The flat checks are a prerequisite of their own, so that make -k runs them when another check fails.
+own-checks: lane-scan-check channelizer-scan-check sync-exception-check latency-check xcheck gate-test-check shadow-check \
+  channelizer-check-place flat-checks
+
+flat-checks:
 	$(MAKE) -k $(SIGNED) lane-clock-skew clock-skew gray-spread flat-timing power-groups
 
 # power by group from the sign-off runs' power checks; the top counts each lane with the lane's own run
@@ -295,34 +291,3 @@ early-check: lane-place channelizer-synth
 	signoff run signoff/channelizer.toml --early $(BUILD)/channelizer/synth.v --out $(SIGNOFF_OUT)/channelizer.early
 
 include flow/handoff.mk
-
-include flow/eco/eco.mk
-
-# Release 1.2's checks read a folder in which the ECO's sign-off run stands as the top's, beside the lane's run.
-RELEASE_OUT := $(SIGNOFF_OUT)/release
-ECO_SIGNED := CHECK_PARASITICS=$(RELEASE_OUT) CHECK_TOP_NETLIST=$(RELEASE_OUT)/channelizer/layout/final.v \
-  CHECK_LANE_NETLIST=$(RELEASE_OUT)/lane/layout/final.v
-.PHONY: signoff-eco own-checks-eco
-signoff-eco: eco-gds lane-abstract
-	signoff run signoff/channelizer_eco.toml -j 4 --out $(SIGNOFF_OUT)/channelizer_eco
-	@mkdir -p $(RELEASE_OUT)
-	@ln -sfn ../lane $(RELEASE_OUT)/lane
-	@ln -sfn ../channelizer_eco $(RELEASE_OUT)/channelizer
-
-# The flat checks are a prerequisite of their own, so that make -k runs them when another check fails.
-own-checks-eco: lane-scan-check eco-scan-check eco-sync-exception-check eco-latency-check eco-xcheck eco-gate-test-check \
-  eco-check-place eco-pins-check eco-old-bench eco-shadow-check eco-equiv eco-flat-checks
-
-.PHONY: eco-flat-checks
-eco-flat-checks:
-	$(MAKE) -k SIGNOFF_OUT=$(RELEASE_OUT) $(ECO_SIGNED) lane-clock-skew clock-skew gray-spread flat-timing power-groups
-
-# the hand-off of release 1.2: the lane of release 1.1 and the ECO's top, whose files stand in for the top's
-ECO_AS_TOP := TOP=$(ECO) SIGNOFF_OUT=$(RELEASE_OUT) \
-  $(foreach name,final.odb final.v final.def final.spef final.gds channelizer.lef views.sdc pin_order.csv,-o $(ECO)/$(name))
-.PHONY: handoff-eco handoff-check-eco
-handoff-eco: eco-gds eco-abstract $(ECO)/views.sdc
-	$(MAKE) $(ECO_AS_TOP) handoff
-
-handoff-check-eco:
-	$(MAKE) -k $(ECO_AS_TOP) handoff-check

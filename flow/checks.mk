@@ -67,3 +67,11 @@ $(GRAY_SPREAD_RUNS): gray-spread-%: $(FLAT_TOP_INPUTS)
 
 $(LANE_CLOCK_SKEW_RUNS): lane-clock-skew-%: $(FLAT_LANE_INPUTS)
 	$(call flat_check,lane,flow/lib/clock_skew.tcl,clock_skew_$*,$(call FLAT_LANE,$*) MODE=func CORNER=$* CLOCK_LIMITS="$(LANE_CLOCK_LIMITS)")
+
+# forced disagreements and deposited counts, which the main bench cannot make because it never reaches inside the
+# design
+shadow-check:
+	@echo "bench: shadow counters under a forced disagreement, at saturation and at clearing writes"
+	@$(SIM_ONE) designs/channelizer.json $(SIM_EXTRA) shadow_tb tb/shadow_tb.sv; status=$$?; \
+	  grep -E "^(disagreement|after saturation|SHADOW_MISMATCH|remap while held|FAIL)" $(SIM_EXTRA)/shadow_tb.log; \
+	  exit $$status

@@ -24,8 +24,8 @@ module apb_slave (
   input  logic        core_ready
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h43484E01;
-  localparam logic [5:0] CORE_REGISTERS = 6'd12;
+  localparam logic [31:0] BLOCK_ID = 32'h43484E02;
+  localparam logic [5:0] CORE_REGISTERS = 6'd13;
 
   logic        core_reset_n;
   logic        crossing_rst_n;

@@ -128,11 +128,13 @@ module channelizer (
   logic             remap_failed;
   logic             remap_done;
   logic             mismatch_event;
+  logic             frame_event;
   logic [1:0]       mismatch_port;
 
   // register file
   logic        ctrl_run;
   logic        ctrl_rotate;
+  logic        ctrl_hold;
   logic        remap_start;
   logic        remap_force;
   logic [1:0]  remap_port;
@@ -454,6 +456,7 @@ module channelizer (
     .capture_i(capture_i),
     .capture_q(capture_q),
     .rotate(ctrl_rotate),
+    .hold(ctrl_hold),
     .remap_start(remap_start),
     .remap_force(remap_force),
     .remap_port(remap_port),
@@ -466,6 +469,7 @@ module channelizer (
     .failed(remap_failed),
     .done(remap_done),
     .mismatch_event(mismatch_event),
+    .frame_event(frame_event),
     .mismatch_port(mismatch_port)
   );
 
@@ -511,6 +515,7 @@ module channelizer (
     .core_ready(core_ready),
     .ctrl_run(ctrl_run),
     .ctrl_rotate(ctrl_rotate),
+    .ctrl_hold(ctrl_hold),
     .running(running),
     .acquired(acquired),
     .admitted(admitted),
@@ -533,7 +538,8 @@ module channelizer (
     .remap_failed(remap_failed),
     .remap_done(remap_done),
     .mismatch_event(mismatch_event),
-    .mismatch_port(mismatch_port)
+    .mismatch_port(mismatch_port),
+    .frame_event(frame_event)
   );
 
 endmodule

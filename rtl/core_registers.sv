@@ -13,6 +13,7 @@ module core_registers (
   output logic            core_ready,
   output logic            ctrl_run,
   output logic            ctrl_rotate,
+  output logic            ctrl_hold,
   input  logic            running,
   input  logic            acquired,
   input  logic [2:0]      admitted,
@@ -35,7 +36,8 @@ module core_registers (
   input  logic            remap_failed,
   input  logic            remap_done,
   input  logic            mismatch_event,
-  input  logic [1:0]      mismatch_port
+  input  logic [1:0]      mismatch_port,
+  input  logic            frame_event
 );
 
   localparam logic [5:0] CTRL = 6'd0;
@@ -50,6 +52,7 @@ module core_registers (
   localparam logic [5:0] ECC_DOUBLE = 6'd9;
   localparam logic [5:0] ALIGN_LOST = 6'd10;
   localparam logic [5:0] SHADOW_MISMATCH = 6'd11;
+  localparam logic [5:0] SHADOW_FRAMES = 6'd12;
 
   logic        crossing_rst_n;
   logic        request;
@@ -70,6 +73,8 @@ module core_registers (
   logic [2:0][7:0] drop_count;
   logic [15:0] mismatch_count;
   logic [1:0]  mismatch_last_port;
+  logic [31:0] shadow_frames;
+  logic        frames_full;
 
   // crossing, reset from either side
   reset_sync u_crossing_reset_sync (
@@ -121,7 +126,7 @@ module core_registers (
       refuse = ctrl_run || running;
     end else if (bus_write && bus_address == REMAP) begin
       refuse = remap_start_bit ? remap_busy || bus_write_data[1:0] == 2'd3 : remap_force_bit && !remap_busy;
-    end else if (bus_address > SHADOW_MISMATCH) begin
+    end else if (bus_address > SHADOW_FRAMES) begin
       refuse = 1'b1;
     end
   end
@@ -129,7 +134,7 @@ module core_registers (
   // read
   always_comb begin
     case (bus_address)
-      CTRL: read_value = {30'd0, ctrl_rotate, ctrl_run};
+      CTRL: read_value = {29'd0, ctrl_hold, ctrl_rotate, ctrl_run};
       STATUS: read_value = {19'd0, running, stream_lane[2], stream_lane[1], stream_lane[0], spare_lane, admitted, acquired};
       REMAP: read_value = {21'd0, remap_done, remap_failed, remap_busy, 1'b0, remap_state, 2'd0, remap_current_port};
       COEF_ADDR: read_value = {26'd0, load_address};
@@ -141,6 +146,7 @@ module core_registers (
       ECC_DOUBLE: read_value = {double_any, 9'd0, double_address, double_count};
       ALIGN_LOST: read_value = {8'd0, drop_count[2], drop_count[1], drop_count[0]};
       SHADOW_MISMATCH: read_value = {14'd0, mismatch_last_port, mismatch_count};
+      SHADOW_FRAMES: read_value = shadow_frames;
       default: read_value = 32'd0;
     endcase
   end
@@ -150,6 +156,7 @@ module core_registers (
     if (!rst_n) begin
       ctrl_run <= 1'b0;
       ctrl_rotate <= 1'b0;
+      ctrl_hold <= 1'b0;
       load_valid <= 1'b0;
       load_address <= 6'd0;
       coef_data0 <= 32'd0;
@@ -174,6 +181,7 @@ module core_registers (
           CTRL: begin
             ctrl_run <= bus_write_data[0];
             ctrl_rotate <= bus_write_data[1];
+            ctrl_hold <= bus_write_data[2];
           end
           REMAP: begin
             remap_start <= remap_start_bit;
@@ -199,6 +207,9 @@ module core_registers (
   assign inject_mask = {inject1, inject0};
 
   // saturating event counters
+  // The mismatch count stops with the frame count, so that the pair is read as a rate over the same frames.
+  assign frames_full = shadow_frames == 32'hFFFFFFFF;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       single_count <= 16'd0;
@@ -208,6 +219,7 @@ module core_registers (
       drop_count <= '0;
       mismatch_count <= 16'd0;
       mismatch_last_port <= 2'd0;
+      shadow_frames <= 32'd0;
     end else begin
       if (write && bus_address == ECC_SINGLE) begin
         single_count <= 16'd0;
@@ -238,11 +250,17 @@ module core_registers (
       if (write && bus_address == SHADOW_MISMATCH) begin
         mismatch_count <= 16'd0;
         mismatch_last_port <= 2'd0;
-      end else if (mismatch_event) begin
+      end else if (mismatch_event && !frames_full) begin
         if (mismatch_count != 16'hFFFF) begin
           mismatch_count <= mismatch_count + 16'd1;
         end
         mismatch_last_port <= mismatch_port;
+      end
+
+      if (write && bus_address == SHADOW_FRAMES) begin
+        shadow_frames <= 32'd0;
+      end else if (frame_event && !frames_full) begin
+        shadow_frames <= shadow_frames + 32'd1;
       end
     end
   end

@@ -8,6 +8,7 @@ module remap_sequencer (
   input  logic [3:0][15:0] capture_i,
   input  logic [3:0][15:0] capture_q,
   input  logic             rotate,
+  input  logic             hold,
   input  logic             remap_start,
   input  logic             remap_force,
   input  logic [1:0]       remap_port,
@@ -20,6 +21,7 @@ module remap_sequencer (
   output logic             failed,
   output logic             done,
   output logic             mismatch_event,
+  output logic             frame_event,
   output logic [1:0]       mismatch_port
 );
 
@@ -41,8 +43,10 @@ module remap_sequencer (
   logic [33:0] spare_sample;
   logic        slot_equal;
   logic        slot_agree;
+  logic        slot_active;
   logic        frame_equal;
   logic        frame_agree;
+  logic        frame_active;
   logic [1:0]  shadowed_port;
   logic [1:0]  live_lane;
   logic [4:0]  fill_count;
@@ -78,15 +82,18 @@ module remap_sequencer (
 
   assign slot_equal = live_sample == spare_sample;
   assign slot_agree = slot_equal && live_sample[33] && spare_sample[33];
+  assign slot_active = live_sample[33] || spare_sample[33];
 
   // frame results hold from the last slot to the next frame's first
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_equal <= 1'b0;
       frame_agree <= 1'b0;
+      frame_active <= 1'b0;
     end else if (compare_strobe) begin
       frame_equal <= slot_equal && (compare_first || frame_equal);
       frame_agree <= slot_agree && (compare_first || frame_agree);
+      frame_active <= slot_active || (!compare_first && frame_active);
     end
   end
 
@@ -110,8 +117,10 @@ module remap_sequencer (
       done <= 1'b0;
       mismatch_event <= 1'b0;
       mismatch_port <= 2'd0;
+      frame_event <= 1'b0;
     end else begin
       mismatch_event <= 1'b0;
+      frame_event <= 1'b0;
 
       if (remap_start) begin
         state <= REMAP_FILL;
@@ -157,10 +166,15 @@ module remap_sequencer (
                 mismatch_event <= 1'b1;
                 mismatch_port <= rotation_port;
               end
-              state <= ROTATION_FILL;
-              rotation_port <= next_rotation_port;
-              lane_port[spare_lane] <= next_rotation_port;
+              frame_event <= frame_active;
               fill_count <= 5'd0;
+
+              // a held rotation compares its port again in the next frame
+              if (!hold) begin
+                state <= ROTATION_FILL;
+                rotation_port <= next_rotation_port;
+                lane_port[spare_lane] <= next_rotation_port;
+              end
             end
           end
 

@@ -93,13 +93,13 @@ reason = "the registers are word-addressed, so the byte-address bits reach no lo
 
 [[coverage.exclude]]
 module = "core_registers"
-text = ["end else if (mismatch_event) begin", "if (mismatch_count != 16'hFFFF) begin"]
-reason = "a shadow mismatch needs a fault inside a lane. The lanes share strobe, frame marker and coefficients, and the spare takes the shadowed port for TAPS + 4 frames before its compared frame, which covers the TAPS input frames and the lane latency behind it."
+text = ["end else if (mismatch_event && !frames_full) begin", "if (mismatch_count != 16'hFFFF) begin"]
+reason = "a shadow mismatch needs a fault inside a lane. The lanes share strobe, frame marker and coefficients, and the spare takes the shadowed port for TAPS + 4 frames before its compared frame, which covers the TAPS input frames and the lane latency behind it. The own bench tb/shadow_tb.sv (make shadow-check) forces a lane's input to make the disagreement and covers these lines."
 
 [[coverage.exclude]]
 module = "remap_sequencer"
 text = ["if (!frame_equal) begin"]
-reason = "a rotation compare disagrees only on a fault inside a lane, because the spare has taken the shadowed port's samples for TAPS + 4 frames, more than the TAPS input frames and the lane latency that the compared frame depends on"
+reason = "a rotation compare disagrees only on a fault inside a lane, because the spare has taken the shadowed port's samples for TAPS + 4 frames, more than the TAPS input frames and the lane latency that the compared frame depends on. The own bench tb/shadow_tb.sv (make shadow-check) forces the disagreement."
 
 [[coverage.exclude]]
 module = "remap_sequencer"
