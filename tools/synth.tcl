@@ -15,6 +15,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# instances that synthesis keeps as written, cells and nets, such as kit cells that a metal-only change rewires
+if {[info exists ::env(SYNTH_DONT_TOUCH)] && $::env(SYNTH_DONT_TOUCH) ne ""} {
+  set_dont_touch $::env(SYNTH_DONT_TOUCH)
+}
+
 # constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
