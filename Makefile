@@ -206,7 +206,7 @@ CI_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check function-check early-check sim
 ci: model-check function-check sim latency-check xcheck gate-test-check shadow-check lane-place lane-equiv lane-scan-check \
-  early-check
+  early-check revision-check
 
 # every bench run in the four-state simulator
 sim:
@@ -237,7 +237,11 @@ signoff-channelizer: channelizer-gds
 
 # The flat checks are a prerequisite of their own, so that make -k runs them when another check fails.
 own-checks: lane-scan-check channelizer-scan-check sync-exception-check latency-check xcheck gate-test-check shadow-check \
-  channelizer-check-place flat-checks
+  channelizer-check-place revision-check-final flat-checks
+
+.PHONY: revision-check-final
+revision-check-final:
+	$(MAKE) REVISION_NETLIST=$(SIGNOFF_OUT)/channelizer/layout/final.v revision-check
 
 flat-checks:
 	$(MAKE) -k $(SIGNED) lane-clock-skew clock-skew gray-spread flat-timing power-groups

@@ -24,7 +24,8 @@
     "rtl/polyphase_filter.sv",
     "rtl/reorder_buffer.sv",
     "rtl/fft_stage.sv",
-    "rtl/clock_gate.sv"
+    "rtl/clock_gate.sv",
+    "rtl/revision_code.sv"
   ],
   "inc": [],
   "clocks": [

@@ -24,7 +24,9 @@ module apb_slave (
   input  logic        core_ready
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h43484E02;
+  // The low byte of ID is the revision code, which a metal-only change can move bit by bit.
+  localparam logic [23:0] BLOCK_ID = 24'h43484E;
+  localparam logic [7:0] REVISION = 8'h02;
   localparam logic [5:0] CORE_REGISTERS = 6'd13;
 
   logic        core_reset_n;
@@ -36,6 +38,13 @@ module apb_slave (
   logic        core_access;
   logic        waiting;
   logic [3:0]  reset_control;
+  logic [7:0]  revision;
+
+  revision_code #(
+    .REVISION(REVISION)
+  ) u_revision_code (
+    .code(revision)
+  );
 
   // core reset in the APB domain
   reset_sync u_core_reset_sync (
@@ -85,7 +94,7 @@ module apb_slave (
         if (local_access) begin
           apb_pready <= 1'b1;
           case (apb_paddr[3:2])
-            2'd0: apb_prdata <= BLOCK_ID;
+            2'd0: apb_prdata <= {BLOCK_ID, revision};
             2'd1: apb_prdata <= {28'd0, reset_control};
             default: apb_prdata <= {31'd0, core_state};
           endcase

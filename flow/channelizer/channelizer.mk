@@ -29,13 +29,17 @@ channelizer-gds: $(TOP)/final.gds
 
 $(STAMPS)/channelizer-synth.hash: $(TOP_VIEWS) FORCE
 	@$(STAMP) $@ $(TOP_RTL) constraints/channelizer.func.sdc $(LANE_VIEWS)/lane_slow.lib $(SYNTH_INPUTS) \
-	  -- "$(SYNTH_VERSION)" "$(KIT_SETTINGS)"
+	  -- "$(SYNTH_VERSION)" "$(KIT_SETTINGS)" "$(TOP_SYNTH_DONT_TOUCH)"
+
+# The revision code's tie cells stay as the RTL instantiates them, used or not, so that a metal-only change can move
+# a bit from one cell of its pair to the other.
+TOP_SYNTH_DONT_TOUCH := u_apb_slave.u_revision_code
 
 $(TOP)/synth.v: $(STAMPS)/channelizer-synth.hash
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	@echo "channelizer: synthesis"
 	@$(TOP_KIT) SYNTH_TOP=channelizer SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/channelizer.func.sdc SYNTH_OUT=$@ \
-	  SYNTH_REPORTS=$(TOP)/reports $(SYNTH) > $(TOP)/logs/synth.log 2>&1 || { tail -30 $(TOP)/logs/synth.log; exit 1; }
+	  SYNTH_REPORTS=$(TOP)/reports SYNTH_DONT_TOUCH="$(TOP_SYNTH_DONT_TOUCH)" $(SYNTH) > $(TOP)/logs/synth.log 2>&1 || { tail -30 $(TOP)/logs/synth.log; exit 1; }
 
 $(STAMPS)/channelizer-floorplan.hash: $(TOP)/synth.v FORCE
 	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/floorplan.tcl flow/lib/scan_swap.tcl flow/channelizer/floorplan.tcl \
@@ -142,3 +146,11 @@ $(TOP)/channelizer_%.lib: $(TOP)/views.sdc flow/lib/write_views.tcl
 	$(call layout,channelizer,flow/lib/write_views.tcl,views_$*,$(TOP_SESSION) VIEW=$*)
 
 HANDOFF := $(BUILD)/handoff
+
+# The revision code's eight bits, each from one tie cell of its pair, must reach the read data register of their bit
+# (finding S4 of the design review). REVISION_NETLIST may name another netlist, such as the signed-off final one.
+REVISION_NETLIST ?= $(TOP)/synth.v
+.PHONY: revision-check
+revision-check: $(REVISION_NETLIST)
+	@echo "channelizer: revision code in $(REVISION_NETLIST)"
+	@python3 flow/lib/revision_check.py $(REVISION_NETLIST) | tail -1; exit $${PIPESTATUS[0]}
