@@ -125,6 +125,6 @@ seen to fail on a copy of the logs with one foreign check added.
 Not checked or not met
 ======================
 
-eqcheck gave no answer on the ECO's top against the patched RTL in any way tried (``tools/README.rst``), nor on the
+the equivalence checker gave no answer on the ECO's top against the patched RTL in any way tried (``tools/README.rst``), nor on the
 patched top's synthesized netlist; it stands in ``signoff/pending``. The sign-off command's equiv (final netlist
 against ``files.synth``) and rtl (against the patched RTL, 183 of 14,449 points on random cycles) checks pass.

@@ -47,7 +47,7 @@ V3     b2c8dcf  ECO top      sign-off with  +0.197    0    +0.138      0        
                              --record                                                  recorded; 753 nets rerouted
 P4     3a3c52a  lane, ECO    sign-off,      +0.197    0    +0.039      0         0     SIGNOFF PASS for the lane and the
                 top          hand-off                                                  ECO's top; every project check but
-                                                                                       eqcheck passes; release 1.2
+                                                                                       the equivalence checker passes; release 1.2
 =====  =======  ===========  =============  ========  ===  ==========  ========  ====  =====================================
 
 Function
