@@ -200,13 +200,26 @@ runs-pictures: lane-route channelizer-route
 	  MACRO_LEFS="$(MACRO_LEFS) $(LANE_VIEWS)/lane.lef" \
 	  openroad -threads $(THREADS) -no_splash -exit flow/lib/picture.tcl > $(LANE)/logs/picture_runs_top.log 2>&1
 
+# spare clusters and revision code cells on both routed levels, for the run records
+# The script fails on a DEF without spare cells, so the pictures cannot come from a layout that lost them.
+SPARES_PICTURE := $(PYTHON_EXE) flow/lib/picture_spares.py
+.PHONY: spares-picture
+spares-picture: $(LANE)/final.def $(TOP)/final.def flow/lib/picture_spares.py
+	@$(SPARES_PICTURE) $(LANE)/final.def runs/lane_spares.png $(CELL_LEF) $(MACRO_LEFS) --width 1600 \
+	  > $(LANE)/logs/picture_spares.log 2>&1 || { tail -5 $(LANE)/logs/picture_spares.log; exit 1; }
+	@tail -2 $(LANE)/logs/picture_spares.log
+	@$(SPARES_PICTURE) $(TOP)/final.def runs/channelizer_spares.png $(CELL_LEF) $(MACRO_LEFS) \
+	  $(LANE_VIEWS)/lane.lef --width 2400 > $(TOP)/logs/picture_spares.log 2>&1 \
+	  || { tail -5 $(TOP)/logs/picture_spares.log; exit 1; }
+	@tail -2 $(TOP)/logs/picture_spares.log
+
 # checks of every landing
 SIGNOFF_OUT := $(BUILD)/signoff
 CI_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check function-check early-check sim
 ci: model-check function-check sim latency-check xcheck gate-test-check shadow-check lane-place lane-equiv lane-scan-check \
-  early-check revision-check
+  early-check revision-check eco-scripts-check
 
 # every bench run in the four-state simulator
 sim:
@@ -217,6 +230,13 @@ model-check:
 	@echo "model: self-checks and test cases"
 	@python3 -m unittest discover -s model -q
 	@python3 model/make_cases.py --check
+
+# The ECO scripts are kept for a later functional ECO and nothing else runs them, so they are tried here on small
+# inputs that the tests write.
+.PHONY: eco-scripts-check
+eco-scripts-check:
+	@echo "eco: cone, LEF pin and bench cause scripts on small inputs"
+	@python3 -m unittest discover -s flow/eco -p 'test_*.py' -q
 
 function-check:
 	signoff run signoff/lane.toml --only $(CI_FUNCTION) -j 8 --out $(SIGNOFF_OUT)/lane.function
@@ -237,14 +257,14 @@ signoff-channelizer: channelizer-gds
 
 # The flat checks are a prerequisite of their own, so that make -k runs them when another check fails.
 own-checks: lane-scan-check channelizer-scan-check sync-exception-check latency-check xcheck gate-test-check shadow-check \
-  channelizer-check-place revision-check-final flat-checks
+  channelizer-check-place revision-check-final pins-check flat-checks
 
 .PHONY: revision-check-final
 revision-check-final:
 	$(MAKE) REVISION_NETLIST=$(SIGNOFF_OUT)/channelizer/layout/final.v revision-check
 
 flat-checks:
-	$(MAKE) -k $(SIGNED) lane-clock-skew clock-skew gray-spread flat-timing power-groups
+	$(MAKE) -k $(SIGNED) lane-clock-skew clock-skew gray-spread flat-timing power-groups netlist-bench
 
 # power by group from the sign-off runs' power checks; the top counts each lane with the lane's own run
 POWER_GROUPS := python3 flow/lib/power_groups.py

@@ -75,3 +75,40 @@ shadow-check:
 	@$(SIM_ONE) designs/channelizer.json $(SIM_EXTRA) shadow_tb tb/shadow_tb.sv; status=$$?; \
 	  grep -E "^(disagreement|after saturation|SHADOW_MISMATCH|remap while held|FAIL)" $(SIM_EXTRA)/shadow_tb.log; \
 	  exit $$status
+
+# the main bench on the routed netlists, with the lane's netlist in place of its RTL
+# Every failing check fails the target unless BENCH_CAUSES names a causes file that explains it (see
+# flow/eco/bench_causes.py). The simulator's status is 1 when a run fails, which the cause script then judges.
+NETLIST_BENCH := $(CHECKS)/netlist_bench
+BENCH_CAUSES ?=
+.PHONY: netlist-bench
+netlist-bench: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) flow/eco/bench_causes.py
+	@echo "bench: every run of the main bench on $(CHECK_TOP_NETLIST) with $(CHECK_LANE_NETLIST)"
+	@rm -rf $(NETLIST_BENCH)
+	@mkdir -p $(NETLIST_BENCH)
+	@python3 -c 'import json, sys; design = json.load(open("designs/channelizer.json")); \
+	  design["files"] = ["rtl/chn_pkg.sv", sys.argv[1], sys.argv[2]]; json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	  $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) $(NETLIST_BENCH)/design.json
+	@$(SIM) $(NETLIST_BENCH)/design.json $(NETLIST_BENCH)/runs > $(NETLIST_BENCH)/summary.txt; \
+	  status=$$?; tail -1 $(NETLIST_BENCH)/summary.txt; [ $$status -le 1 ] || { echo "bench: the simulator stopped ($$status)"; exit 1; }
+	@python3 flow/eco/bench_causes.py $(NETLIST_BENCH)/runs $(NETLIST_BENCH)/summary.txt \
+	  $(if $(BENCH_CAUSES),--causes $(BENCH_CAUSES)) | tee $(NETLIST_BENCH)/causes.txt; exit $${PIPESTATUS[0]}
+
+# outlines, LEF pins and pin order of both levels against release 1.2's hand-off views, which release 1.3 keeps
+# PINS_TOP and PINS_LANE may name other folders with channelizer.lef, lane.lef and pin_order.csv. Every comparison
+# prints its line before the target fails.
+RELEASE12 := flow/release12
+PINS_TOP ?= $(TOP)
+PINS_LANE ?= $(LANE)
+.PHONY: pins-check
+pins-check: $(PINS_TOP)/channelizer.lef $(PINS_TOP)/pin_order.csv $(PINS_LANE)/lane.lef $(PINS_LANE)/pin_order.csv \
+  flow/eco/lef_pins.py
+	@echo "pins: both levels against release 1.2 in $(RELEASE12)"
+	@status=0; \
+	  for level in channelizer:$(PINS_TOP) lane:$(PINS_LANE); do \
+	    name=$${level%%:*}; folder=$${level#*:}; \
+	    if difference=$$(cmp $$folder/pin_order.csv $(RELEASE12)/$${name}_pin_order.csv 2>&1); then \
+	      echo "pass $$name pin order equal to release 1.2's ($$(grep -vc '^#' $$folder/pin_order.csv) rows)"; \
+	    else echo "FAIL $$name pin order: $$difference"; status=1; fi; \
+	    python3 flow/eco/lef_pins.py $$folder/$$name.lef $(RELEASE12)/$$name.lef || status=1; \
+	  done; exit $$status

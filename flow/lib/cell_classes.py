@@ -2,6 +2,8 @@
 """Class the cells that make the gap between a block's synthesized and placed cell counts.
 
 Usage: cell_classes.py SYNTH.v FINAL.def
+
+Spare cells and the revision code's tie cells are counted apart from the function cells at both stages.
 """
 import collections
 import re
@@ -14,6 +16,19 @@ BUFFER = r"sg13g2_buf_\d+"
 BUFFER_OR_INVERTER = r"sg13g2_(buf|inv)_\d+"
 BUFFER_OR_DELAY = r"sg13g2_(buf_\d+|dlygate\w+)"
 COMBINATIONAL = r"sg13g2_(?!sdf|df|dl|slgcp|tie|antenna|fill|decap)\w+"
+
+# spare clusters and the revision code, counted apart from the function
+SPARE_NAME = re.compile(r"spare_\d\d_")
+SPARE_GATES = [("nand2_[01]", "nand2"), ("nor2_[01]", "nor2"), ("inv_[01]", "inv"), ("a21oi", "a21oi"),
+               ("o21ai", "o21ai"), ("mux2", "mux2"), ("xor2", "xor2"), ("buf", "buf"), ("flop", r"s?df\w+")]
+SPARE = [("spare gates and flops", rf"spare_\d\d_{kind}", rf"sg13g2_{master}_\d+") for kind, master in SPARE_GATES] + [
+    ("spare antenna diodes", r"spare_\d\d_diode_[01]", r"sg13g2_antennanp"),
+    ("spare tie cells", r"spare_\d\d_tielo_[012]", r"sg13g2_tielo"),
+    ("spare tie cells", r"spare_\d\d_tiehi", r"sg13g2_tiehi"),
+]
+REVISION_CODE_NAME = re.compile(r"u_apb_slave\.u_revision_code\.")
+REVISION_CODE = [("revision code tie cells", r"u_apb_slave\.u_revision_code\..+", r"sg13g2_tie(hi|lo)")]
+GROUPS = {"function cells": None, "revision code tie cells": REVISION_CODE, "spare cells": SPARE}
 
 # first match wins, so the narrow names come first
 ADDED = [
@@ -105,6 +120,14 @@ def classify(cells, classes):
     return counts, unknown
 
 
+def group(name):
+    if SPARE_NAME.match(name):
+        return "spare cells"
+    if REVISION_CODE_NAME.match(name):
+        return "revision code tie cells"
+    return "function cells"
+
+
 def masters_text(counter):
     return ", ".join(f"{master.removeprefix(KIT_PREFIX)} {count:,}" for master, count in counter.most_common())
 
@@ -125,35 +148,52 @@ def main(argv):
     blocks = collections.Counter(master for master in final.values() if not master.startswith(KIT_PREFIX))
     fill = sum(1 for master in final.values() if FILL.match(master))
 
-    added = {name: master for name, master in placed.items() if name not in synth_cells}
-    removed = {name: master for name, master in synth_cells.items() if name not in placed}
-    added_counts, added_unknown = classify(added, ADDED)
-    removed_counts, removed_unknown = classify(removed, REMOVED)
+    # The spare and revision code cells are classed in both directions by their own lists.
+    rows = {}
+    unknown = []
+    for label, classes in GROUPS.items():
+        synth_group = {name: master for name, master in synth_cells.items() if group(name) == label}
+        placed_group = {name: master for name, master in placed.items() if group(name) == label}
+        added = {name: master for name, master in placed_group.items() if name not in synth_group}
+        removed = {name: master for name, master in synth_group.items() if name not in placed_group}
+        added_counts, added_unknown = classify(added, classes or ADDED)
+        removed_counts, removed_unknown = classify(removed, classes or REMOVED)
+        unknown += [("added", name, master) for name, master in added_unknown]
+        unknown += [("removed", name, master) for name, master in removed_unknown]
+        rows[label] = (synth_group, placed_group, added, removed, added_counts, removed_counts)
 
-    if added_unknown or removed_unknown:
-        for name, master in added_unknown[:20]:
-            print(f"cell_classes: added cell {name} ({master}) fits no class", file=sys.stderr)
-        for name, master in removed_unknown[:20]:
-            print(f"cell_classes: removed cell {name} ({master}) fits no class", file=sys.stderr)
-        print(f"cell_classes: {len(added_unknown)} added and {len(removed_unknown)} removed cells not classed",
-              file=sys.stderr)
+    if unknown:
+        for direction, name, master in unknown[:40]:
+            print(f"cell_classes: {direction} cell {name} ({master}) fits no class", file=sys.stderr)
+        print(f"cell_classes: {len(unknown)} added or removed cells not classed", file=sys.stderr)
         return 1
 
-    gap = len(placed) - len(synth_cells)
-    print(f"synthesized cells  {len(synth_cells):>7,}  {argv[1]}")
-    print(f"placed cells       {len(placed):>7,}  {argv[2]}, without {fill:,} fill cells and "
+    print(f"synthesized  {argv[1]}")
+    print(f"placed       {argv[2]}, without {fill:,} fill cells and "
           f"{sum(blocks.values())} blocks ({masters_text(blocks) if blocks else 'none'})")
-    print(f"gap                {gap:>+7,}")
     print()
-    width = max(len(label) for label, _, _ in ADDED + REMOVED)
-    print(f"{'class':<{width}}  {'cells':>7}  masters")
-    for sign, counts in (("+", added_counts), ("-", removed_counts)):
-        for label, counter in counts.items():
-            total = sum(counter.values())
-            if total:
-                print(f"{label:<{width}}  {sign + format(total, ','):>7}  {masters_text(counter)}")
-    print(f"{'added':<{width}}  {len(added):>+7,}")
-    print(f"{'removed':<{width}}  {-len(removed):>+7,}")
+    width = max(len(label) for label, _, _ in ADDED + REMOVED + SPARE + REVISION_CODE)
+    print(f"{'cells':<{width}}  {'synthesized':>11}  {'placed':>7}  {'gap':>7}")
+    for label, (synth_group, placed_group, *_) in rows.items():
+        print(f"{label:<{width}}  {len(synth_group):>11,}  {len(placed_group):>7,}  "
+              f"{len(placed_group) - len(synth_group):>+7,}")
+    print(f"{'all':<{width}}  {len(synth_cells):>11,}  {len(placed):>7,}  {len(placed) - len(synth_cells):>+7,}")
+    clusters = sorted({name[:8] for name in rows["spare cells"][1]})
+    if clusters:
+        print(f"spare clusters: {len(clusters)}, {clusters[0]} to {clusters[-1]}")
+
+    for label, (_, _, added, removed, added_counts, removed_counts) in rows.items():
+        if not added and not removed:
+            continue
+        print()
+        print(f"{label + ' gap':<{width}}  {'cells':>7}  masters")
+        for sign, counts in (("+", added_counts), ("-", removed_counts)):
+            for class_label, counter in counts.items():
+                total = sum(counter.values())
+                if total:
+                    print(f"{class_label:<{width}}  {sign + format(total, ','):>7}  {masters_text(counter)}")
+        print(f"{'added':<{width}}  {len(added):>+7,}")
+        print(f"{'removed':<{width}}  {-len(removed):>+7,}")
     return 0
 
 
