@@ -91,7 +91,7 @@ $(LANE)/floorplan.odb: $(STAMPS)/lane-floorplan.hash
 	$(call picture,lane,$(LANE)/floorplan.def,$(LANE)/reports/floorplan.png)
 
 $(STAMPS)/lane-place.hash: $(LANE)/floorplan.odb FORCE
-	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/place.tcl flow/lib/scan_swap.tcl flow/lib/report_timing.tcl \
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/place.tcl flow/lib/scan_swap.tcl flow/lib/spares.tcl flow/lib/report_timing.tcl \
 	  flow/lib/report_congestion.tcl $(PNR_INPUTS) $(call pnr_hooks,report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
 
 $(LANE)/placed.odb: $(STAMPS)/lane-place.hash
@@ -102,7 +102,7 @@ $(LANE)/placed.odb: $(STAMPS)/lane-place.hash
 	$(call picture,lane,$(LANE)/placed.def,$(LANE)/reports/placed.png)
 
 $(STAMPS)/lane-cts.hash: $(LANE)/placed.odb FORCE
-	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/lib/clock_subtrees.tcl flow/lane/scan.tcl flow/lane/clock.tcl flow/lib/report_timing.tcl \
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/clock_subtrees.tcl flow/lane/scan.tcl flow/lane/clock.tcl flow/lib/report_timing.tcl \
 	  $(PNR_INPUTS) $(call pnr_hooks,cts cts_options report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
 
 $(LANE)/cts.odb: $(STAMPS)/lane-cts.hash
@@ -112,7 +112,7 @@ $(LANE)/cts.odb: $(STAMPS)/lane-cts.hash
 	$(call layout,lane,flow/lib/report_timing.tcl,cts_shift_fast,$(LANE_SESSION) STAGE=cts MODE=shift CORNER=fast)
 
 $(STAMPS)/lane-route.hash: $(LANE)/cts.odb FORCE
-	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/route.tcl flow/lib/report_timing.tcl \
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/route.tcl flow/lib/spares.tcl flow/lib/report_timing.tcl \
 	  $(PNR_INPUTS) $(call pnr_hooks,route report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
 
 $(LANE)/final.odb: $(STAMPS)/lane-route.hash
@@ -141,12 +141,15 @@ define check
 	  | tee $(3) | grep -E "^(FAIL|CHECK summary)"; exit $${PIPESTATUS[0]}
 endef
 
-.PHONY: lane-check-floorplan lane-check-place
+.PHONY: lane-check-floorplan lane-check-place lane-check-cts
 lane-check-floorplan: $(LANE)/floorplan.odb
 	$(call check,$(LANE)/floorplan.def,floorplan,$(LANE)/reports/check_floorplan.txt)
 
 lane-check-place: $(LANE)/placed.odb
 	$(call check,$(LANE)/placed.def,place,$(LANE)/reports/check_place.txt)
+
+lane-check-cts: $(LANE)/cts.odb
+	$(call check,$(LANE)/cts.def,cts,$(LANE)/reports/check_cts.txt)
 
 # equivalence of the placed netlist with the RTL
 .PHONY: lane-equiv
@@ -257,7 +260,7 @@ signoff-channelizer: channelizer-gds
 
 # The flat checks are a prerequisite of their own, so that make -k runs them when another check fails.
 own-checks: lane-scan-check channelizer-scan-check sync-exception-check latency-check xcheck gate-test-check shadow-check \
-  channelizer-check-place revision-check-final pins-check flat-checks
+  channelizer-check-place lane-check-cts channelizer-check-cts revision-check-final pins-check flat-checks
 
 .PHONY: revision-check-final
 revision-check-final:

@@ -50,7 +50,7 @@ $(TOP)/floorplan.odb: $(STAMPS)/channelizer-floorplan.hash
 	$(call top_picture,$(TOP)/floorplan.def,$(TOP)/reports/floorplan.png)
 
 $(STAMPS)/channelizer-place.hash: $(TOP)/floorplan.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/place_regions.tcl flow/lib/report_timing.tcl \
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/place_regions.tcl flow/lib/spares.tcl flow/lib/report_timing.tcl \
 	  flow/lib/report_congestion.tcl $(PNR_INPUTS) $(call pnr_hooks,place report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
 
 $(TOP)/placed.odb: $(STAMPS)/channelizer-place.hash
@@ -61,7 +61,7 @@ $(TOP)/placed.odb: $(STAMPS)/channelizer-place.hash
 	$(call top_picture,$(TOP)/placed.def,$(TOP)/reports/placed.png)
 
 $(STAMPS)/channelizer-cts.hash: $(TOP)/placed.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/channelizer/pre_cts.tcl flow/channelizer/scan.tcl \
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/channelizer/pre_cts.tcl flow/channelizer/scan.tcl \
 	  flow/channelizer/clock.tcl flow/channelizer/matching.tcl flow/lib/clock_subtrees.tcl flow/lib/repair_hold.tcl flow/lib/report_timing.tcl $(PNR_INPUTS) $(call pnr_hooks,cts cts_options report_timing) \
 	  -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
 
@@ -73,7 +73,7 @@ $(TOP)/cts.odb: $(STAMPS)/channelizer-cts.hash
 	$(call layout,channelizer,flow/lib/report_timing.tcl,cts_shift_fast,$(TOP_SESSION) STAGE=cts MODE=shift CORNER=fast)
 
 $(STAMPS)/channelizer-route.hash: $(TOP)/cts.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/route.tcl flow/lib/eco_hold.tcl flow/channelizer/pre_route.tcl flow/channelizer/post_global_route.tcl \
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/route.tcl flow/lib/spares.tcl flow/lib/eco_hold.tcl flow/channelizer/pre_route.tcl flow/channelizer/post_global_route.tcl \
 	  flow/channelizer/matching.tcl flow/channelizer/eco_clock.tcl flow/lib/extract_def.tcl flow/lib/report_timing.tcl \
 	  $(PNR_INPUTS) $(call pnr_hooks,route report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)" "$(EXTRACT_VERSION)"
 
@@ -111,16 +111,19 @@ $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds flow/lib/write_gds.py
 
 # floorplan checks: $(call top_check,DEF,STAGE,REPORT)
 define top_check
-	@$(TOP_KIT) CHECK_DEF=$(1) CHECK_STAGE=$(2) openroad -threads $(THREADS) -no_splash -exit flow/channelizer/check_floorplan.tcl \
+	@$(TOP_KIT) CHECK_DEF=$(1) CHECK_STAGE=$(2) CHECK_SETUP=flow/channelizer/setup.tcl openroad -threads $(THREADS) -no_splash -exit flow/channelizer/check_floorplan.tcl \
 	  2>&1 | tee $(3) | grep -E "^(FAIL|CHECK summary)"; exit $${PIPESTATUS[0]}
 endef
 
-.PHONY: channelizer-check-floorplan channelizer-check-place
+.PHONY: channelizer-check-floorplan channelizer-check-place channelizer-check-cts
 channelizer-check-floorplan: $(TOP)/floorplan.odb
 	$(call top_check,$(TOP)/floorplan.def,floorplan,$(TOP)/reports/check_floorplan.txt)
 
 channelizer-check-place: $(TOP)/placed.odb
 	$(call top_check,$(TOP)/placed.def,place,$(TOP)/reports/check_place.txt)
+
+channelizer-check-cts: $(TOP)/cts.odb
+	$(call top_check,$(TOP)/cts.def,cts,$(TOP)/reports/check_cts.txt)
 
 # pin order for the neighbours, from the placed top
 .PHONY: channelizer-pin-order

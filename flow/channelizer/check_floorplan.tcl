@@ -1,4 +1,11 @@
-# CHECK_STAGE is floorplan, for the starting utilization, or place, for placed cells, register groups and scan flops.
+# CHECK_STAGE is floorplan, for the starting utilization, place, for placed cells, register groups, scan flops and
+# spare clusters, or cts, which adds the spare flops' clock leaves.
+if {$::env(CHECK_STAGE) ni {floorplan place cts}} {
+  error "check: unknown stage $::env(CHECK_STAGE)"
+}
+source flow/lib/check_spares.tcl
+interp create settings
+settings eval [list source $::env(CHECK_SETUP)]
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
@@ -302,7 +309,7 @@ foreach supply {VDD VSS} {
   }
 }
 
-if {$::env(CHECK_STAGE) eq "place"} {
+if {$::env(CHECK_STAGE) in {place cts}} {
   verdict placed [expr {$unplaced == 0}] "$unplaced cells unplaced"
 
   # Register groups stand where the floorplan puts them: each band's own, each port's and lane's under its pins,
@@ -363,7 +370,7 @@ if {$::env(CHECK_STAGE) eq "place"} {
   set flops 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_df} $master]} {
+    if {[regexp {^sg13g2_df} $master] && ![regexp {^spare_\d+_flop$} [$inst getName]]} {
       lappend plain [$inst getName]
     }
     if {![regexp {^sg13g2_sdf} $master]} continue
@@ -390,6 +397,13 @@ if {$::env(CHECK_STAGE) eq "place"} {
   }
   verdict scan_flops [expr {![llength $plain]}] "$flops scan flops, [llength $plain] plain [lrange $plain 0 3]"
   verdict scan_enable [expr {![llength $stray]}] "[llength $stray] scan flops not on $scan_enable [lrange $stray 0 3]"
+
+  # Spares keep out of the channels between neighbouring lanes.
+  set lane_channels {}
+  foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
+    lappend lane_channels [list [[$west getBBox] xMax] $row_y [[$east getBBox] xMin] $row_top]
+  }
+  check_spares $lane_channels "lane channels" [settings eval {set core_clock_port}]
 }
 
 puts "CHECK summary: $failures failed"

@@ -24,6 +24,33 @@ set signal_layers Metal2-TopMetal1
 # The regions are sized at the starting utilization, and scan flops and repairs fill them past 60%.
 set place_density 0.80
 
+# spare cells
+# A cluster by kind, cell and tie net: a tie drives its net, every other cell has all inputs but the clock on it.
+# Each tie takes eight pins, the library's fanout limit.
+set spare_cells {
+  tielo_0 sg13g2_tielo lo_0
+  nand2_0 sg13g2_nand2_1 lo_0
+  nand2_1 sg13g2_nand2_1 lo_0
+  nor2_0 sg13g2_nor2_1 lo_0
+  nor2_1 sg13g2_nor2_1 lo_0
+  tielo_1 sg13g2_tielo lo_1
+  inv_0 sg13g2_inv_2 lo_1
+  inv_1 sg13g2_inv_2 lo_1
+  a21oi sg13g2_a21oi_1 lo_1
+  o21ai sg13g2_o21ai_1 lo_1
+  tielo_2 sg13g2_tielo lo_2
+  mux2 sg13g2_mux2_1 lo_2
+  xor2 sg13g2_xor2_1 lo_2
+  buf sg13g2_buf_4 lo_2
+  flop sg13g2_dfrbp_1 lo_2
+  diode_0 sg13g2_antennanp -
+  diode_1 sg13g2_antennanp -
+  tiehi sg13g2_tiehi -
+}
+set spare_cluster_rows 3
+# one row of clusters along each band, a pitch of about 305 um over the 4,567 um core
+set spare_grid {{south_band 15 1} {north_band 15 1}}
+
 # scan
 set scan_band 15.12
 set scan_port_buffer sg13g2_buf_2

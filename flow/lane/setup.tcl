@@ -13,6 +13,37 @@ set signal_layers Metal2-Metal5
 # placement
 set place_density 0.60
 
+# spare cells
+# A cluster by kind, cell and tie net: a tie drives its net, every other cell has all inputs but the clock on it.
+# Each tie takes eight pins, the library's fanout limit.
+set spare_cells {
+  tielo_0 sg13g2_tielo lo_0
+  nand2_0 sg13g2_nand2_1 lo_0
+  nand2_1 sg13g2_nand2_1 lo_0
+  nor2_0 sg13g2_nor2_1 lo_0
+  nor2_1 sg13g2_nor2_1 lo_0
+  tielo_1 sg13g2_tielo lo_1
+  inv_0 sg13g2_inv_2 lo_1
+  inv_1 sg13g2_inv_2 lo_1
+  a21oi sg13g2_a21oi_1 lo_1
+  o21ai sg13g2_o21ai_1 lo_1
+  tielo_2 sg13g2_tielo lo_2
+  mux2 sg13g2_mux2_1 lo_2
+  xor2 sg13g2_xor2_1 lo_2
+  buf sg13g2_buf_4 lo_2
+  flop sg13g2_dfrbp_1 lo_2
+  diode_0 sg13g2_antennanp -
+  diode_1 sg13g2_antennanp -
+  tiehi sg13g2_tiehi -
+}
+set spare_cluster_rows 3
+# columns and rows over the core, a pitch of about 224 um
+set spare_grid {{core 5 4}}
+# The history macros' pin escapes crowd the rows in front of their pin edges, so no cluster stands within this
+# depth of such an edge.
+set spare_strip_macros {u_history.*}
+set spare_strip_depth 40.0
+
 # scan
 set scan_band 15.12
 set scan_port_buffer sg13g2_buf_2
@@ -41,3 +72,4 @@ set setup_margin 0.2
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin 10
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+

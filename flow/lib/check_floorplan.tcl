@@ -1,4 +1,9 @@
-# CHECK_STAGE is floorplan, for the outline and the starting utilization, or place, for placed cells and scan flops.
+# CHECK_STAGE is floorplan, for the outline and the starting utilization, place, for placed cells, scan flops and
+# spare clusters, or cts, which adds the spare flops' clock leaves.
+if {$::env(CHECK_STAGE) ni {floorplan place cts}} {
+  error "check: unknown stage $::env(CHECK_STAGE)"
+}
+source flow/lib/check_spares.tcl
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
@@ -68,6 +73,7 @@ foreach inst $macros {
 }
 
 set edge_of {}
+set faces_of {}
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -104,6 +110,7 @@ foreach inst $macros {
     set wanted none
   }
   dict set edge_of $edge $inst
+  dict set faces_of $inst $faces
   verdict "macro_edge $name" [expr {$edge ne "none"}] "on the $edge edge, [expr {$upright ? "upright" : "flat"}], [$inst getOrient]"
   verdict "macro_pins $name" [expr {$faces eq $wanted}] "pins face $faces"
   verdict "macro_fixed $name" [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] [$inst getPlacementStatus]
@@ -272,7 +279,7 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
   set flops 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_df} $master]} {
+    if {[regexp {^sg13g2_df} $master] && ![regexp {^spare_\d+_flop$} [$inst getName]]} {
       lappend plain [$inst getName]
     }
     if {![regexp {^sg13g2_sdf} $master]} continue
@@ -302,6 +309,23 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
   set ports [llength [$block getBTerms]]
   set chain_ports [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_[io]*}]]
   verdict scan_ports [expr {$chain_ports == 2 * $scan_chains}] "$chain_ports scan ports for $scan_chains chains"
+
+  # Spares keep out of the strip in front of each history macro's pin edge, as deep as the setting.
+  set strip_macros [settings eval {set spare_strip_macros}]
+  set depth [expr {round([settings eval {set spare_strip_depth}] * $units)}]
+  set strips {}
+  foreach inst $macros {
+    if {![string match $strip_macros [$inst getName]]} continue
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    switch [dict get $faces_of $inst] {
+      east {lappend strips [list $x1 $y0 [expr {$x1 + $depth}] $y1]}
+      west {lappend strips [list [expr {$x0 - $depth}] $y0 $x0 $y1]}
+      north {lappend strips [list $x0 $y1 $x1 [expr {$y1 + $depth}]]}
+      south {lappend strips [list $x0 [expr {$y0 - $depth}] $x1 $y0]}
+    }
+  }
+  check_spares $strips "history macro pin strips" $clock_port
 }
 
 puts "CHECK summary: $failures failed"

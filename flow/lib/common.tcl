@@ -93,8 +93,8 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each cell without a group joins the region whose box holds it, or the nearest one, so that the detailed placer
-# finds it a row. Cells that repairs add have no group.
+# Each movable cell without a group joins the region whose box holds it, or the nearest one, so that the detailed
+# placer finds it a row. Cells that repairs add have no group. Fixed cells, such as the spares, stay out of the regions.
 proc join_regions {} {
   set block [ord::get_db_block]
   set boxes {}
@@ -107,7 +107,7 @@ proc join_regions {} {
   }
   set joined 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+    if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} continue
     lassign [$inst getLocation] x y
     set best ""
     set best_distance ""

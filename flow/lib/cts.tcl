@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/scan_stitch.tcl
+source flow/lib/spares.tcl
 
 read_corners
 read_db $results/placed.odb
@@ -40,5 +41,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+check_spare_clusters
 
 save_stage cts

@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/spares.tcl
 
 read_libraries slow
 read_db $results/floorplan.odb
@@ -13,6 +14,14 @@ set_routing_layers -signal $signal_layers
 run_hook place
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 estimate_parasitics -placement
+
+# spare cells
+# Fixed and in no region, they stand in the bands as obstacles to the legalizer.
+spare_clusters $core_clock_port
+
+# The macro's unused inputs share two ties of over 70 pins each, past the library's fanout limit of eight, until each
+# pin gets its own tie here.
+split_macro_ties
 
 # Sign-off wants a buffer between every switching port and the logic.
 buffer_ports -inputs -outputs
@@ -34,5 +43,6 @@ check_power_grid -net VSS
 report_design_area
 report_worst_slack -max
 report_tns
+check_spare_clusters
 
 save_stage placed

@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/spares.tcl
 
 read_corners
 read_db $results/cts.odb
@@ -47,6 +48,7 @@ global_connect
 run_hook route
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 check_antennas -report_file $reports/antenna.rpt
+check_spare_clusters
 save_stage final
 
 # parasitics for timing and the views, after the database is written
