@@ -29,6 +29,8 @@ set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
 set supply_pin_layer TopMetal2
 set scan_enable scan_en
+# revision code cells stand at most this far from a register that reads them
+set revision_reach 50.0
 
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -404,6 +406,52 @@ if {$::env(CHECK_STAGE) in {place cts}} {
     lappend lane_channels [list [[$west getBBox] xMax] $row_y [[$east getBBox] xMin] $row_top]
   }
   check_spares $lane_channels "lane channels" [settings eval {set core_clock_port}]
+
+  # Revision code: the two cells of each bit's pair abut in one row, and the pairs stand beside the registers that
+  # read them, so that a metal-only change moves a bit with a short wire.
+  set revision_prefix [settings eval {set revision_code_cells}]
+  set revision_readers [settings eval {set revision_code_readers}]
+  set pairs [dict create]
+  set reader_boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first $revision_prefix. $name] == 0 && [regexp {g_bit\\?\[(\d+)\\?\]\.u_(hi|lo)$} $name -> bit side]} {
+      dict set pairs $bit $side $inst
+    } elseif {[string match $revision_readers $name]} {
+      lappend reader_boxes [$inst getBBox]
+    }
+  }
+  set apart {}
+  set farthest 0.0
+  for {set bit 0} {$bit < 8} {incr bit} {
+    if {![dict exists $pairs $bit hi] || ![dict exists $pairs $bit lo]} {
+      lappend apart "bit $bit missing"
+      continue
+    }
+    set hi [[dict get $pairs $bit hi] getBBox]
+    set lo [[dict get $pairs $bit lo] getBBox]
+    if {[$hi yMin] != [$lo yMin] || ([$hi xMax] != [$lo xMin] && [$lo xMax] != [$hi xMin])} {
+      lappend apart "bit $bit"
+    }
+    foreach box [list $hi $lo] {
+      set nearest ""
+      foreach reader $reader_boxes {
+        set dx [expr {max(0, [$reader xMin] - [$box xMax], [$box xMin] - [$reader xMax])}]
+        set dy [expr {max(0, [$reader yMin] - [$box yMax], [$box yMin] - [$reader yMax])}]
+        if {$nearest eq "" || $dx + $dy < $nearest} {
+          set nearest [expr {$dx + $dy}]
+        }
+      }
+      if {$nearest ne "" && [um $nearest] > $farthest} {
+        set farthest [um $nearest]
+      }
+    }
+  }
+  verdict revision_pairs [expr {[dict size $pairs] == 8 && ![llength $apart]}] \
+    "[dict size $pairs] bits, pairs not side by side: [expr {[llength $apart] ? [join $apart {, }] : {none}}]"
+  verdict revision_readers [expr {[llength $reader_boxes] > 0 && $farthest <= $revision_reach}] \
+    [format "%d reading registers, farthest revision cell %.1f um from the nearest of them (at most %.1f)" \
+      [llength $reader_boxes] $farthest $revision_reach]
 }
 
 puts "CHECK summary: $failures failed"

@@ -50,7 +50,9 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $lane_master} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+    # The lanes' clock pins get none: the trunk's last net to each lane is a signal net to the database, and a diode
+    # there only loads the tree.
+    if {[[$iterm getNet] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in $lane_clock_pins} continue
     set box [$iterm getBBox]
     set diode [new_cell sg13g2_antennanp lane_pin_diode_$diode_count \
       [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + [dbu 4.0]}]]]

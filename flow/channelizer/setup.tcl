@@ -3,6 +3,8 @@ set core_utilization 0.52
 # north and south band heights of release 1.0's outline, sized by the first synthesis
 set band_heights {147.42 75.60}
 set lane_master lane
+# the lanes' clock pins, which get no antenna diode before routing
+set lane_clock_pins {core_clk}
 set lane_channel 20.0
 set macro_halo 10.0
 set south_registers {u_output_switch.* u_remap_sequencer.* g_frame_delay.*}
@@ -23,6 +25,10 @@ set signal_layers Metal2-TopMetal1
 # placement
 # The regions are sized at the starting utilization, and scan flops and repairs fill them past 60%.
 set place_density 0.80
+
+# revision code: the wrapper's tie cell pairs and the registers that read them
+set revision_code_cells u_apb_slave.u_revision_code
+set revision_code_readers {u_apb_slave.apb_prdata*}
 
 # spare cells
 # A cluster by kind, cell and tie net: a tie drives its net, every other cell has all inputs but the clock on it.

@@ -64,7 +64,9 @@ set gate_leaf sg13g2_buf_4
 set gate_leaf_size 8
 set macro_clock_delay sg13g2_buf_1
 set macro_clock_tolerance 0.06
-set hold_margin 0.1
+# Hold into the history SRAMs' data pins, the lane's closest hold paths at the fast corner, came out 0.06 ns under
+# the flow's margin at sign-off (+0.039 ns in release 1.2 on a margin of 0.1).
+set hold_margin 0.15
 # Extraction at sign-off reads about a tenth more capacitance at the slow corner than the flow does.
 set setup_margin 0.2
 

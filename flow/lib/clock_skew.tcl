@@ -73,6 +73,13 @@ foreach cell $macro_cells {
   dict set macro_pins [get_full_name $cell]/A_CLK 1
 }
 
+# spare flops by name, and the number expected on this level
+set spare_flop_pattern [expr {[info exists ::env(SPARE_FLOP_PATTERN)] ? $::env(SPARE_FLOP_PATTERN) : "*spare_*_flop/CLK"}]
+set spare_flops_expected [expr {[info exists ::env(SPARE_FLOPS)] ? $::env(SPARE_FLOPS) : 0}]
+set spare_flop_tolerance 0.010
+set spare_flops_found 0
+set spare_lines {}
+
 set lines [list [format "%-10s %7s %6s %9s %9s %9s %9s %9s %9s %11s  %s" \
   clock sinks macros earliest mean insertion limit skew limit skew_nocrpr verdict]]
 set details {}
@@ -144,6 +151,37 @@ foreach clock [all_clocks] {
   lappend lines [format "%-10s %7d %6d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %11.3f  %s" \
     $clock_name [dict size $sinks] $macros $earliest $mean $latest $insertion_limit $skew $skew_limit \
     [expr {$latest - $earliest}] $verdict]
+  # Spare flops: each must sit inside the spread of the other sinks of its leaf, within a tolerance, so that an ECO
+  # that takes one as a register finds it clocked like its neighbours.
+  foreach sink [lsort [dict keys $sinks]] {
+    if {![string match $spare_flop_pattern $sink]} continue
+    set leaf [get_nets -of_objects [get_pins $sink]]
+    set mates {}
+    foreach load [net_loads $leaf] {
+      set load_name [get_full_name $load]
+      if {$load_name ne $sink && [dict exists $sinks $load_name]} {
+        lappend mates [dict get $sinks $load_name]
+      }
+    }
+    lassign [dict get $sinks $sink] spare_early spare_late
+    if {![llength $mates]} {
+      set spare_verdict FAIL
+      set spare_line "no other sink on its leaf [get_full_name $leaf]"
+    } else {
+      set mate_early [tcl::mathfunc::min {*}[lmap mate $mates {lindex $mate 0}]]
+      set mate_late [tcl::mathfunc::max {*}[lmap mate $mates {lindex $mate 1}]]
+      set outside [expr {max(0.0, $spare_late - $mate_late, $mate_early - $spare_early)}]
+      set spare_verdict [expr {$outside <= $spare_flop_tolerance ? "PASS" : "FAIL"}]
+      set spare_line [format "early %.3f late %.3f, leaf %s with %d other sinks from %.3f to %.3f, %.3f outside" \
+        $spare_early $spare_late [get_full_name $leaf] [llength $mates] $mate_early $mate_late $outside]
+    }
+    if {$spare_verdict ne "PASS"} {
+      incr failures
+    }
+    incr spare_flops_found
+    lappend spare_lines "$clock_name spare $sink $spare_line $spare_verdict"
+  }
+
   lappend details "$clock_name latest   [format %.3f $latest] $latest_pin"
   lappend details "$clock_name earliest [format %.3f $earliest] $earliest_pin"
   if {[llength $pair]} {
@@ -155,8 +193,15 @@ if {$macros_found != [llength $macro_cells]} {
   error "[llength $macro_cells] macros, but $macros_found macro clock pins among the sinks"
 }
 
+if {$spare_flops_found != $spare_flops_expected} {
+  lappend spare_lines "FAIL spare flops: $spare_flops_found found among the sinks, $spare_flops_expected expected"
+  incr failures
+} else {
+  lappend spare_lines "spare flops: $spare_flops_found, each within [format %.3f $spare_flop_tolerance] ns of its leaf's other sinks or failed above"
+}
+
 set name clock_skew_${mode}_$corner
-lappend lines {*}$details
+lappend lines {*}$details {*}$spare_lines
 lappend lines "[expr {$failures ? "FAIL" : "PASS"}] clock skew and insertion, $level, $mode, $corner, in ns"
 set report [open $reports/$name.rpt w]
 puts $report [join $lines \n]

@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/spares.tcl
+source flow/lib/revision_code.tcl
 
 read_libraries slow
 read_db $results/floorplan.odb
@@ -18,6 +19,11 @@ estimate_parasitics -placement
 # spare cells
 # Fixed and in no region, they stand in the bands as obstacles to the legalizer.
 spare_clusters $core_clock_port
+
+# revision code: its tie cell pairs side by side beside the registers that read them
+if {[info exists revision_code_cells]} {
+  place_revision_code $revision_code_cells $revision_code_readers
+}
 
 # The macro's unused inputs share two ties of over 70 pins each, past the library's fanout limit of eight, until each
 # pin gets its own tie here.

@@ -98,6 +98,8 @@ proc stitch_chain {chain_index in_port out_port groups} {
   set count 0
   set previous_clock ""
   set last_flop ""
+  set longest_hop 0.0
+  set longest_between "none"
   foreach group $groups {
     foreach flop $group {
       set clock [[$flop findITerm CLK] getNet]
@@ -112,6 +114,11 @@ proc stitch_chain {chain_index in_port out_port groups} {
         set previous [new_net scan_lockup_net_${chain_index}_$latches]
         [$latch findITerm Q] connect $previous
         incr latches
+      }
+      # The longest hop of each chain is printed, since a long one is a shift-only wire across the level.
+      if {$last_flop ne "" && [hop_length $last_flop $flop] > $longest_hop} {
+        set longest_hop [hop_length $last_flop $flop]
+        set longest_between "[$last_flop getName] and [$flop getName]"
       }
       # A long hop gets a buffer beside the flop that drives it, so that the functional net keeps a short wire.
       if {$last_flop ne "" && [hop_length $last_flop $flop] > $::scan_hop_limit} {
@@ -153,6 +160,7 @@ proc stitch_chain {chain_index in_port out_port groups} {
     remove_dangling_tie $old
   }
   puts [format "scan chain %d: %s -> %d flops, %d lockup latches -> %s" $chain_index $in_port $count $latches $out_port]
+  puts [format "scan chain %d: longest hop %.1f um, between %s" $chain_index $longest_hop $longest_between]
   return [list $count $latches]
 }
 
