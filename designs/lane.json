@@ -42,6 +42,7 @@
       "rtl/sync_cell.sv",
       "rtl/secded_decode.sv",
       "rtl/secded_encode.sv",
+      "rtl/revision_code.sv",
       "tb/channelizer_tb.sv"
     ],
     "inc": [],

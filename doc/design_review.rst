@@ -4,8 +4,8 @@ Design review
 
 Each finding below is a fault, in the plan or in the block as built, shown with a failing case. The first two
 tables hold the findings on the plan, before design work, and the next two those raised on the routed block at
-closure and at hand-off. The last two hold the findings on the plans of releases 1.1 and 1.2, each raised before
-that release's design work. The fix is in the specification unless the row says otherwise, and every figure names the
+closure and at hand-off. The last three hold the findings on the plans of releases 1.1, 1.2 and 1.3, each raised
+before that release's design work. The fix is in the specification unless the row says otherwise, and every figure names the
 run in ``runs/`` that made it.
 
 First review
@@ -192,4 +192,41 @@ E5    Stitching the new flops into one chain makes it 17 or  medium    The new f
       breaking the balanced chains, and a shift simulation             point; the new lengths are the ECO's scan target and   netlist with 0 mismatches, and the
       that takes release 1.1's lengths fails on it.                    the shift simulation traces its chains from the        lengths held to the target (1,143,
                                                                        ECO's netlist.                                         1,142, 1,142, 1,142), run P4
+====  =====================================================  ========  =====================================================  ====================================
+
+Release 1.2's targets named above ran on its patched copy; with release 1.3 the function is in the main line, and
+``make shadow-check`` and ``make channelizer-scan-check`` cover E1 and E5.
+
+Spare cells review
+==================
+
+These findings were raised on the plan of releases 1.3 and 1.4, the spare cells and revision code of a new layout
+and the metal-only ECO that is to use them, before the design work of release 1.3.
+
+====  =====================================================  ========  =====================================================  ====================================
+ID    Failing case                                           Severity  Fix                                                    Covering test or run
+====  =====================================================  ========  =====================================================  ====================================
+S1    One tie cell a cluster drives all 24 tied spare        high      Three tielo cells a cluster, each driving eight        sign-off's electrical check at both
+      inputs against the kit's fanout limit of 8. The ties             inputs, and a spare tiehi: 18 cells a cluster          levels, run P5; the floorplan
+      are dont_touch, so repair cannot split them, and the             (specification, Spare cells, with the pins of each     check's ``tie_fanout`` rule (every
+      electrical check fails at every cluster of both                  tie).                                                  tie cell of the level at eight pins
+      levels.                                                                                                                 or fewer), run P5
+S2    A metal-only ECO net that crosses the lane row and     medium    Two unconnected antenna diodes a cluster, which the    release 1.4's antenna check, with
+      runs about 1 mm along the north band hangs only on a             ECO connects beside a spare input that a long net      the diodes used in its record; the
+      spare gate's input: a ratio of about 830 against the             reaches, or the route changes layer near the input.    specification's mapping of release
+      kit's limit of 200. Release 1.4 can add no diode.                                                                       1.4 onto the spares names the
+                                                                                                                              diodes (Spare cells)
+S3    Release 1.4 uses the cluster at the west end of the    medium    The spare counts and distances hold for the full       the floorplan check's
+      north band and clusters near the sequencer, which                layout of release 1.3; release 1.4's record lists the  ``spare_clusters`` and
+      are then no longer whole, leaving register-file cells            clusters used and the spares left.                     ``spare_reach`` rules on release
+      far from a whole cluster, so the ECO could not pass                                                                     1.3, run P5; release 1.4's record
+      its own targets.
+S4    A revision code written as an RTL constant is folded   medium    The ``revision_code`` wrapper instantiates the         ``make revision-check`` on the
+      into the read logic, so the tie pairs drive nothing              sixteen tie cells in its RTL, synthesis keeps them     synthesized (CI) and final netlists
+      and a metal move changes nothing, while the                      (``SYNTH_DONT_TOUCH``) and the layout holds them       (run P5): each of the eight nets
+      equivalence check against the resynthesized netlist              dont_touch; each of the eight nets reaches the read    reaches its ``apb_prdata``
+      fails.                                                           data register of its bit.                              register; the locked bench reads
+                                                                                                                              0x43484E02 on RTL (CI) and on the
+                                                                                                                              routed netlists (``make
+                                                                                                                              netlist-bench``, run P5)
 ====  =====================================================  ========  =====================================================  ====================================

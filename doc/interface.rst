@@ -74,13 +74,24 @@ Software written for release 1.1 that writes 0 to ``CTRL`` bit 2 sees the
 release 1.1 behaviour. The bit was reserved in release 1.1, so a write of 1
 there used to have no effect and now holds the rotation.
 
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's registers, access behaviour and ``ID``
+value. Its low byte now comes from a revision code of eight pairs of tie
+cells, one pair a bit, with the bit's net on the tiehi or the tielo of its
+pair. A metal-only revision of the layout moves a bit from one cell of its
+pair to the other and so changes what ``ID`` reads without a new base layer
+(integration notes, Revision code).
+
 APB domain
 ----------
 
 =======  ==============  ====  ==========  ==================================================
 Offset   Name            Type  Reset       Fields
 =======  ==============  ====  ==========  ==================================================
-0x000    ``ID``          RO    0x43484E02  block identifier (release 1.2)
+0x000    ``ID``          RO    0x43484E02  block identifier: bits 31:8 0x43484E, bits 7:0
+                                           the revision code, 0x02 (releases 1.2 and 1.3)
 0x004    ``RESET_CTRL``  RW    0           bit 0 core soft reset; bits 3:1 link soft reset of
                                            ports 0 to 2
 0x008    ``CORE_STATE``  RO    0           bit 0 the core side is out of reset and accepts
