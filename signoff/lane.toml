@@ -60,7 +60,7 @@ reason = "with TAPS = 8 the ages 0 to 7 of both halves are all below TAPS, and t
 
 [[extra_bench]]
 top = "reset_pulse_tb"
-files = ["tb/reset_pulse_tb.sv"]
+files = ["tb/reset_pulse_tb.sv", "rtl/revision_code.sv"]
 plusargs = ["+test=reset_pulse"]
 
 [[extra_bench]]
