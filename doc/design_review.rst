@@ -201,7 +201,8 @@ Spare cells review
 ==================
 
 These findings were raised on the plan of releases 1.3 and 1.4, the spare cells and revision code of a new layout
-and the metal-only ECO that is to use them, before the design work of release 1.3.
+and the metal-only ECO that is to use them, before the design work of release 1.3. They keep the plan's numbers, so
+S1 to S4 here are not the second review's S1 to S4; elsewhere they are cited as findings of the spare cells review.
 
 ====  =====================================================  ========  =====================================================  ====================================
 ID    Failing case                                           Severity  Fix                                                    Covering test or run
