@@ -118,6 +118,53 @@ set cts_tool_options {}
 run_hook cts_options
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$cts_tool_options
+
+# The tree builder puts a buffer amid the sinks that it drives, so a tap's tree with sinks in both bands can get a
+# buffer across the lane row from most of its loads, and the wire then crosses the lane row twice on their way: a top
+# group came out 1.8 ns late on global routes so. Such a buffer moves amid its loads in the band that holds most of
+# them, and only the branch to the other band crosses.
+set lane_row_low [$lane_box yMin]
+set moved_tree_buffers 0
+set pending $tree_roots
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || $inst in $trunk_cells} continue
+    set output ""
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        set output [$pin getNet]
+      }
+    }
+    if {$output eq ""} continue
+    set counts {north 0 south 0}
+    set sums {north {0 0} south {0 0}}
+    foreach load [$output getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [inst_center [$load getInst]] x y
+      set band [expr {$y < $lane_row_low ? "south" : "north"}]
+      dict incr counts $band
+      lassign [dict get $sums $band] sum_x sum_y
+      dict set sums $band [list [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+    }
+    set most [expr {[dict get $counts north] >= [dict get $counts south] ? "north" : "south"}]
+    lassign [inst_center $inst] x y
+    set here [expr {$y < $lane_row_low ? "south" : "north"}]
+    if {$here ne $most && [dict get $counts $most] > 0} {
+      lassign [dict get $sums $most] sum_x sum_y
+      set count [dict get $counts $most]
+      set box [$inst getBBox]
+      $inst setLocation [expr {$sum_x / $count - ([$box xMax] - [$box xMin]) / 2}] \
+        [expr {$sum_y / $count - ([$box yMax] - [$box yMin]) / 2}]
+      incr moved_tree_buffers
+    }
+    lappend pending $output
+  }
+}
+puts "clock: $moved_tree_buffers tree buffers moved to the band of most of their loads"
 legalize
 
 # latency matching

@@ -31,18 +31,45 @@ proc clock_root_net {net} {
 # rows of flops from north to south, alternately west to east and back
 proc serpentine {insts band} {
   set band_dbu [dbu $band]
-  set keyed {}
+  # The direction alternates over the bands that hold flops, not over all bands, so that a chain that leaves one
+  # band of the die for the other across the lane row goes on from the side where it left off. Of the two ways to
+  # start, the one with the shorter wire is taken.
+  set rows {}
   foreach inst $insts {
     lassign [inst_center $inst] x y
-    set row [expr {-int($y / $band_dbu)}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along [$inst getName] $inst]
+    dict set rows [expr {-int($y / $band_dbu)}] 1
   }
-  set ordered {}
-  foreach item [lsort -command scan_order_compare $keyed] {
-    lappend ordered [lindex $item 3]
+  set best ""
+  foreach start {0 1} {
+    set turn {}
+    set index $start
+    foreach row [lsort -integer [dict keys $rows]] {
+      dict set turn $row [expr {$index % 2}]
+      incr index
+    }
+    set keyed {}
+    foreach inst $insts {
+      lassign [inst_center $inst] x y
+      set row [expr {-int($y / $band_dbu)}]
+      set along [expr {[dict get $turn $row] ? -$x : $x}]
+      lappend keyed [list $row $along [$inst getName] $inst]
+    }
+    set ordered {}
+    foreach item [lsort -command scan_order_compare $keyed] {
+      lappend ordered [lindex $item 3]
+    }
+    set length 0
+    foreach from [lrange $ordered 0 end-1] to [lrange $ordered 1 end] {
+      lassign [inst_center $from] x0 y0
+      lassign [inst_center $to] x1 y1
+      set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    if {$best eq "" || $length < $best_length} {
+      set best $ordered
+      set best_length $length
+    }
   }
-  return $ordered
+  return $best
 }
 
 proc scan_order_compare {a b} {
