@@ -6,14 +6,25 @@ TOP_SCAN_NETLIST ?= $(BUILD)/channelizer/final.v
 LANE_SCAN_OUT ?= $(BUILD)/lane/scan
 TOP_SCAN_OUT ?= $(BUILD)/channelizer/scan
 
+# the scan target of release 1.3: chain lengths in the order of the scan inputs, the top's four chains and then the
+# lanes' (each lane's two chains in one), with the spare flops on no chain
+LANE_CHAIN_LENGTHS := 1753 1752
+TOP_CHAIN_LENGTHS := 1143 1143 1143 1140 3505 3505 3505 3505
+chain_lengths = python3 -c 'import json, sys; lengths = [chain["length"] for chain in json.load(open(sys.argv[1]))["chains"]]; \
+  target = [int(word) for word in sys.argv[2].split()]; \
+  print(("pass" if lengths == target else "FAIL") + f" chain lengths {lengths}, scan target {target}"); \
+  sys.exit(lengths != target)' $(1)/chains.json "$(2)"
+
 .PHONY: lane-scan-check channelizer-scan-check
 lane-scan-check: $(LANE_SCAN_NETLIST)
 	@echo "lane: scan chains and shift on $(LANE_SCAN_NETLIST)"
 	@$(SCAN_SHIFT) $(LANE_SCAN_NETLIST) $(LANE_SCAN_OUT)
+	@$(call chain_lengths,$(LANE_SCAN_OUT),$(LANE_CHAIN_LENGTHS))
 
 channelizer-scan-check: $(TOP_SCAN_NETLIST) $(LANE_SCAN_NETLIST)
 	@echo "channelizer: scan chains and shift on $(TOP_SCAN_NETLIST) with $(LANE_SCAN_NETLIST)"
 	@$(SCAN_SHIFT) $(TOP_SCAN_NETLIST) $(LANE_SCAN_NETLIST) $(TOP_SCAN_OUT)
+	@$(call chain_lengths,$(TOP_SCAN_OUT),$(TOP_CHAIN_LENGTHS))
 
 # shift hold exception proof
 # Only the top's shift constraints carry the exception, and the top holds the lanes' synchronizers too.
