@@ -833,11 +833,125 @@ remap) and changes nothing in the lanes. It is made as an ECO on the routed
 top of release 1.1. The lanes, the floorplan and the top's placed and routed
 layout of release 1.1 are kept, and only the change is added to them.
 
-The RTL and the scripts of release 1.1 are unchanged. The change is kept as a
-patch of the RTL in ``eco/``, which the flow applies to a copy of the sources
-before synthesizing them with release 1.1's synthesis script. An ECO script
-then works on the routed top database of release 1.1. Where a register of
-release 1.1 changes, its old logic is kept and only the difference is added.
-The new registers take their clock from ungated leaves of the core clock tree
-and are spread over the four scan chains of the top's core domain. The ECO's
+The RTL and the scripts of release 1.1 were left unchanged. The change was
+kept as a patch of the RTL in ``eco/``, which the flow applied to a copy of the
+sources before synthesizing them with release 1.1's synthesis script. An ECO script
+then worked on the routed top database of release 1.1. Where a register of
+release 1.1 changed, its old logic was kept and only the difference was added.
+The new registers took their clock from ungated leaves of the core clock tree
+and were spread over the four scan chains of the top's core domain. The ECO's
 figures are in the run record of release 1.2.
+
+Release 1.3
+===========
+
+Release 1.3 is a new layout of both levels with release 1.2's function,
+registers and ``ID``. Release 1.2's patch is folded into ``rtl/`` and ``tb/``.
+Both outlines, the pins, the pin order and the macro placement are release
+1.2's, which ``make pins-check`` compares with release 1.2's views kept in
+``flow/release12``. It adds spare cells to both levels (Spare cells) and takes
+the low byte of ``ID`` from a revision code of tie cells (Revision code), so
+that a later fix can be made in metal and vias alone. Release 1.4, a
+metal-only ECO on release 1.3's routed top, is designed for here: its change
+is mapped onto the spares in Spare cells.
+
+Revision code
+-------------
+
+``ID`` reads 0x43484E in bits 31:8 and the revision code in bits 7:0, 0x02 in
+releases 1.2 and 1.3. The ``revision_code`` wrapper in the APB slave holds one
+``sg13g2_tiehi`` and one ``sg13g2_tielo`` for each bit, instantiated in its
+RTL as the clock gate wrapper instantiates its cell, and the bit's net is on
+one cell of its pair. Synthesis keeps all sixteen cells and their nets as
+written (``SYNTH_DONT_TOUCH`` in ``flow/channelizer/channelizer.mk``), so the
+read logic keeps a term for each bit: a constant written in RTL would be
+folded into the read logic and leave no net to move. The layout places the
+pairs side by side in one row beside the ``apb_prdata`` registers, holds them
+fixed and keeps the cells and their nets dont_touch. A metal-only change moves
+a bit's net from one cell of its pair to the other.
+
+``make revision-check`` traces each bit's net from its tie cell through logic
+to the ``apb_prdata`` register of its bit, and fails on a missing cell, a pair
+with no or two driving cells, or a net that reaches no register of its bit or
+another one. It runs on the synthesized top in CI and on the final netlist at
+sign-off. The bench reads ``ID`` through the cells' models, on RTL and on the
+routed netlists (``make netlist-bench``).
+
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a fix of the function can
+be made with metal and vias alone. A cluster holds 18 cells:
+
+=====================  =====  ==============================================
+Cell                   Count  Use
+=====================  =====  ==============================================
+``sg13g2_nand2_1``     2      spare gates
+``sg13g2_nor2_1``      2
+``sg13g2_inv_2``       2
+``sg13g2_a21oi_1``     1
+``sg13g2_o21ai_1``     1
+``sg13g2_mux2_1``      1
+``sg13g2_xor2_1``      1
+``sg13g2_buf_4``       1      spare driver for a long ECO net
+``sg13g2_dfrbp_1``     1      spare flop, held in reset, on an ungated leaf
+``sg13g2_antennanp``   2      unconnected diodes for a long ECO net
+``sg13g2_tielo``       3      ties of the spares' inputs, eight pins each
+``sg13g2_tiehi``       1      spare constant 1, output open
+=====================  =====  ==============================================
+
+Every input of a spare is tied low, data and select, and the flop's ``D`` and
+``RESET_B``, and every output is open. The 24 tied pins are shared by the
+three tielo cells eight a cell, the kit's fanout limit:
+
+==================  =======================================================
+Tie net             Pins
+==================  =======================================================
+``spare_NN_lo_0``   both inputs of the two nand2 and the two nor2
+``spare_NN_lo_1``   the inputs of the two inv_2, the a21oi and the o21ai
+``spare_NN_lo_2``   the mux2, the xor2, the buf_4, the flop's ``D`` and
+                    ``RESET_B``
+==================  =======================================================
+
+The cells are named ``spare_NN_KIND``. ``flow/lib/spares.tcl`` builds the
+clusters in the placement stage, after global placement and before port
+buffering, repair and the clock trees, at legal sites on a grid that it finds
+from the rows, the core and the macros of the placed level. Each cluster
+takes three rows of 16.8 um and is held fixed. The combinational spares, the
+diodes, the ties and the tie nets are dont_touch, so no repair, resizing or
+buffer removal touches them. The flop is not, because the tree builder stops
+at a dont_touch sink: its clock pin joins the core clock port's net before the
+trees, so the tree puts it on an ungated leaf, and as a plain flop made after
+the scan swap it joins no chain and is left out of the scan target. The
+placement, tree and routing stages check that every spare and tie net is as
+built.
+
+=======  ==========================================  ========  =====  ======
+Level    Grid                                        Clusters  Cells  Flops
+=======  ==========================================  ========  =====  ======
+lane     5 x 4 over the core, about 223 um apart     20        360    20
+         in x and in y
+top      15 along each band, 304 um apart            30        540    30
+block    four lanes and the top                      110       1,980  110
+=======  ==========================================  ========  =====  ======
+
+No spare stands in a lane channel at the top, or within 40 um of a history
+macro's pin edge in a lane, where the macros' pin escapes crowd the rows. The
+floorplan checks (``make lane-check-place``, ``make channelizer-check-place``)
+hold every placed level to these rules, each seen failing on an edited DEF:
+the number of whole clusters and their cells; every logic cell within 250 um
+(Manhattan) of a whole cluster's box; no spare in a forbidden region; every
+tie cell of the level, spare or not, driving eight pins at most. After the
+trees, ``make lane-check-cts`` and ``make channelizer-check-cts`` trace every
+spare flop's clock to ``core_clk`` past no clock gate, and the clock skew
+checks hold each spare flop within 0.010 ns of the arrivals of the other
+sinks of its leaf. The counts and distances hold for the full layout of
+release 1.3; an ECO that takes spares leaves some clusters no longer whole.
+
+An ECO takes a spare by moving the spare's inputs from their tie net to the
+nets of the change, connecting its output, and routing only the nets whose
+pins changed. A tie net that loses all its pins is left with its tie cell. A
+net long enough to break the antenna rules at a spare input gets a diode of
+the same cluster beside the input, since a metal-only change can add no cell.
+Taking the flop changes no clock net: its reset and data move off the tie.

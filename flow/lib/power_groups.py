@@ -11,6 +11,7 @@ CLOCK_NAMES = (r"(clkbuf|clkload|clock|eco_clock|route_match|route_shift_match)_
 
 # first match wins: level ("" for both), group, cell pattern, instance pattern
 RULES = [
+    ("", "spare cells", "", r"spare_\d\d_"),
     ("", "clock tree and gates", r"sg13g2_slgcp_", ""),
     ("", "clock tree and gates", r"sg13g2_(buf|inv)_", CLOCK_NAMES),
     ("lane", "SRAMs", r"RM_IHPSG13_", ""),
@@ -28,9 +29,9 @@ RULES = [
 ]
 
 GROUPS = {
-    "lane": ["FFT", "reorder buffer", "filter", "history", "clock tree and gates", "SRAMs", "other"],
+    "lane": ["FFT", "reorder buffer", "filter", "history", "clock tree and gates", "SRAMs", "spare cells", "other"],
     "channelizer": ["elastic buffers", "deskew", "coefficient store", "switches", "register file", "lanes",
-                    "SRAM", "clock tree and gates", "other"],
+                    "SRAM", "clock tree and gates", "spare cells", "other"],
 }
 
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
@@ -162,6 +163,12 @@ def main(argv):
         for group, value in milliwatts.items():
             print(f"{group:<{width}}{value:>10.3f}{value / total:>9.1%}")
         print(f"{'total':<{width}}{total:>10.3f}{1:>9.1%}")
+        if args.lane:
+            lane_spares = group_power("lane", args.lane)["spare cells"] * 1e3
+            count = sum(1 for _, cell, _ in read_instances(args.instances) if cell == PARTITION_CELL)
+            spares = milliwatts["spare cells"] + count * lane_spares
+            print(f"spare cells of the block, the top's and {count} lanes' at {lane_spares:.3f} mW each: "
+                  f"{spares:.3f} mW, {spares / total:.1%}")
     else:
         base = {group: watts * 1e3 for group, watts in group_power(args.level, args.base, args.base_lane).items()}
         base_total = sum(base.values())
