@@ -112,11 +112,12 @@ $(LANE)/cts.odb: $(STAMPS)/lane-cts.hash
 	$(call layout,lane,flow/lib/report_timing.tcl,cts_shift_fast,$(LANE_SESSION) STAGE=cts MODE=shift CORNER=fast)
 
 $(STAMPS)/lane-route.hash: $(LANE)/cts.odb FORCE
-	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/route.tcl flow/lib/spares.tcl flow/lib/report_timing.tcl \
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/route.tcl flow/lib/eco_hold.tcl flow/lib/spares.tcl flow/lib/report_timing.tcl \
 	  $(PNR_INPUTS) $(call pnr_hooks,route report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
 
 $(LANE)/final.odb: $(STAMPS)/lane-route.hash
 	$(call layout,lane,flow/lib/route.tcl,route,$(LANE_SESSION))
+	$(call layout,lane,flow/lib/eco_hold.tcl,eco_func,$(LANE_SESSION) MODE=func)
 	$(call layout,lane,flow/lib/report_timing.tcl,final_func_slow,$(LANE_SESSION) STAGE=final MODE=func CORNER=slow PARASITICS=extracted)
 	$(call layout,lane,flow/lib/report_timing.tcl,final_func_fast,$(LANE_SESSION) STAGE=final MODE=func CORNER=fast PARASITICS=extracted)
 	$(call layout,lane,flow/lib/report_timing.tcl,final_shift_slow,$(LANE_SESSION) STAGE=final MODE=shift CORNER=slow PARASITICS=extracted)

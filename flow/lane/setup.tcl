@@ -69,6 +69,9 @@ set macro_clock_tolerance 0.06
 set hold_margin 0.15
 # Extraction at sign-off reads about a tenth more capacitance at the slow corner than the flow does.
 set setup_margin 0.2
+# The hold ECO on the routed lane repairs on the extraction to this margin: the history SRAMs' data pins, repaired to
+# 0.15 ns on global routes, came out at +0.039 ns at sign-off's fast corner (run P5 before the ECO).
+set eco_hold_margins {func 0.12}
 
 # routing
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -20,6 +20,7 @@ if {$::env(MODE) eq "func"} {
 report_worst_slack -min
 
 remove_fillers
+set_routing_layers -signal $signal_layers -clock $signal_layers
 global_route -start_incremental
 repair_timing -hold -hold_margin [dict get $eco_hold_margins $::env(MODE)]
 legalize
