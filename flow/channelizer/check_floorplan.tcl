@@ -405,7 +405,37 @@ if {$::env(CHECK_STAGE) in {place cts}} {
   foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
     lappend lane_channels [list [[$west getBBox] xMax] $row_y [[$east getBBox] xMin] $row_top]
   }
-  check_spares $lane_channels "lane channels" [settings eval {set core_clock_port}]
+
+  # Spares keep out of the strip in front of the coefficient macro's pin edge, as deep as the setting; the edge is
+  # the one that the pins' centre lies nearest.
+  set strip_macros [settings eval {set spare_strip_macros}]
+  set depth [expr {round([settings eval {set spare_strip_depth}] * $units)}]
+  set strips {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $strip_macros [$inst getName]]} continue
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} continue
+      set pin [$iterm getBBox]
+      set sum_x [expr {$sum_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$pin yMin] + [$pin yMax]) / 2.0}]
+      incr pins
+    }
+    set dx [expr {($sum_x / $pins - ($x0 + $x1) / 2.0) / ($x1 - $x0)}]
+    set dy [expr {($sum_y / $pins - ($y0 + $y1) / 2.0) / ($y1 - $y0)}]
+    if {abs($dx) > abs($dy)} {
+      lappend strips [expr {$dx > 0 ? [list $x1 $y0 [expr {$x1 + $depth}] $y1] : [list [expr {$x0 - $depth}] $y0 $x0 $y1]}]
+    } else {
+      lappend strips [expr {$dy > 0 ? [list $x0 $y1 $x1 [expr {$y1 + $depth}]] : [list $x0 [expr {$y0 - $depth}] $x1 $y0]}]
+    }
+  }
+  verdict spare_strip_macros [expr {[llength $strips] > 0}] "[llength $strips] macros matching $strip_macros"
+  check_spares [concat $lane_channels $strips] "lane channels and the coefficient macro's pin strip" \
+    [settings eval {set core_clock_port}]
 
   # Revision code: the two cells of each bit's pair abut in one row, and the pairs stand beside the registers that
   # read them, so that a metal-only change moves a bit with a short wire.

@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 
 # gated subtrees first, so that the core domain's gates hang on the taps like registers
 split_wide_gates $gate_cell $gate_span $gate_most_registers
-build_gate_trees $gate_cell $gate_driver $gate_leaf $gate_leaf_size
+build_gate_trees $gate_cell $gate_driver $gate_leaf $gate_leaf_size $gate_leaf_span
 legalize
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 

@@ -56,6 +56,10 @@ set spare_cells {
 set spare_cluster_rows 3
 # one row of clusters along each band, a pitch of about 305 um over the 4,567 um core
 set spare_grid {{south_band 15 1} {north_band 15 1}}
+# The coefficient macro's pin escapes need the rows in front of its pin edge: with three clusters there, an address
+# pin's slew came out at 0.83 ns against its 0.60 ns limit at sign-off (run P5).
+set spare_strip_macros {u_coef_store.*}
+set spare_strip_depth 40.0
 
 # scan
 set scan_band 15.12
@@ -83,6 +87,9 @@ set gate_cell sg13g2_slgcp_1
 set gate_driver sg13g2_buf_8
 set gate_leaf sg13g2_buf_4
 set gate_leaf_size 8
+# No gate leaf spans more than this: a deskew leaf whose registers stretched over 870 um gave a 168 ps clock edge at
+# the typical corner against its 150 ps limit (run P5).
+set gate_leaf_span 150.0
 set gate_span 500.0
 set gate_most_registers 64
 # No tree is delayed to spare hold cells on paths from another tree: the matching in clock.tcl sets the latencies.

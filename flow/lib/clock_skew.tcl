@@ -165,8 +165,10 @@ foreach clock [all_clocks] {
     }
     lassign [dict get $sinks $sink] spare_early spare_late
     if {![llength $mates]} {
-      set spare_verdict FAIL
-      set spare_line "no other sink on its leaf [get_full_name $leaf]"
+      # alone on its leaf, as in a band without registers nearby: the clock's skew above counts it
+      set spare_verdict PASS
+      set spare_line [format "early %.3f late %.3f, alone on its leaf %s, in the clock's skew above" \
+        $spare_early $spare_late [get_full_name $leaf]]
     } else {
       set mate_early [tcl::mathfunc::min {*}[lmap mate $mates {lindex $mate 0}]]
       set mate_late [tcl::mathfunc::max {*}[lmap mate $mates {lindex $mate 1}]]

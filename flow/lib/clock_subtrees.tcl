@@ -2,7 +2,7 @@
 # buffer for every eight of its registers, in runs along the longer side of the group, with a level of buffers of
 # eight leaves each where there are more than eight, and moves to the middle of its leaves. The builder then times
 # every gate subtree as a fixed delay behind its gate and balances the tree above against it.
-proc runs_of {members size} {
+proc runs_of {members size {span 0}} {
   set xs [lmap member $members {lindex [inst_center [$member getInst]] 0}]
   set ys [lmap member $members {lindex [inst_center [$member getInst]] 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -15,14 +15,32 @@ proc runs_of {members size} {
     set last [expr {($run + 1) * [llength $members] / $count - 1}]
     lappend runs [lmap index [lrange $order $first $last] {lindex $members $index}]
   }
+  # With a span, a run that stretches further is halved along its longer side until none does.
+  if {$span > 0} {
+    set pending $runs
+    set runs {}
+    while {[llength $pending]} {
+      set run [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set xs [lmap member $run {lindex [inst_center [$member getInst]] 0}]
+      set ys [lmap member $run {lindex [inst_center [$member getInst]] 1}]
+      set extent [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+      if {[llength $run] < 2 || $extent <= $span} {
+        lappend runs $run
+        continue
+      }
+      lappend pending {*}[runs_of $run [expr {([llength $run] + 1) / 2}]]
+    }
+  }
   return $runs
 }
 
 # one buffer for each run of loads, at the runs' centre; gives the buffers' input pins
-proc buffer_runs {loads size master name} {
+proc buffer_runs {loads size master name {span 0}} {
   set inputs {}
   set index 0
-  foreach members [runs_of $loads $size] {
+  foreach members [runs_of $loads $size $span] {
     set sum_x 0
     set sum_y 0
     foreach member $members {
@@ -84,7 +102,8 @@ proc split_wide_gates {gate_master span most} {
   puts "gate trees: $copies copies of gates with registers spread over more than $span um or more than $most of them"
 }
 
-proc build_gate_trees {gate_master driver_master leaf_master leaf_size} {
+# With a leaf span, no leaf's registers stretch further than it, in microns.
+proc build_gate_trees {gate_master driver_master leaf_master leaf_size {leaf_span 0}} {
   set block [ord::get_db_block]
   set built 0
   set buffers 0
@@ -100,7 +119,7 @@ proc build_gate_trees {gate_master driver_master leaf_master leaf_size} {
     if {[llength $loads] <= $leaf_size} continue
 
     set base [$gate getName]
-    set loads [buffer_runs $loads $leaf_size $leaf_master ${base}_leaf]
+    set loads [buffer_runs $loads $leaf_size $leaf_master ${base}_leaf [expr {$leaf_span > 0 ? [dbu $leaf_span] : 0}]]
     incr buffers [llength $loads]
     set level 0
     while {[llength $loads] > $leaf_size} {

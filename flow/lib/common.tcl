@@ -159,7 +159,8 @@ proc split_macro_ties {} {
       }
       if {$tie eq "" || $loads < 2} continue
       set box [$iterm getBBox]
-      set name [$inst getName]_[[$iterm getMTerm] getName]_tie
+      # The pin's bus brackets are left out of the name: inside a name, extraction's net names lost them (run P5).
+      set name [$inst getName]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]_tie
       set cell [new_cell [[[$tie getInst] getMaster] getName] $name [list [$box xMin] [$box yMin]]]
       set own [new_net ${name}_net]
       [$cell findITerm [[$tie getMTerm] getName]] connect $own
