@@ -14,32 +14,17 @@ channelizer,setup_slack_ns,0.412384
 channelizer,synth_cells,11668
 channelizer,timed_endpoints,21030
 channelizer,wire_length_um,2.11617e+06
-channelizer_eco,bench_cycles_per_sample,2
-channelizer_eco,cell_area_um2,430470
-channelizer_eco,core_area_um2,5.14468e+06
-channelizer_eco,die_area_um2,5.18791e+06
-channelizer_eco,die_aspect_ratio,4.03429
-channelizer_eco,excepted_endpoints,1006
-channelizer_eco,exceptions,21
-channelizer_eco,hold_slack_ns,0.137577
-channelizer_eco,max_delays_ns,23.0181
-channelizer_eco,period_ns,7.2727
-channelizer_eco,power_mw,225.299
-channelizer_eco,setup_slack_ns,0.197136
-channelizer_eco,synth_cells,11894
-channelizer_eco,timed_endpoints,21240
-channelizer_eco,wire_length_um,2.20621e+06
 lane,bench_cycles_per_sample,2
-lane,cell_area_um2,409893
+lane,cell_area_um2,415862
 lane,core_area_um2,1.00279e+06
 lane,die_area_um2,1.01819e+06
 lane,excepted_endpoints,130
 lane,exceptions,8
-lane,hold_slack_ns,0.038925
+lane,hold_slack_ns,0.128493
 lane,max_delays_ns,23.6364
 lane,period_ns,7.2727
-lane,power_mw,45.5999
-lane,setup_slack_ns,0.904059
+lane,power_mw,45.7936
+lane,setup_slack_ns,0.747275
 lane,synth_cells,19047
 lane,timed_endpoints,14775
-lane,wire_length_um,1.21906e+06
+lane,wire_length_um,1.20413e+06
