@@ -33,7 +33,7 @@ GROUPS = {"function cells": None, "revision code tie cells": REVISION_CODE, "spa
 # first match wins, so the narrow names come first
 ADDED = [
     ("clock gate copies", r".+\.u_cell_copy_\d+", r"sg13g2_slgcp_\d+"),
-    ("clock gate drivers and leaf buffers", r".+\.u_cell(_copy_\d+)?_(driver|leaf_\d+)", BUFFER),
+    ("clock gate drivers, branch and leaf buffers", r".+\.u_cell(_copy_\d+)?_(driver|leaf_\d+|branch\d+_\d+)", BUFFER),
     ("clock tree buffers", r"clkbuf_.+", BUFFER_OR_INVERTER),
     ("clock latency matching buffers",
      r"(clock_match|clock_shift_match|clock_macro_match|route_match|route_shift_match|eco_clock)_.+"
@@ -55,6 +55,7 @@ ADDED = [
 REMOVED = [
     ("synthesized buffers and inverters removed", r"_\d+_", BUFFER_OR_INVERTER),
     ("synthesized cells of rebuilt cones", r"_\d+_", COMBINATIONAL),
+    ("synthesized tie cells merged into a neighbour", r"_\d+_", r"sg13g2_tie(hi|lo)"),
 ]
 
 VERILOG_MODULE = re.compile(r"^\s*module\s+([A-Za-z_][\w$]*)", re.M)
