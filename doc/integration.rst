@@ -268,6 +268,44 @@ reads and one for the clears. A held rotation compares a frame every 465 ns, so 
 about 33 minutes, and both counters then stop until ``SHADOW_FRAMES`` is cleared. Once ``SHADOW_MISMATCH`` reads 0xFFFF
 the rate is a lower bound.
 
+Spare cells and revision code
+=============================
+
+Release 1.3 carries spare cells in both levels and a revision code in ``ID``, so that a fix of the function, of the
+block or made at the chip, can be a metal-only change: new Metal1 to TopMetal1 wires and vias, with the base layers
+(active, poly, implants, contacts) untouched. The specification gives the cluster, its tie nets and how an ECO takes a
+spare (Spare cells), and release 1.4's change mapped onto the spares.
+
+A cluster is 18 cells in three rows, 16.8 um wide: two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and
+``sg13g2_inv_2``, one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``,
+``sg13g2_buf_4`` and ``sg13g2_dfrbp_1``, two unconnected ``sg13g2_antennanp``, three ``sg13g2_tielo`` that hold every
+spare input low (``spare_NN_lo_0`` to ``_2``, eight pins each) and a spare ``sg13g2_tiehi``. The instances are
+``spare_NN_KIND``. Each spare flop is clocked from an ungated leaf of ``core_clk``, held in reset through its tied
+``RESET_B``, and on no scan chain.
+
+==========  ========  ===========================================================================================
+Level       Clusters  Places (lower left of each cluster, um, in the level's own coordinates)
+==========  ========  ===========================================================================================
+top         30        ``spare_00`` to ``_14`` along the south band at y = 34.02, ``spare_15`` to ``_29`` along the
+                      north band at y = 1,050.84 (1,043.28 for ``_21`` to ``_23``, below the coefficient macro), at
+                      x = 146.88, 451.20, 755.52, 1,060.32, 1,364.64, 1,668.96, 1,973.76, 2,278.08, 2,582.40,
+                      2,887.20, 3,191.52, 3,495.84, 3,800.64, 4,104.96 and 4,409.28 in each band, west to east
+lane        20        5 x 4: x = 108.48, 330.24, 554.40, 778.08, 999.84 and y = 109.62, 332.64, 559.44, 782.46;
+                      ``spare_00`` at the south-west, numbered west to east, then north
+==========  ========  ===========================================================================================
+
+Every logic cell of either level lies within 250 um of a whole cluster in release 1.3. Each lane's clusters are
+inside its abstract, so a chip-level change that needs a lane's spares is a change of the lane's own layout.
+
+The revision code is ``ID`` bits 7:0 (0x02). Each bit is a pair of tie cells,
+``u_apb_slave.u_revision_code.g_bit[B].u_hi`` (``sg13g2_tiehi``) and ``.u_lo`` (``sg13g2_tielo``), which abut in one
+row beside the ``apb_prdata`` registers at the west end of the north band: the sixteen cells stand in a line from
+x = 139.20 um at y = 1,039.50 um, bit 0 at the west end, the tiehi west of the tielo in each pair. The bit's net
+``u_apb_slave.u_revision_code.code[B]`` is on the tielo's ``L_LO`` for a 0 and on the tiehi's ``L_HI`` for a 1. To
+move a bit, cut the net from the one cell's output and join it to the other's, a few microns away on Metal1 or
+Metal2; ``ID`` then reads the new value. The cells and nets are dont_touch in the layout, so no repair has merged or
+moved them.
+
 Do not
 ======
 

@@ -594,76 +594,107 @@ south band     75.60 um    capture registers, relays, switch, port registers
 The south band carries the lane outputs that may run the whole length, plus
 selects and scan, on Metal3 and Metal5.
 
+Release 1.3 keeps the outlines again. Its top synthesizes to 11,887 cells, of
+which 16 are the revision code's tie cells, and the lane to 19,047, as in
+release 1.1.
+
 A placed cell is a standard cell of the routed level other than a fill cell
 (the flow places no decap cells). SRAMs and, at the top, the lanes count at
 neither stage, so the top's figures are its own logic. Antenna diodes, tie
-cells and every buffer count. Run P3 of release 1.1 placed 23,114 cells in a
-lane against 19,047 at synthesis, and 18,373 at the top against 11,668.
+cells and every buffer count. Spare cells, their diodes and their ties are
+counted apart from the function, and so are the revision code's tie cells.
 
 The gap is made of the cells that layout adds, less the synthesized cells
 that it removes. ``flow/lib/cell_classes.py`` compares the synthesized netlist
 with the final DEF and classes every cell that is in only one of them by its
-instance name and master. The tables give its result on run P3.
+instance name and master. The tables give its result on release 1.3's layout
+(run P6).
+
+=====================  ===========  ======  ======================
+Level                  Synthesized  Placed  Gap
+=====================  ===========  ======  ======================
+lane, function         19,047       23,526  +4,479
+lane, spares           0            360     +360
+lane, all              19,047       23,886  +4,839
+top, function          11,871       18,564  +6,693
+top, revision code     16           16      0
+top, spares            0            540     +540
+top, all               11,887       19,120  +7,233
+=====================  ===========  ======  ======================
 
 ==========================================  ======  ======================================
-Lane cells                                  Count   Origin
+Lane function cells                         Count   Origin
 ==========================================  ======  ======================================
-clock tree buffers                          +298    tree builder
-clock gate drivers and leaf buffers         +418    gate subtrees of the 76 gates
-rebuffering buffers and inverters           +2,663  timing-driven global placement
-slew, load and fanout repair buffers        +230    design rule repair at placement and
-                                                    after chain stitching
-hold buffers                                +399    hold repair after the tree (224) and
-                                                    on global routes (175)
-tie cells                                   +412    one for each tied SRAM pin
+clock tree buffers                          +317    tree builder
+clock gate drivers, branch and leaf         +418    gate subtrees of the 76 gates
+buffers
+rebuffering buffers and inverters           +2,627  timing-driven global placement
+slew, load, fanout and length repair        +161    design rule repair at placement and
+buffers                                             after chain stitching
+hold buffers                                +873    hold repair after the tree, on global
+                                                    routes and in the routed hold ECO
+tie cells                                   +412    one for each tied SRAM pin, and
+                                                    registers without reset
 port buffers                                +111    77 inputs, 34 outputs
-scan hop and scan input buffers             +213    chain stitching
+scan hop and scan input buffers             +210    chain stitching
 antenna diode                               +1      antenna repair
-cells of rebuilt logic cones                +69     setup repair after the tree
-synthesized cells of those cones            -72
-synthesized buffers and inverters removed   -675    repair
-gap                                         +4,067
+cells of rebuilt logic cones                +300    setup repair after the tree
+synthesized cells of those cones            -206
+synthesized buffers and inverters removed   -745    repair
+gap                                         +4,479
 ==========================================  ======  ======================================
 
 ==========================================  ======  ======================================
-Top cells                                   Count   Origin
+Top function cells                          Count   Origin
 ==========================================  ======  ======================================
-clock tree buffers                          +560    tree builder, under the core taps and
+clock tree buffers                          +577    tree builder, under the core taps and
                                                     the rx and APB clock muxes
 clock trunk, branches, taps and shift       +36     clock script
 feeds
-clock latency matching buffers              +60     matching at placement, on global
+clock latency matching buffers              +44     matching at placement, on global
                                                     routes and on the routed layout
 clock gate copies                           +18     six more of each deskew line's gate
-clock gate drivers and leaf buffers         +437    gate subtrees of the 70 gates
-rebuffering buffers and inverters           +827    setup repair after the trees
-slew, load, fanout and length repair        +2,670  design rule repair at placement,
+clock gate drivers, branch and leaf         +455    gate subtrees of the 70 gates, no
+buffers                                             leaf over 150 um
+rebuffering buffers and inverters           +899    setup repair after the trees
+slew, load, fanout and length repair        +2,578  design rule repair at placement,
 buffers                                             after chain stitching and on long nets
                                                     before routing
-hold buffers and delay cells                +1,209  hold repair after the trees (635 func,
-                                                    278 shift), on global routes (253) and
-                                                    in the routed ECO (33 func, 10 shift)
-tie cells                                   +678    reset pins of registers without reset,
-                                                    up to eight a tie (463), SRAM pins
-                                                    (212), lockup latch resets (3)
+hold buffers and delay cells                +1,137  hold repair after the trees, on global
+                                                    routes and in the routed ECO
+tie cells                                   +681    reset pins of registers without reset,
+                                                    up to eight a tie, one for each SRAM
+                                                    pin, lockup latch resets
 port buffers                                +262    122 inputs, 140 outputs
 repeaters from scan inputs to lanes         +29     ``scan_in[4..7]``, at most 500 um
                                                     apart
 scan lockup latches                         +4      chain stitching
-scan hop and scan input buffers             +168    chain stitching
-antenna diodes                              +328    one beside each input pin of a lane,
-                                                    ``core_clk`` included
-cells of rebuilt logic cones                +59     setup repair after the trees
-synthesized cells of those cones            -32
-synthesized buffers and inverters removed   -608    repair
-gap                                         +6,705
+scan hop and scan input buffers             +180    chain stitching
+antenna diodes                              +324    one beside each input pin of a lane,
+                                                    ``core_clk`` not among them
+cells of rebuilt logic cones                +170    setup repair after the trees
+synthesized cells of those cones            -97
+synthesized buffers and inverters removed   -603    repair
+synthesized tie merged into a neighbour     -1      repair
+gap                                         +6,693
 ==========================================  ======  ======================================
 
-Repair and the clock trees make most of the gap. The lane's rebuffering alone
-is two thirds of its gap, and the top's design rule repair, hold repair and
-clock cells together are three quarters of its own. The block places about 110,800
-cells (4 x 23,114 + 18,373), 27% more than the requirements' figure of about
-87,000 placed cells. At synthesis it has about 87,900 (4 x 19,047 + 11,668).
+==========================================  ======  ======  ======================================
+Spare cells                                 Lane    Top     Cells
+==========================================  ======  ======  ======================================
+spare gates and flops                       +240    +360    12 a cluster
+spare antenna diodes                        +40     +60     2 a cluster
+spare tie cells                             +80     +120    3 tielo and 1 tiehi a cluster
+all                                         +360    +540    18 a cluster
+==========================================  ======  ======  ======================================
+
+Repair and the clock trees make most of the gap. The block places 114,664
+cells (4 x 23,886 + 19,120), of which 1,980 are spares (4 x 360 + 540, 1.7%)
+and 16 the revision code, against the requirements' figure of about 87,000
+placed cells; its function alone places 112,668 (4 x 23,526 + 18,564). At
+synthesis it has 88,075 cells (4 x 19,047 + 11,887). Release 1.1 placed 23,114
+cells a lane and 18,373 at the top (run P3), and release 1.2's top 18,799
+(run P4).
 
 Pins
 ----
@@ -955,3 +986,123 @@ pins changed. A tie net that loses all its pins is left with its tie cell. A
 net long enough to break the antenna rules at a spare input gets a diode of
 the same cluster beside the input, since a metal-only change can add no cell.
 Taking the flop changes no clock net: its reset and data move off the tie.
+
+Release 1.4 on the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 puts the rotation's port on ``STATUS`` bits 14:13 and makes ``ID`` read 0x43484E03, with metal and vias
+only. Each bit takes a buffer in the south band beside the remap sequencer, a wire up the channel between lanes 0 and 1
+and along the north band, and an AND-OR term at the read data registers at the west end of the north band. The mapping
+is made on release 1.3's routed top with its 30 spare clusters. Generated names change between runs.
+
+Read path
+^^^^^^^^^
+
+Each read data register (``u_core_registers.bus_read_data[N]$_DFFE_PP0P_``) keeps its value while no access is pending
+and loads the read term on a read. The term of bit 13 is the nand4 output ``_05185_`` (``_12439_``) on ``A1`` of the
+a22oi ``_12440_`` in front of the register. That of bit 14 is ``net27128``, which the buffer ``load_slew27618`` makes of
+the nand4 output ``_05194_`` (``_12448_``), on ``_12449_/A1``. Each term has that pin as its single load and is 0 on a
+``STATUS`` read, so an OR with ``STATUS & rotation_port`` leaves every other read as it was. The decode of word 1 exists
+twice. ``_05111_`` (nor2 ``_12365_``, six loads) feeds bits 7 to 12, the ``running`` term among them (``_12426_/A1``),
+and ``_01850_`` (and2 ``_09104_``, three loads) feeds bits 0 to 6, five of them through its buffered copy ``net22630``.
+The new terms take ``_01850_`` and need no decode gate. With two pins and 190 um more the nor2's edge would reach
+0.96 ns, the and2's only 0.38 ns. Both port registers (``u_remap_sequencer.rotation_port[0]$_DFFE_PP0P_`` and ``[1]``)
+sit on leaf 4 of ``clock_top1`` and drive sequencer gates, a buf_1 and the scan chain.
+
+=====================  ================  ====================================================
+Cell                   Centre (um)       Nearest clusters, Manhattan distance to the centre
+=====================  ================  ====================================================
+``bus_read_data[13]``  (225.4, 1041.4)   15 at 83.1 um, 16 at 249.4 um
+``bus_read_data[14]``  (223.4, 1011.2)   15 at 111.4 um, 16 at 281.6 um
+``_09104_``            (333.8, 1037.6)   16 at 144.7 um, 15 at 195.3 um
+``rotation_port[0]``   (1175.3, 54.8)    03 at 121.7 um, 04 at 215.0 um, 02 at 426.4 um
+``rotation_port[1]``   (1170.5, 58.6)    03 at 120.6 um, 04 at 223.6 um, 02 at 425.4 um
+=====================  ================  ====================================================
+
+Cells of the change
+^^^^^^^^^^^^^^^^^^^
+
+Cluster 15 has one a21oi, so bit 13 takes it with an inverter and bit 14 takes the NAND-NAND form
+``nand(nand(STATUS, port), not old)`` with both nand2 and the second inv_2, and cluster 16 stays whole. The mux2 could
+replace one term, as both old terms are 0 at ``STATUS``, but would depend on that. A cluster has one buf_4, so bit 0
+starts at cluster 03 (115 um input wire) and bit 1 at cluster 04 (228 um). The other pairing saves 10 um of wire but
+loads ``rotation_port[0]``, which starts the sequencer's tightest path, with the longer one.
+
+===  ====================  =============================================================  =================
+Bit  Spare                 Pins                                                           Tie net it leaves
+===  ====================  =============================================================  =================
+13   ``spare_03_buf``      A ``rotation_port[0]``, X ``eco_rotation_port_0``              ``spare_03_lo_2``
+13   ``spare_15_a21oi``    A1 ``_01850_``, A2 ``eco_rotation_port_0``, B1 ``_05185_``,    ``spare_15_lo_1``
+                           Y ``eco_status_13_n``
+13   ``spare_15_inv_0``    A ``eco_status_13_n``, Y ``eco_status_13`` to ``_12440_/A1``   ``spare_15_lo_1``
+13   ``spare_15_diode_0``  A ``eco_rotation_port_0``                                      none
+14   ``spare_04_buf``      A ``rotation_port[1]``, X ``eco_rotation_port_1``              ``spare_04_lo_2``
+14   ``spare_15_nand2_0``  A ``_01850_``, B ``eco_rotation_port_1``, Y ``eco_term_14_n``  ``spare_15_lo_0``
+14   ``spare_15_inv_1``    A ``net27128``, Y ``eco_old_14_n``                             ``spare_15_lo_1``
+14   ``spare_15_nand2_1``  A ``eco_term_14_n``, B ``eco_old_14_n``, Y ``eco_status_14``   ``spare_15_lo_0``
+                           to ``_12449_/A1``
+14   ``spare_15_diode_1``  A ``eco_rotation_port_1``                                      none
+===  ====================  =============================================================  =================
+
+``_12440_/A1`` and ``_12449_/A1`` leave ``_05185_`` and ``net27128``, which then reach only the new cells. Evaluated
+over 64 words with random register values, the changed cones return ``rotation_port`` on 200 ``STATUS`` reads and the
+old value in 102,200 other cases. ``ID`` uses no spare. The net ``u_apb_slave.u_revision_code.code[0]`` (one load,
+``_12220_/B``) moves from ``g_bit[0].u_lo/L_LO`` to the abutting ``g_bit[0].u_hi/L_HI`` at x = 149 um.
+
+Wires and antennas
+^^^^^^^^^^^^^^^^^^
+
+The lane row spans y = 79.38 to 982.80 um. The channel at x = 1130.88 to 1150.56 um (lanes 0 and 1) carries 17 signal
+wires on Metal2 and 22 on Metal4 at mid-height, of about 41 tracks a layer, and a scan input net beside the power
+stripes on TopMetal1. ``eco_rotation_port_0`` runs 66 um east from ``spare_03``, climbs the channel (1013 um) and runs
+977 um west, 2.06 mm in all. ``eco_rotation_port_1`` runs 239 um west from ``spare_04``, climbs the same channel and
+runs 991 um west, 2.24 mm in all. The other new wires are below 0.25 mm, the longest being ``net27128`` (232 um).
+
+A north-band run on Metal3 (0.20 um wide) with the climb on Metal4 hangs on the spare input alone at Metal3, with a
+ratio of 977 x 0.20 / 0.2418 = 808 for bit 13 (a21oi ``A2``) and 991 x 0.20 / 0.2418 = 820 for bit 14 (nand2 ``B``),
+against the Metal3 ``ANTENNACUMAREARATIO`` of 200. A ``sg13g2_antennanp`` adds 2.0154 um² of diffusion, which lifts the
+limit (``ANTENNACUMDIFFAREARATIO``) to about 40,300, far above the 1855 of the longer net on one layer. ``diode_0``
+joins 9.5 um from the a21oi and ``diode_1`` 21 um from ``nand2_0``, each by a Metal1 or Metal2 stub. A Metal5 run that
+drops beside the input would also pass on the buffer's 1.4136 um² output diffusion, but depends on the router's layers.
+Left on the buffer input alone (0.3146 um²), the 228 um net to ``spare_04_buf`` reaches 145.
+
+Timing
+^^^^^^
+
+The new path runs from core clock to core clock (7.2727 ns, 0.2182 ns setup uncertainty). It was timed at the slow
+corner (1.08 V, 125 C) with ideal clocks, the kit's layer RC in 20 sections a leg and the port registers' 49 fF loads.
+
+====  ==============  =========  =======  =======  =============  ============  =======
+Bit   Long run on     Wire (pF)  buf_4    Wire     Far-end edge   Arrival at D  Slack
+====  ==============  =========  =======  =======  =============  ============  =======
+13    Metal4, Metal5  0.258      0.53 ns  0.14 ns  0.50 ns        1.80 ns       4.93 ns
+13    Metal3          0.359      0.56 ns  0.32 ns  0.83 ns        2.08 ns       4.65 ns
+14    Metal4, Metal5  0.274      0.57 ns  0.17 ns  0.55 ns        2.01 ns       4.72 ns
+14    Metal3          0.394      0.58 ns  0.42 ns  1.00 ns        2.35 ns       4.38 ns
+====  ==============  =========  =======  =======  =============  ============  =======
+
+The long runs go on Metal4 and Metal5 because on Metal3 the far-end edge exceeds the flow's 0.8 ns repair slew, though
+not the library's 2.51 ns. Two inv_2 of cluster 03 in series would keep cluster 04 whole but leave a 0.88 ns edge at the
+far end. Timed on the whole top with the clock trees, the routed parasitics and 5 % derating, the new paths keep 4.45 ns
+(bit 13) and 4.24 ns (bit 14). The read data registers' clock arrives 0.10 ns before the sequencer's. The decode path
+from the APB clock, bounded at 7.2727 ns, keeps 4.60 ns, and the worst APB path into bit 14, now through
+``load_slew27618`` and two new gates, keeps 3.38 ns (3.56 ns before). The worst present path from ``rotation_port[0]``
+(to ``live_sample[25]``) goes from 2.23 to 2.08 ns, or to 1.97 ns with the other pairing. On Metal3 ``_05185_`` would
+reach a 0.77 ns edge and is therefore routed on Metal5 (0.43 ns). The buffered ``net27128`` reaches 0.31 ns.
+
+After the change
+^^^^^^^^^^^^^^^^
+
+=================  ==============================  ==========================================================
+Cluster            Used                            Left
+=================  ==============================  ==========================================================
+15 (x = 156 um)    a21oi, inv_0, inv_1, nand2_0,   nor2_0, nor2_1, o21ai, mux2, xor2, buf, flop, tiehi, with
+                   nand2_1, diode_0, diode_1       4, 3 and 8 pins on ``lo_0``, ``lo_1`` and ``lo_2``
+03 (x = 1070 um)   buf                             the rest, 7 pins on ``spare_03_lo_2``
+04 (x = 1374 um)   buf                             the rest, 7 pins on ``spare_04_lo_2``
+=================  ==============================  ==========================================================
+
+With 30 whole clusters the farthest logic cell lies 210.8 um from one. With 27, as expected once spares are used, 867 of
+the 18,580 logic cells lie more than 250 um from a whole cluster, which the floorplan's spare checks will flag. Of
+these, 506 lie at the west end of the north band (x = 3.8 to 259 um, 96 registers, the farthest ``rebuffer26115`` at
+505.0 um) and 361 around the sequencer (x = 1005 to 1427 um, 59 registers, ``max_length21330`` at 471.4 um).
