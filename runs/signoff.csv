@@ -1,19 +1,19 @@
 name,figure,value
 channelizer,bench_cycles_per_sample,2
-channelizer,cell_area_um2,423797
+channelizer,cell_area_um2,434333
 channelizer,core_area_um2,5.14468e+06
 channelizer,die_area_um2,5.18791e+06
 channelizer,die_aspect_ratio,4.03429
-channelizer,excepted_endpoints,940
+channelizer,excepted_endpoints,1006
 channelizer,exceptions,21
-channelizer,hold_slack_ns,0.137203
+channelizer,hold_slack_ns,0.121051
 channelizer,max_delays_ns,23.0181
 channelizer,period_ns,7.2727
-channelizer,power_mw,224.676
-channelizer,setup_slack_ns,0.412384
-channelizer,synth_cells,11668
-channelizer,timed_endpoints,21030
-channelizer,wire_length_um,2.11617e+06
+channelizer,power_mw,226.948
+channelizer,setup_slack_ns,0.452946
+channelizer,synth_cells,11887
+channelizer,timed_endpoints,21240
+channelizer,wire_length_um,2.1314e+06
 lane,bench_cycles_per_sample,2
 lane,cell_area_um2,415862
 lane,core_area_um2,1.00279e+06
