@@ -5,9 +5,10 @@ Integration notes
 The channelizer sits between the converter-interface block along its north edge and the subchannel router along its
 south edge. The processor carries two of them, one per polarization. Ports and registers are in
 ``doc/interface.rst``. This note covers what the level above needs to place, connect, power and time the block.
-Figures name the run in ``runs/`` that made them; run P4 is the release run of release 1.2, run P3 that of release
-1.1, and run P2 that of release 1.0. Release 1.2 is an ECO on release 1.1's top: its lanes are release 1.1's, and its
-top keeps release 1.1's outline, pins, pin order and placed cells.
+Figures name the run in ``runs/`` that made them; run P6 is the release run of release 1.3, run P4 that of release
+1.2, run P3 that of release 1.1, and run P2 that of release 1.0. Release 1.3 is a new layout of both levels with
+release 1.2's function, outlines, pins, pin order and macro placement, and adds spare cells and a revision code
+(Spare cells and revision code, below).
 
 Outline and pins
 ================
@@ -51,10 +52,10 @@ coefficient SRAM has a Metal5 grid of its own joined to TopMetal1.
 The static IR-drop limit of 3% per rail is shared out between the levels, because their drops add:
 
 ===========  ======  ==========================================  ==========================================
-Level        Share   Drop, run P3                                Fed at
+Level        Share   Drop, run P6                                Fed at
 ===========  ======  ==========================================  ==========================================
-lane         2%      VDD 0.025%, VSS 0.036%                      its 52 TopMetal1 pin shapes per rail
-top          1%      VDD 0.153%, VSS 0.162%                      the 30 TopMetal2 straps per rail
+lane         2%      VDD 0.023%, VSS 0.023%                      its 52 TopMetal1 pin shapes per rail
+top          1%      VDD 0.178%, VSS 0.160%                      the 30 TopMetal2 straps per rail
 chip         0%      the rest is not budgeted here               the level above
 ===========  ======  ==========================================  ==========================================
 
@@ -62,9 +63,10 @@ No bump map is given, so each level is fed over all of its supply pins (``[power
 above must keep its own drop up to these straps out of the 3%.
 
 Power on the workload run (``test=workload``, func, typical corner, activity from the bench without cell delays, so
-glitch power is left out) was 45.6 mW for a lane alone and 225.3 mW for the whole block, of which the four
-lanes take 182.4 mW and the top's coefficient SRAM 2.6 mW (run P4; release 1.1 gave 224.9 mW in run P3 and release
-1.0 279.0 mW in run P2), the clock gates having cut the clock pins' power of the registers that load on a condition.
+glitch power is left out) was 45.8 mW for a lane alone and 226.9 mW for the whole block, of which the four
+lanes take 183.2 mW, the top's coefficient SRAM 2.6 mW and the spare cells of both levels 0.8 mW, mostly the spare
+flops' clock pins (run P6; release 1.2 gave 225.3 mW in run P4, release 1.1 224.9 mW in run P3 and release 1.0
+279.0 mW in run P2), the clock gates having cut the clock pins' power of the registers that load on a condition.
 
 Clocks and resets
 =================
@@ -76,16 +78,16 @@ scan shift ``test_mode`` selects ``core_clk`` for every domain.
 The core clock reaches the registers through a trunk of placed buffers from the west pin to a balanced split, with
 one branch into each lane and a tap beside it for the top's registers over and under that lane. The rx and APB clocks
 each have a tree of their own behind their clock mux. Latency from the pin to the registers, flat, on the sign-off
-extraction (run P4). The lanes' clock gates, their drivers and leaf buffers count in the core clock's latency:
+extraction (run P6). The lanes' clock gates, their drivers and leaf buffers count in the core clock's latency:
 
 ===========================  ==========================  ==========================  ==========================
 Clock (ns)                   slow, max RC: mean (max)    fast, min RC: mean (max)    skew slow / fast
 ===========================  ==========================  ==========================  ==========================
-``core_clk``                 3.713 (4.050)               1.657 (1.817)               0.489 / 0.237
-``rx0_clk``                  1.246 (1.349)               0.517 (0.559)               0.142 / 0.057
-``rx1_clk``                  1.275 (1.365)               0.527 (0.564)               0.109 / 0.044
-``rx2_clk``                  1.286 (1.371)               0.534 (0.568)               0.121 / 0.048
-``apb_pclk``                 1.023 (1.086)               0.433 (0.457)               0.043 / 0.016
+``core_clk``                 3.536 (3.929)               1.574 (1.742)               0.555 / 0.259
+``rx0_clk``                  1.315 (1.406)               0.540 (0.575)               0.119 / 0.048
+``rx1_clk``                  1.195 (1.357)               0.502 (0.566)               0.194 / 0.077
+``rx2_clk``                  1.293 (1.391)               0.539 (0.576)               0.120 / 0.050
+``apb_pclk``                 1.158 (1.222)               0.476 (0.502)               0.076 / 0.029
 ===========================  ==========================  ==========================  ==========================
 
 The timing views carry these latencies, so the level above balances its own clocks against the views rather than
@@ -116,12 +118,12 @@ through both of its lane's chains. A chain changes clock domain only through a l
 while its clock is low), and never ends on a synchronizer's first stage.
 
 =======  ================================  ==================================  ============================
-Chain    Ports                             Cells, run P4                       Lockup latches
+Chain    Ports                             Cells, run P6                       Lockup latches
 =======  ================================  ==================================  ============================
 0        ``scan_in[0]``, ``scan_out[0]``   1,143 flops: APB, rx0, core         2 (APB to rx0, rx0 to core)
-1        ``scan_in[1]``, ``scan_out[1]``   1,142 flops: rx1, core              1
-2        ``scan_in[2]``, ``scan_out[2]``   1,142 flops: rx2, core              1
-3        ``scan_in[3]``, ``scan_out[3]``   1,142 flops: core                   0
+1        ``scan_in[1]``, ``scan_out[1]``   1,143 flops: rx1, core              1
+2        ``scan_in[2]``, ``scan_out[2]``   1,143 flops: rx2, core              1
+3        ``scan_in[3]``, ``scan_out[3]``   1,140 flops: core                   0
 4 to 7   ``scan_in[4..7]``,                3,505 flops each, through both      0
          ``scan_out[4..7]``                chains of lane 0 to 3 (1,753 and
                                            1,752 flops)
@@ -136,9 +138,12 @@ The block has 356 clock gates (``sg13g2_slgcp_1``, 76 in each lane and 52 at the
 and ``scan_en`` is the test enable of every one of them. With ``scan_en`` at 1 every gate passes the clock, so every
 register shifts. With ``scan_en`` at 0, in capture cycles as in mission mode, a gated register is clocked only when
 its functional enable is 1. No gate latch lies on a chain.
-``make eco-scan-check`` traces every chain of release 1.2's routed netlist and shifts a pattern through it in
-simulation. Release 1.2's 35 new flops joined chains 0 to 3 (9, 8, 8 and 10 flops; release 1.1 had 1,134, 1,134,
-1,134 and 1,132), so test patterns made for release 1.1's top must be made again.
+``make channelizer-scan-check`` traces every chain of the routed netlists, shifts a pattern through it in simulation
+and holds the lengths to the scan target. Release 1.3's chains are stitched anew (release 1.2 had 1,143, 1,142, 1,142
+and 1,142 at the top), so test patterns made for an earlier release must be made again. The spare flops are on no
+chain. Each of chains 0 to 3 crosses the lane row once between the bands, and that crossing is its longest hop (919
+to 937 um, the lane row being 903 um high); release 1.2's ECO had joined its new flops to chains 1 to 3 with hops of
+0.9 to 2.9 mm.
 
 Constraints
 ===========
@@ -174,8 +179,8 @@ do not apply to the views.
 Views
 =====
 
-``make handoff-eco`` gathers the hand-off of release 1.2, the lane and the ECO's top, in ``build/handoff`` and lists
-every file with its size and sha256 in ``manifest.txt`` (``make handoff`` gathers release 1.1's). It needs the sign-off runs of both levels on the current layouts (``make -k signoff``)
+``make handoff`` gathers the hand-off of both levels in ``build/handoff`` and lists every file with its size and
+sha256 in ``manifest.txt``. It needs the sign-off runs of both levels on the current layouts (``make -k signoff``)
 and stops with a message when an extraction is missing or older than its layout. In the table ``LEVEL`` is
 ``channelizer`` or ``lane``.
 
@@ -194,10 +199,10 @@ File                                             Contents
 ``LEVEL_pin_order.csv``                          pin-order file, from the placed layout
 ===============================================  ===================================================================
 
-Release 1.2 changes only the top's files. Of the lane's 17 files, 14 are equal by sha256 to those of release
-1.1's hand-off (run P3), and its three extractions differ only in the ``*DATE`` line of their header (run P4); the top's pin-order file and the pins of its LEF, antenna figures included, are equal to release
-1.1's (``make eco-pins-check``). The top's netlist, GDS, extractions, timing views and constraints are new. Release 1.1's test patterns do not
-fit release 1.2's chains (Scan).
+Release 1.3 changes every file of both levels but the pin-order files: both are equal to release 1.2's, and so are
+the outlines and the pins of both LEFs, shapes and layers, while the pins' antenna figures follow the new wiring
+(``make pins-check`` against release 1.2's views in ``flow/release12``). Earlier test patterns do not fit release
+1.3's chains (Scan).
 
 Each timing view is written in a session of its own from the routed layout and the sign-off extraction of its corner
 (maximum RC at slow, nominal at typical, minimum RC at fast), from the functional constraints without their driving
@@ -244,7 +249,8 @@ reset paths are timed flat with the routed netlists and extractions.
 Registers
 =========
 
-Release 1.2 changes the register file and nothing at the ports. The registers are listed in the ports and registers
+Release 1.3 changes no register: ``ID`` still reads 0x43484E02, its low byte now from the revision code (Spare cells
+and revision code). Release 1.2 changed the register file and nothing at the ports. The registers are listed in the ports and registers
 document (Register file), and software sees these changes:
 
 =====================  ==================================================================================================
