@@ -48,6 +48,17 @@ V3     b2c8dcf  ECO top      sign-off with  +0.197    0    +0.138      0        
 P4     3a3c52a  lane, ECO    sign-off,      +0.197    0    +0.039      0         0     SIGNOFF PASS for the lane and the
                 top          hand-off                                                  ECO's top; every project check but
                                                                                        the equivalence checker passes; release 1.2
+P5     8a22ca3  lane, top    sign-off       +0.459    0    +0.039      0         0     release 1.3's first release run:
+                                                                                       lane FAIL in record; top FAIL in
+                                                                                       parasitics, power, ir, electrical,
+                                                                                       clocks, record (runs/P6_release.rst)
+R1     ca62638  lane         sign-off with  +0.747    0    +0.128      0         0     SIGNOFF PASS with the routed hold
+                             --record                                                  ECO; figures recorded
+R2     2a9419e  top          sign-off with  +0.453    0    +0.121      0         0     SIGNOFF PASS after P5's fixes;
+                             --record                                                  figures recorded
+P6     9d4e8a3  lane, top    sign-off,      +0.442    0    +0.127      0         0     SIGNOFF PASS for the lane and the
+                             hand-off                                                  top; every project check passes;
+                                                                                       release 1.3
 =====  =======  ===========  =============  ========  ===  ==========  ========  ====  =====================================
 
 Function
@@ -71,10 +82,14 @@ M4     7a64ae7  both         mutants              release 1.1's draws: lane 28 o
 M5     b2c8dcf  ECO top      mutants, coverage    release 1.2's patched RTL: 30 of 30 and 15 of 20 by the main
                                                   bench, 16 with the extra bench: passed; lines 100%, branches
                                                   99.4%
+M6     9d4e8a3  both         mutants, coverage    release 1.3 in run P6: lane 28 of 30 and 18 of 20, top 30 of
+                                                  30 and 16 of 20: passed; lines 100%, branches 98.75% lane,
+                                                  99.4% top
 =====  =======  ===========  ===================  ============================================================
 
 Records: ``L1_lane_first_placement.rst``, ``T1_top_first_placement.rst``, ``B1_bench_and_mutants.rst`` (B1, M1 and
 M2), ``L2_lane_routed_signoff.rst``, ``T2_top_routed.rst``, ``S1_top_signoff.rst``, ``S2_top_signoff.rst``,
 ``M3_lane_mutants.rst``, ``X1_shift_exception_proof.rst``, ``C2_clock_groups.rst``, ``P1_first_full_signoff.rst``,
-``P2_release.rst``, ``D1_top_drc_extra_rules.rst`` and ``P3_release.rst`` (P3, Q1, G4, M4 and D2). ``signoff.csv``
+``P2_release.rst``, ``D1_top_drc_extra_rules.rst``, ``P3_release.rst`` (P3, Q1, G4, M4 and D2),
+``V1_shadow_eco.rst`` (V1 to V3 and M5), ``P4_release.rst`` and ``P6_release.rst`` (P5, R1, R2, P6 and M6). ``signoff.csv``
 holds the main figures that the sign-off command writes with ``--record``.
