@@ -65,11 +65,13 @@ mutants, all / control                   lane 28 of 30, 18 of 20;    top 30 of 3
 DRC, LVS, antennas                       clean at both levels        clean at both levels
 =======================================  ==========================  ==========================
 
-The lane's setup slack fell by 0.16 ns with the new layout (its worst path, the FFT's, has the same logic); the
+The lane's setup slack fell by 0.16 ns with the new layout; its worst path now runs from a filter coefficient to a
+filter product register (``u_filter.coefficients[26]`` to ``u_filter.product_q[2][22]``). The
 lane's fast-corner hold, +0.039 ns in releases 1.1 and 1.2 on the history SRAMs' data pins, is +0.128 ns with the
 routed hold ECO. The top's setup slack rose by 0.26 ns: release 1.2's worst path was the ECO's counter carry chain,
-which a full layout places and repairs with the rest. The flat shift hold is smallest on the APB outputs, whose
-port budget in shift counts from the APB clock's mean arrival.
+which a full layout places and repairs with the rest; release 1.3's worst is the coefficient macro's read data into
+``u_coef_store.word[52]``. The flat shift hold is smallest on the APB read data outputs,
+from ``u_apb_slave.apb_prdata[15]`` to its port (+0.028 ns at the fast corner).
 
 Spare cells
 ===========
