@@ -194,6 +194,7 @@ FORCE:
 -include flow/channelizer/channelizer.mk
 include flow/scan.mk
 include flow/checks.mk
+include flow/eco/eco.mk
 
 # small pictures of the routed levels for the run records, from the current build
 .PHONY: runs-pictures
