@@ -194,7 +194,6 @@ FORCE:
 -include flow/channelizer/channelizer.mk
 include flow/scan.mk
 include flow/checks.mk
-include flow/eco/eco.mk
 
 # small pictures of the routed levels for the run records, from the current build
 .PHONY: runs-pictures
@@ -224,7 +223,7 @@ CI_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check function-check early-check sim
 ci: model-check function-check sim latency-check xcheck gate-test-check shadow-check lane-place lane-equiv lane-scan-check \
-  early-check revision-check eco-scripts-check
+  early-check revision-check eco-scripts-check eco-function-check
 
 # every bench run in the four-state simulator
 sim:
@@ -247,12 +246,17 @@ function-check:
 	signoff run signoff/lane.toml --only $(CI_FUNCTION) -j 8 --out $(SIGNOFF_OUT)/lane.function
 	signoff run signoff/channelizer.toml --only $(CI_FUNCTION) -j 8 --out $(SIGNOFF_OUT)/channelizer.function
 
-# whole sign-off: both levels to GDS, the sign-off command on each level, then the project's own checks on the
-# netlists and parasitics of those runs; run it as make -k signoff, so that every check reports
+# whole sign-off of release 1.4 (flow/eco/eco.mk): both levels of release 1.3 to GDS, the ECO on release 1.3's top,
+# the sign-off command on the lane and on the ECO's top, then the project's own checks on the netlists and parasitics
+# of those runs; run it as make -k signoff, so that every check reports
+.PHONY: signoff signoff-release13
+signoff: signoff-lane signoff-eco own-checks-eco
+
+# release 1.3's whole sign-off: the sign-off command on each level, then the own checks on those runs
 SIGNED := CHECK_PARASITICS=$(SIGNOFF_OUT) CHECK_TOP_NETLIST=$(SIGNOFF_OUT)/channelizer/layout/final.v \
   CHECK_LANE_NETLIST=$(SIGNOFF_OUT)/lane/layout/final.v
-.PHONY: signoff signoff-lane signoff-channelizer own-checks flat-checks
-signoff: signoff-lane signoff-channelizer own-checks
+.PHONY: signoff-lane signoff-channelizer own-checks flat-checks
+signoff-release13: signoff-lane signoff-channelizer own-checks
 
 signoff-lane: lane-gds lane-abstract
 	signoff run signoff/lane.toml -j 4 --out $(SIGNOFF_OUT)/lane
@@ -320,3 +324,4 @@ early-check: lane-place channelizer-synth
 	signoff run signoff/channelizer.toml --early $(BUILD)/channelizer/synth.v --out $(SIGNOFF_OUT)/channelizer.early
 
 include flow/handoff.mk
+include flow/eco/eco.mk

@@ -8,11 +8,13 @@ def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
 # Release 1.4 is a metal-only change on release 1.3's routed top: spare cells are connected, no cell is added,
-# removed or moved, and only the nets whose pins changed are routed again.
+# removed or moved, and only the nets whose pins changed are routed again, on Metal1 to Metal5 and their vias. The
+# layers above, which the ECO's routes do not use, are held whole: TopMetal1 with the grid's straps and a scan
+# net, and TopMetal2 with the supply pins.
 [frozen]
 start = "build/channelizer/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # the ECO's own targets
 [[goal]]

@@ -211,3 +211,104 @@ class BenchCauses(Folder):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+# an edited DEF with one changed net left unrouted, and the router's DEF that routes it
+EDITED_DEF = """
+VERSION 5.8 ;
+VIAS 1 ;
+    - via_a + RECT Metal1 ( -10 -10 ) ( 10 10 ) ;
+END VIAS
+NETS 2 ;
+    - held ( a Y ) ( b A ) + USE SIGNAL
+      + ROUTED Metal2 ( 0 0 ) ( 100 0 ) ;
+    - changed ( c Y ) ( d A ) + USE SIGNAL ;
+END NETS
+END DESIGN
+"""
+
+ROUTED_DEF = """
+VERSION 5.8 ;
+VIAS 2 ;
+    - via_a + RECT Metal1 ( -10 -10 ) ( 10 10 ) ;
+    - via_b + RECT Metal2 ( -20 -20 ) ( 20 20 ) ;
+END VIAS
+NETS 2 ;
+    - held ( a Y ) ( b A ) + USE SIGNAL ;
+    - changed ( c Y ) ( d A ) + USE SIGNAL
+      + ROUTED Metal3 ( 0 50 ) ( 200 50 ) via_b ;
+END NETS
+END DESIGN
+"""
+
+
+class SpliceRoutes(Folder):
+    def splice(self, routed=ROUTED_DEF, changed="changed\n"):
+        self.write("edited.def", EDITED_DEF)
+        self.write("routed.def", routed)
+        self.write("changed.txt", changed)
+        return run("splice_routes.py", self.path / "edited.def", self.path / "routed.def", self.path / "changed.txt",
+                   self.path / "out.def")
+
+    def test_changed_net_spliced(self):
+        result = self.splice()
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        text = (self.path / "out.def").read_text()
+        self.assertIn("( 100 0 )", text)
+        self.assertIn("+ ROUTED Metal3 ( 0 50 ) ( 200 50 ) via_b", text)
+        self.assertIn("VIAS 2 ;", text)
+        self.assertIn("- via_b", text)
+
+    def test_unrouted_changed_net(self):
+        result = self.splice(routed=ROUTED_DEF.replace("\n      + ROUTED Metal3 ( 0 50 ) ( 200 50 ) via_b ;", " ;"))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("FAIL changed is not routed", result.stdout)
+
+    def test_pins_differ(self):
+        result = self.splice(routed=ROUTED_DEF.replace("( c Y ) ( d A )", "( c Y ) ( e A )"))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("FAIL changed has other pins", result.stdout)
+
+    def test_missing_net(self):
+        result = self.splice(changed="changed\nother\n")
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("FAIL other missing", result.stdout)
+
+
+# the finishing session's lines for two nets, one of them with a ratio over its limit
+ANTENNA_LOG = """
+net long_net                                    2223.7 um, 3 pins
+Net: long_net
+  Pin:   spare_15_a21oi/A2 (sg13g2_a21oi_1)
+    Layer: Metal3
+      Partial area ratio:   31.44
+      Required ratio:    0.00 (Gate area) 
+      Cumulative area ratio:   931.25
+      Required ratio: 68580.00 (Cumulative area) 
+
+net bare_net                                     977.0 um, 2 pins
+Net: bare_net
+  Pin:   spare_15_nand2_0/B (sg13g2_nand2_1)
+    Layer: Metal3
+      Partial area ratio:   808.00
+      Required ratio:    0.00 (Gate area) 
+      Cumulative area ratio:   808.00
+      Required ratio:  200.00 (Cumulative area) 
+
+"""
+
+
+class AntennaRatios(Folder):
+    def test_ratio_over_limit(self):
+        result = run("antenna_ratios.py", self.write("finish.log", ANTENNA_LOG))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("pass long_net: 2223.7 um, cumulative ratio 931.2 on Metal3", result.stdout)
+        self.assertIn("FAIL bare_net: 977.0 um, cumulative ratio 808.0 on Metal3", result.stdout)
+
+    def test_all_within(self):
+        result = run("antenna_ratios.py", self.write("finish.log", ANTENNA_LOG.split("net bare_net")[0]))
+        self.assertEqual(result.returncode, 0, result.stdout)
+
+    def test_log_without_nets(self):
+        result = run("antenna_ratios.py", self.write("finish.log", "nothing here\n"))
+        self.assertEqual(result.returncode, 1)
