@@ -434,7 +434,7 @@ if {$::env(CHECK_STAGE) in {place cts}} {
     }
   }
   verdict spare_strip_macros [expr {[llength $strips] > 0}] "[llength $strips] macros matching $strip_macros"
-  check_spares [concat $lane_channels $strips] "lane channels and the coefficient macro's pin strip" \
+  check_spares [concat $lane_channels $strips] "[llength $lane_channels] lane channels and the coefficient macro's pin strip" \
     [settings eval {set core_clock_port}]
 
   # Revision code: the two cells of each bit's pair abut in one row, and the pairs stand beside the registers that

@@ -325,7 +325,7 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
       south {lappend strips [list $x0 [expr {$y0 - $depth}] $x1 $y0]}
     }
   }
-  check_spares $strips "history macro pin strips" $clock_port
+  check_spares $strips "[llength $strips] history macro pin strips" $clock_port
 }
 
 puts "CHECK summary: $failures failed"

@@ -187,7 +187,7 @@ proc check_spares {forbidden forbidden_name clock_port} {
     }
   }
   verdict spare_forbidden [expr {[llength $forbidden] > 0 && ![llength $intruders]}] \
-    "[llength $intruders] spares in [llength $forbidden] $forbidden_name [lrange $intruders 0 3]"
+    "[llength $intruders] spares in $forbidden_name [lrange $intruders 0 3]"
 
   # every tie cell of the block, spare or not
   set crowded {}
