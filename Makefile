@@ -235,12 +235,13 @@ model-check:
 	@python3 -m unittest discover -s model -q
 	@python3 model/make_cases.py --check
 
-# The ECO scripts are kept for a later functional ECO and nothing else runs them, so they are tried here on small
-# inputs that the tests write.
+# The ECO scripts are tried here on small inputs that the tests write: the cone and bench cause scripts, kept for a
+# later functional ECO, and those of release 1.4's ECO.
 .PHONY: eco-scripts-check
 eco-scripts-check:
-	@echo "eco: cone, LEF pin and bench cause scripts on small inputs"
-	@python3 -m unittest discover -s flow/eco -p 'test_*.py' -q
+	@echo "eco: cone, LEF pin, bench cause, splice, antenna and mask scripts on small inputs"
+	@python3 -m unittest discover -s flow/eco -p 'test_eco_scripts.py' -q
+	@$(PYTHON_EXE) -m unittest discover -s flow/eco -p 'test_compare_masks.py' -q
 
 function-check:
 	signoff run signoff/lane.toml --only $(CI_FUNCTION) -j 8 --out $(SIGNOFF_OUT)/lane.function

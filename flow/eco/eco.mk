@@ -177,7 +177,7 @@ eco-check-floorplan: $(ECO)/placed.def
 	  grep -E "^(FAIL|CHECK summary)" $(ECO)/reports/check_floorplan.txt; \
 	  if [ "$$(grep -c '^FAIL' $(ECO)/reports/check_floorplan.txt)" -ne 1 ] || ! grep -q '^FAIL spare_wiring:' $(ECO)/reports/check_floorplan.txt \
 	    || ! grep -q '^CHECK summary: 1 failed' $(ECO)/reports/check_floorplan.txt; then \
-	    echo "FAIL eco: the top's floorplan checks fail on more than the used spares' wiring"; exit 1; fi; \
+	    echo "FAIL eco: the top's floorplan checks must fail on the used spares' wiring alone"; exit 1; fi; \
 	  echo "pass eco: every floorplan check of release 1.3 passes but the wiring of the used spares"
 
 eco-spares: $(ECO)/final.def
