@@ -223,7 +223,7 @@ CI_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check function-check early-check sim
 ci: model-check function-check sim latency-check xcheck gate-test-check shadow-check lane-place lane-equiv lane-scan-check \
-  early-check revision-check eco-scripts-check eco-function-check
+  early-check revision-check eco-scripts-check
 
 # every bench run in the four-state simulator
 sim:
@@ -243,9 +243,17 @@ eco-scripts-check:
 	@python3 -m unittest discover -s flow/eco -p 'test_eco_scripts.py' -q
 	@$(PYTHON_EXE) -m unittest discover -s flow/eco -p 'test_compare_masks.py' -q
 
-function-check:
+# The function groups of release 1.3's top and of release 1.4's patched copy run side by side, each with its log
+# beside its folder, which a run empties.
+function-check: eco-sources
 	signoff run signoff/lane.toml --only $(CI_FUNCTION) -j 8 --out $(SIGNOFF_OUT)/lane.function
-	signoff run signoff/channelizer.toml --only $(CI_FUNCTION) -j 8 --out $(SIGNOFF_OUT)/channelizer.function
+	@echo "signoff run signoff/channelizer.toml and signoff/channelizer_eco.toml --only $(CI_FUNCTION), side by side"
+	@mkdir -p $(SIGNOFF_OUT)
+	@signoff run signoff/channelizer.toml --only $(CI_FUNCTION) -j 6 --out $(SIGNOFF_OUT)/channelizer.function \
+	  > $(SIGNOFF_OUT)/channelizer.function.log 2>&1 & top=$$!; \
+	  signoff run signoff/channelizer_eco.toml --only $(CI_FUNCTION) -j 6 --out $(SIGNOFF_OUT)/channelizer_eco.function \
+	  > $(SIGNOFF_OUT)/channelizer_eco.function.log 2>&1; eco=$$?; wait $$top; top=$$?; \
+	  cat $(SIGNOFF_OUT)/channelizer.function.log $(SIGNOFF_OUT)/channelizer_eco.function.log; [ $$top -eq 0 ] && [ $$eco -eq 0 ]
 
 # whole sign-off of release 1.4 (flow/eco/eco.mk): both levels of release 1.3 to GDS, the ECO on release 1.3's top,
 # the sign-off command on the lane and on the ECO's top, then the project's own checks on the netlists and parasitics

@@ -201,7 +201,7 @@ eco-revision-check:
 	@python3 flow/lib/revision_check.py $(TOP)/final.v > $(ECO)/reports/revision_check_release13.txt; \
 	  if grep -q "^pass revision code $(ECO_REVISION):" $(ECO)/reports/revision_check_release13.txt; then \
 	    echo "FAIL release 1.3's netlist reads $(ECO_REVISION) as well"; exit 1; fi; \
-	  echo "pass release 1.3's netlist fails against $(ECO_REVISION): $$(tail -1 $(ECO)/reports/revision_check_release13.txt)"
+	  echo "pass release 1.3's netlist does not read $(ECO_REVISION): $$(tail -1 $(ECO)/reports/revision_check_release13.txt)"
 
 # outline, LEF pins and pin order of the ECO's top against release 1.3's
 .PHONY: eco-pins-check
