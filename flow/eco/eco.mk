@@ -113,7 +113,7 @@ eco-function-check: eco-sources
 
 # the own benches of release 1.3 on the patched copy
 ECO_SIM_EXTRA := $(ECO)/sim_extra
-.PHONY: eco-latency-check eco-xcheck eco-gate-test-check eco-shadow-check
+.PHONY: eco-latency-check eco-xcheck eco-gate-test-check eco-shadow-check eco-rotation-check
 eco-latency-check: $(ECO_SRC)/applied
 	@echo "eco: coefficient and output latencies on the patched RTL"
 	@$(SIM_ONE) $(ECO_DESIGN) $(ECO_SIM_EXTRA) latency_tb $(ECO_SRC)/tb/latency_tb.sv; status=$$?; \
@@ -134,6 +134,13 @@ eco-shadow-check: $(ECO_SRC)/applied
 	  grep -E "^(disagreement|after saturation|SHADOW_MISMATCH|remap while held|FAIL)" $(ECO_SIM_EXTRA)/shadow_tb.log; \
 	  exit $$status
 
+# A STATUS read whose access cycle is the rotation's move cycle, and one a cycle later, which the main bench cannot
+# place from the ports because of the request's synchronizer.
+eco-rotation-check: $(ECO_SRC)/applied
+	@echo "eco: STATUS bits 14:13 read in the cycle in which the rotation moves on, on the patched RTL"
+	@$(SIM_ONE) $(ECO_DESIGN) $(ECO_SIM_EXTRA) rotation_port_tb $(ECO_SRC)/tb/rotation_port_tb.sv; status=$$?; \
+	  grep -E "^(move|held|access|FAIL)" $(ECO_SIM_EXTRA)/rotation_port_tb.log | head -20; exit $$status
+
 # whole sign-off of release 1.4: both levels of release 1.3 to GDS, the ECO on release 1.3's top, the sign-off
 # command on the lane and on the ECO's top, then the project's own checks on the netlists and parasitics of those
 # runs. The checks read a folder in which the ECO's sign-off run stands as the top's, beside the lane's run.
@@ -150,7 +157,7 @@ signoff-eco: eco-gds lane-abstract
 
 # The flat checks are a prerequisite of their own, so that make -k runs them when another check fails.
 own-checks-eco: lane-scan-check eco-scan-check eco-sync-exception-check eco-latency-check eco-xcheck eco-gate-test-check \
-  eco-shadow-check eco-check-floorplan eco-spares lane-check-cts eco-revision-check eco-pins-check eco-old-bench \
+  eco-shadow-check eco-rotation-check eco-check-floorplan eco-spares lane-check-cts eco-revision-check eco-pins-check eco-old-bench \
   eco-new-paths eco-masks eco-flat-checks
 
 eco-flat-checks:
