@@ -195,12 +195,12 @@ FORCE:
 include flow/scan.mk
 include flow/checks.mk
 
-# small pictures of the routed levels for the run records, from the current build
+# small pictures of the routed levels for the run records, from the current build: the lane and the ECO's top
 .PHONY: runs-pictures
-runs-pictures: lane-route channelizer-route
+runs-pictures: lane-route eco-route
 	@QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=2.5 PICTURE_DEF=$(LANE)/final.def PICTURE_PNG=runs/lane_routed.png \
 	  openroad -threads $(THREADS) -no_splash -exit flow/lib/picture.tcl > $(LANE)/logs/picture_runs.log 2>&1
-	@QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=5 PICTURE_DEF=$(BUILD)/channelizer/final.def PICTURE_PNG=runs/channelizer_routed.png \
+	@QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=5 PICTURE_DEF=$(BUILD)/eco/final.def PICTURE_PNG=runs/channelizer_routed.png \
 	  MACRO_LEFS="$(MACRO_LEFS) $(LANE_VIEWS)/lane.lef" \
 	  openroad -threads $(THREADS) -no_splash -exit flow/lib/picture.tcl > $(LANE)/logs/picture_runs_top.log 2>&1
 
