@@ -84,14 +84,29 @@ pair. A metal-only revision of the layout moves a bit from one cell of its
 pair to the other and so changes what ``ID`` reads without a new base layer
 (integration notes, Revision code).
 
+Changes in release 1.4
+----------------------
+
+===================  ============================================================
+Register             Change (new in release 1.4)
+===================  ============================================================
+``ID``               reads 0x43484E03, revision code 0x03
+``STATUS``           bits 14:13 the rotation's port, read-only
+===================  ============================================================
+
+Release 1.4 is a metal-only revision of release 1.3. Bits 14:13 of
+``STATUS`` were reserved and read 0 in earlier releases, so software that
+masks reserved bits sees no other change.
+
 APB domain
 ----------
 
 =======  ==============  ====  ==========  ==================================================
 Offset   Name            Type  Reset       Fields
 =======  ==============  ====  ==========  ==================================================
-0x000    ``ID``          RO    0x43484E02  block identifier: bits 31:8 0x43484E, bits 7:0
-                                           the revision code, 0x02 (releases 1.2 and 1.3)
+0x000    ``ID``          RO    0x43484E03  block identifier: bits 31:8 0x43484E, bits 7:0
+                                           the revision code, 0x03 (release 1.4; 0x02 in
+                                           releases 1.2 and 1.3)
 0x004    ``RESET_CTRL``  RW    0           bit 0 core soft reset; bits 3:1 link soft reset of
                                            ports 0 to 2
 0x008    ``CORE_STATE``  RO    0           bit 0 the core side is out of reset and accepts
@@ -113,7 +128,8 @@ Offset   Name                 Type  Reset  Fields
                                            ``hold`` (release 1.2)
 0x104    ``STATUS``           RO    0      bit 0 acquired; bits 3:1 ports admitted;
                                            bits 5:4 spare lane; bits 7:6, 9:8, 11:10
-                                           lane of stream 0, 1, 2; bit 12 running
+                                           lane of stream 0, 1, 2; bit 12 running;
+                                           bits 14:13 rotation port (release 1.4)
 0x108    ``REMAP``            RW    0      write: bits 1:0 port, bit 8 ``start``,
                                            bit 9 ``force``; read: bits 1:0 port, bits
                                            6:4 state, bit 8 busy, bit 9 ``failed``,
@@ -198,9 +214,30 @@ forced remap requested while held          3, 4 for one        as for a remap, a
 =========================================  ==================  ==============================  ============================
 
 After a remap the sequencer passes through state 0 for one cycle. A core
-reset clears ``hold`` and restarts the rotation at port 0. No register shows
-the port that the rotation shadows. After a disagreeing frame it reads in
+reset clears ``hold`` and restarts the rotation at port 0. After a
+disagreeing frame the port that the rotation shadowed reads in
 ``SHADOW_MISMATCH`` bits 17:16.
+
+Rotation port
+-------------
+
+From release 1.4, ``STATUS`` bits 14:13 give the beam port that the rotation
+fills or compares, and the held port while ``hold`` is 1. The field reads 0
+after ``rst_n`` and after the core soft reset, which restart the rotation at
+port 0. A link soft reset and ``apb_presetn`` leave it unchanged. The port
+moves only at a rotation compare decision with ``hold`` at 0, from 0 to 1,
+1 to 2 and 2 to 0, and the register loads at the edge that ends the
+decision cycle, two core cycles before the port registers show bin 0 of the
+next frame. The field keeps its value when ``rotate`` is cleared, so setting
+``rotate`` again fills the same port. It also keeps its value during and
+after a remap, after which the rotation fills that port again.
+
+A ``STATUS`` read returns the port as it stands in the core cycle in which
+the core side takes the access. A read taken in the decision cycle therefore
+returns the port that the rotation is leaving, and a read taken one cycle
+later returns the new port. The APB crossing places that cycle only to within
+a few core cycles of the APB transfer, so software that reads near a
+decision must accept either port.
 
 Shadow counters
 ---------------

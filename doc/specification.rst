@@ -451,6 +451,8 @@ link soft reset of the remapped port       the compare cannot agree; the remap f
                                            time-out or is forced
 coefficient load while running             refused with ``apb_pslverr``, no write
 CTRL.run cleared with a correction held    the correction is discarded
+``STATUS`` read in the cycle in which the  the port that the rotation leaves; a read
+rotation moves on (release 1.4)            taken a cycle later gives the new port
 =========================================  ============================================
 
 Fixed latencies
@@ -1106,3 +1108,53 @@ With 30 whole clusters the farthest logic cell lies 210.8 um from one. With 27, 
 the 18,580 logic cells lie more than 250 um from a whole cluster, which the floorplan's spare checks will flag. Of
 these, 506 lie at the west end of the north band (x = 3.8 to 259 um, 96 registers, the farthest ``rebuffer26115`` at
 505.0 um) and 361 around the sequencer (x = 1005 to 1427 um, 59 registers, ``max_length21330`` at 471.4 um).
+
+Release 1.4
+===========
+
+Release 1.4 adds the rotation's port to ``STATUS`` (bits 14:13) and makes ``ID`` read 0x43484E03. The port is the
+remap sequencer's ``rotation_port`` register: the beam port that the rotation fills or compares, the same while
+held, 0 after ``rst_n`` and the core soft reset, and kept when ``rotate`` is cleared and during and after a remap.
+The lanes are not touched, and the top's cells, placement, clock trees and base layers are release 1.3's. The
+change is made with metal and vias alone on release 1.3's routed top, as mapped in Release 1.4 on the spares.
+
+The RTL, testbench, constraints and layout scripts of release 1.3 are left as they are, so that make still builds
+release 1.3's databases. The change of the RTL and of the testbench is a patch in ``eco/``, which make applies to a
+copy under ``build/eco/src``, and the copy is synthesized with release 1.3's synthesis script. Its netlist is what
+the equivalence check compares the ECO's netlist with.
+
+The ECO is a stage of the flow on release 1.3's routed top database (``flow/eco/``):
+
+- ``rotation_port.tcl`` finds every object by query: the read data and port registers by name, each old read term
+  by tracing back from its register's data pin through the read gate, the word-1 decode by tracing the read terms of
+  ``STATUS`` bits 4 and 5 back to the ``spare_lane`` registers, and the spares by their cluster names, after checking
+  that clusters 15, 03 and 04 are the nearest to the registers they serve. It checks that each term has one load and
+  that every spare is unused, and stops with nothing written on any mismatch. It then connects the spares, moves
+  the read gates' pins to the new terms and revision bit 0 to the tiehi of its pair, and removes the wires of the 18
+  nets whose pins changed.
+- ``route_changed.tcl`` routes those nets on Metal2 to Metal5 in a scratch session read from the edited DEF, in which
+  every other net's wire is held as special wiring, so that the router cannot move it.
+- ``splice_routes.py`` copies the new routes into the edited DEF, and ``finish.tcl`` makes it the ECO's database and
+  reports each changed net's length and antenna ratios.
+
+The mapping carried out is the table of Release 1.4 on the spares, pin for pin. 17 nets are routed again, and the
+one-pin net left on revision bit 0's tielo has no wire. The long nets carry the diodes of cluster 15:
+
+=========================  ========  ====================================  ===========================================
+Net                        Length    Highest cumulative antenna ratio      Limit there, with the diode's diffusion
+=========================  ========  ====================================  ===========================================
+``eco_rotation_port_0``    2,224 um  931, Metal5, at the a21oi's ``A2``    68,580
+``eco_rotation_port_1``    2,558 um  1,140, Metal5, at the nand2's ``B``   68,580
+=========================  ========  ====================================  ===========================================
+
+Both ratios exceed the kit's limit of 200 for wiring that reaches no diffusion, which the diodes lift.
+
+Both are longer than estimated (2.06 and 2.24 mm). ``eco_rotation_port_0`` climbs the channel between lanes 0 and 1
+on Metal4 (1,153 um) and runs west along the north edge of the north band on Metal5 (1,056 um).
+``eco_rotation_port_1`` runs west along the south band on Metal5 (1,123 um), climbs past lane 0 on Metal2 at x = 2.4
+um, between the die's west edge and the core (983 um), and reaches cluster 15 on Metal3 (415 um).
+
+The ECO's sign-off configuration is ``signoff/channelizer_eco.toml``. Its ``[frozen]`` table starts from release
+1.3's routed top and keeps ports, pins, pin order, outline, placement, base layers and the clock trees, and holds
+TopVia1, TopMetal1, TopVia2 and TopMetal2, the layers that the ECO's routes do not use. Its goals are 0 cells added,
+removed, moved and resized and at most 50 nets rerouted.
