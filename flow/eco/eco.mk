@@ -149,7 +149,7 @@ ECO_SIGNED := CHECK_PARASITICS=$(RELEASE_OUT) CHECK_TOP_NETLIST=$(RELEASE_OUT)/c
   CHECK_LANE_NETLIST=$(RELEASE_OUT)/lane/layout/final.v
 ECO_NETLIST := $(RELEASE_OUT)/channelizer/layout/final.v
 .PHONY: signoff-eco own-checks-eco eco-flat-checks
-signoff-eco: eco-gds lane-abstract
+signoff-eco: eco-synth eco-gds lane-abstract
 	signoff run signoff/channelizer_eco.toml -j 4 --out $(SIGNOFF_OUT)/channelizer_eco
 	@mkdir -p $(RELEASE_OUT)
 	@ln -sfn ../lane $(RELEASE_OUT)/lane
