@@ -208,20 +208,27 @@ S1 to S4 here are not the second review's S1 to S4; elsewhere they are cited as 
 ID    Failing case                                           Severity  Fix                                                    Covering test or run
 ====  =====================================================  ========  =====================================================  ====================================
 S1    One tie cell a cluster drives all 24 tied spare        high      Three tielo cells a cluster, each driving eight        sign-off's electrical check at both
-      inputs against the kit's fanout limit of 8. The ties             inputs, and a spare tiehi: 18 cells a cluster          levels, run P6; the floorplan
-      are dont_touch, so repair cannot split them, and the             (specification, Spare cells, with the pins of each     check's ``tie_fanout`` rule (every
-      electrical check fails at every cluster of both                  tie).                                                  tie cell of the level at eight pins
-      levels.                                                                                                                 or fewer), run P6
-S2    A metal-only ECO net that crosses the lane row and     medium    Two unconnected antenna diodes a cluster, which the    release 1.4's antenna check, with
-      runs about 1 mm along the north band hangs only on a             ECO connects beside a spare input that a long net      the diodes used in its record; the
-      spare gate's input: a ratio of about 830 against the             reaches, or the route changes layer near the input.    specification's mapping of release
-      kit's limit of 200. Release 1.4 can add no diode.                                                                       1.4 onto the spares names the
-                                                                                                                              diodes (Spare cells)
+      inputs against the kit's fanout limit of 8. The ties             inputs, and a spare tiehi: 18 cells a cluster          levels, runs P6 and P7; the
+      are dont_touch, so repair cannot split them, and the             (specification, Spare cells, with the pins of each     floorplan check's ``tie_fanout``
+      electrical check fails at every cluster of both                  tie).                                                  rule (every tie cell of the level
+      levels.                                                                                                                 at eight pins or fewer), run P6 on
+                                                                                                                              release 1.3 and run P7 on release
+                                                                                                                              1.4's top (``make eco-spares``)
+S2    A metal-only ECO net that crosses the lane row and     medium    Two unconnected antenna diodes a cluster, which the    release 1.4's antenna check (run
+      runs about 1 mm along the north band hangs only on a             ECO connects beside a spare input that a long net      P7): both long nets carry a diode
+      spare gate's input: a ratio of about 830 against the             reaches, or the route changes layer near the input.    of cluster 15, with ratios of 931
+      kit's limit of 200. Release 1.4 can add no diode.                                                                       and 1,140 against 68,580, listed
+                                                                                                                              in the record with each net's
+                                                                                                                              length
 S3    Release 1.4 uses the cluster at the west end of the    medium    The spare counts and distances hold for the full       the floorplan check's
       north band and clusters near the sequencer, which                layout of release 1.3; release 1.4's record lists the  ``spare_clusters`` and
       are then no longer whole, leaving register-file cells            clusters used and the spares left.                     ``spare_reach`` rules on release
-      far from a whole cluster, so the ECO could not pass                                                                     1.3, run P6; release 1.4's record
-      its own targets.
+      far from a whole cluster, so the ECO could not pass                                                                     1.3, run P6; on release 1.4 (run
+      its own targets.                                                                                                        P7, ``make eco-spares``) the
+                                                                                                                              clusters used (03, 04, 15), the
+                                                                                                                              spares left and the 867 logic
+                                                                                                                              cells beyond 250 um of a whole
+                                                                                                                              cluster are reported as figures
 S4    A revision code written as an RTL constant is folded   medium    The ``revision_code`` wrapper instantiates the         ``make revision-check`` on the
       into the read logic, so the tie pairs drive nothing              sixteen tie cells in its RTL, synthesis keeps them     synthesized (CI) and final netlists
       and a metal move changes nothing, while the                      (``SYNTH_DONT_TOUCH``) and the layout holds them       (run P6): each of the eight nets
@@ -229,5 +236,11 @@ S4    A revision code written as an RTL constant is folded   medium    The ``rev
       fails.                                                           data register of its bit.                              register; the locked bench reads
                                                                                                                               0x43484E02 on RTL (CI) and on the
                                                                                                                               routed netlists (``make
-                                                                                                                              netlist-bench``, run P6)
+                                                                                                                              netlist-bench``, run P6); after
+                                                                                                                              the move of bit 0 in release 1.4
+                                                                                                                              (run P7), sign-off's equiv and rtl
+                                                                                                                              pass, ``make eco-revision-check``
+                                                                                                                              reads 0x03 on the ECO's netlist
+                                                                                                                              and fails on release 1.3's, and
+                                                                                                                              the patched bench reads 0x43484E03
 ====  =====================================================  ========  =====================================================  ====================================

@@ -5,10 +5,12 @@ Integration notes
 The channelizer sits between the converter-interface block along its north edge and the subchannel router along its
 south edge. The processor carries two of them, one per polarization. Ports and registers are in
 ``doc/interface.rst``. This note covers what the level above needs to place, connect, power and time the block.
-Figures name the run in ``runs/`` that made them; run P6 is the release run of release 1.3, run P4 that of release
-1.2, run P3 that of release 1.1, and run P2 that of release 1.0. Release 1.3 is a new layout of both levels with
-release 1.2's function, outlines, pins, pin order and macro placement, and adds spare cells and a revision code
-(Spare cells and revision code, below).
+Figures name the run in ``runs/`` that made them; run P7 is the release run of release 1.4, run P6 that of release
+1.3, run P4 that of release 1.2, run P3 that of release 1.1, and run P2 that of release 1.0. Release 1.3 is a new
+layout of both levels with release 1.2's function, outlines, pins, pin order and macro placement, and adds spare
+cells and a revision code (Spare cells and revision code, below). Release 1.4 is a metal-only revision of release
+1.3's top, made on its spares: it changes Metal2 to Metal5 and Via1 to Via4 of the top, and no other mask of either
+level (Release 1.4, below).
 
 Outline and pins
 ================
@@ -249,6 +251,11 @@ reset paths are timed flat with the routed netlists and extractions.
 Registers
 =========
 
+Release 1.4 adds the rotation's port to ``STATUS`` bits 14:13 (read-only, 0 after ``rst_n`` and the core soft
+reset) and makes ``ID`` read 0x43484E03. The ports and registers document gives the field and what a read in the
+cycle in which the rotation moves on returns (Rotation port). Bits 14:13 were reserved and read 0 before, so a driver
+that masks reserved bits sees nothing else change.
+
 Release 1.3 changes no register: ``ID`` still reads 0x43484E02, its low byte now from the revision code (Spare cells
 and revision code). Release 1.2 changed the register file and nothing at the ports. The registers are listed in the ports and registers
 document (Register file), and software sees these changes:
@@ -311,6 +318,39 @@ x = 139.20 um at y = 1,039.50 um, bit 0 at the west end, the tiehi west of the t
 move a bit, cut the net from the one cell's output and join it to the other's, a few microns away on Metal1 or
 Metal2; ``ID`` then reads the new value. The cells and nets are dont_touch in the layout, so no repair has merged or
 moved them.
+
+Release 1.4
+===========
+
+Release 1.4 takes spare cells of three clusters of the top and moves bit 0 of the revision code, with metal and vias
+alone. No cell of either level is added, removed, moved or resized, and the lane's layout and hand-off files are
+release 1.3's. The top's masks that change are Metal2 to Metal5 and Via1 to Via4; the base layers, Metal1,
+TopMetal1 and TopMetal2 are release 1.3's (``make eco-masks``, run P7).
+
+Two new wires run a long way. ``eco_rotation_port_0`` climbs the channel between lanes 0 and 1 on Metal4 and runs
+along the north edge of the north band on Metal5. ``eco_rotation_port_1`` runs along the south band on Metal5 and
+climbs past lane 0 on Metal2 at x = 2.4 um, between the die's west edge and the core. Both lie inside the die and
+under the LEF's obstructions, as every wire of the block does.
+
+===========  ============================  ====================================================================
+Level        Clusters                      Spares left for the next change
+===========  ============================  ====================================================================
+top          27 whole, 03, 04 and 15 in    58 nand2, 60 nor2, 58 inv_2, 29 a21oi, 30 o21ai, 30 mux2, 30 xor2,
+             part                          28 buf_4, 30 flops, 58 diodes and every tiehi
+lane         20 whole                      each cluster whole: 40 nand2, 40 nor2, 40 inv_2, 20 each of a21oi,
+                                           o21ai, mux2, xor2, buf_4 and flops, and 40 diodes
+===========  ============================  ====================================================================
+
+Cluster 15, at the west end of the north band, keeps its nor2, o21ai, mux2, xor2, buf_4, flop and tiehi; clusters
+03 and 04, by the remap sequencer, keep all but their buf_4. With 27 whole clusters, 867 of the top's 18,580 logic
+cells lie more than 250 um from a whole cluster (at the west end of the north band and around the sequencer), so a
+later change there reaches farther for its spares.
+
+The lane's hold repair on the routed lane adds 257 buffers (251 ``sg13g2_buf_1``, 2 ``sg13g2_buf_2`` and 4
+``sg13g2_buf_4``, 1,897.9 um² of cell area). 132 of them lie on paths that functional mode times, and 125 lie only on
+scan shift paths, each driving a single scan data pin that the scan enable at 0 leaves unselected in functional
+mode. Those 125 are all ``sg13g2_buf_1`` and cost 907.2 um² of cell area and 13.9 nW of leakage at the typical
+corner (run H1). A later area and power release can repair shift hold at the scan data pins alone.
 
 Do not
 ======
