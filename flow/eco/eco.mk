@@ -149,8 +149,10 @@ ECO_SIGNED := CHECK_PARASITICS=$(RELEASE_OUT) CHECK_TOP_NETLIST=$(RELEASE_OUT)/c
   CHECK_LANE_NETLIST=$(RELEASE_OUT)/lane/layout/final.v
 ECO_NETLIST := $(RELEASE_OUT)/channelizer/layout/final.v
 .PHONY: signoff-eco own-checks-eco eco-flat-checks
+# SIGNOFF_ECO_FLAGS=--record writes the run's figures to runs/signoff.csv, as a release run does.
+SIGNOFF_ECO_FLAGS ?=
 signoff-eco: eco-synth eco-gds lane-abstract
-	signoff run signoff/channelizer_eco.toml -j 4 --out $(SIGNOFF_OUT)/channelizer_eco
+	signoff run signoff/channelizer_eco.toml -j 4 $(SIGNOFF_ECO_FLAGS) --out $(SIGNOFF_OUT)/channelizer_eco
 	@mkdir -p $(RELEASE_OUT)
 	@ln -sfn ../lane $(RELEASE_OUT)/lane
 	@ln -sfn ../channelizer_eco $(RELEASE_OUT)/channelizer
