@@ -14,6 +14,21 @@ channelizer,setup_slack_ns,0.452946
 channelizer,synth_cells,11887
 channelizer,timed_endpoints,21240
 channelizer,wire_length_um,2.1314e+06
+channelizer_eco,bench_cycles_per_sample,2
+channelizer_eco,cell_area_um2,434333
+channelizer_eco,core_area_um2,5.14468e+06
+channelizer_eco,die_area_um2,5.18791e+06
+channelizer_eco,die_aspect_ratio,4.03429
+channelizer_eco,excepted_endpoints,1006
+channelizer_eco,exceptions,21
+channelizer_eco,hold_slack_ns,0.120551
+channelizer_eco,max_delays_ns,23.0181
+channelizer_eco,period_ns,7.2727
+channelizer_eco,power_mw,226.973
+channelizer_eco,setup_slack_ns,0.452957
+channelizer_eco,synth_cells,11887
+channelizer_eco,timed_endpoints,21240
+channelizer_eco,wire_length_um,2.1368e+06
 lane,bench_cycles_per_sample,2
 lane,cell_area_um2,415862
 lane,core_area_um2,1.00279e+06
