@@ -54,7 +54,7 @@ coefficient SRAM has a Metal5 grid of its own joined to TopMetal1.
 The static IR-drop limit of 3% per rail is shared out between the levels, because their drops add:
 
 ===========  ======  ==========================================  ==========================================
-Level        Share   Drop, run P6                                Fed at
+Level        Share   Drop, run P7                                Fed at
 ===========  ======  ==========================================  ==========================================
 lane         2%      VDD 0.023%, VSS 0.023%                      its 52 TopMetal1 pin shapes per rail
 top          1%      VDD 0.178%, VSS 0.160%                      the 30 TopMetal2 straps per rail
@@ -65,10 +65,11 @@ No bump map is given, so each level is fed over all of its supply pins (``[power
 above must keep its own drop up to these straps out of the 3%.
 
 Power on the workload run (``test=workload``, func, typical corner, activity from the bench without cell delays, so
-glitch power is left out) was 45.8 mW for a lane alone and 226.9 mW for the whole block, of which the four
+glitch power is left out) was 45.8 mW for a lane alone and 227.0 mW for the whole block, of which the four
 lanes take 183.2 mW, the top's coefficient SRAM 2.6 mW and the spare cells of both levels 0.8 mW, mostly the spare
-flops' clock pins (run P6; release 1.2 gave 225.3 mW in run P4, release 1.1 224.9 mW in run P3 and release 1.0
-279.0 mW in run P2), the clock gates having cut the clock pins' power of the registers that load on a condition.
+flops' clock pins (run P7; release 1.3 gave 226.9 mW in run P6, release 1.2 225.3 mW in run P4, release 1.1
+224.9 mW in run P3 and release 1.0 279.0 mW in run P2), the clock gates having cut the clock pins' power of the
+registers that load on a condition.
 
 Clocks and resets
 =================
@@ -80,17 +81,21 @@ scan shift ``test_mode`` selects ``core_clk`` for every domain.
 The core clock reaches the registers through a trunk of placed buffers from the west pin to a balanced split, with
 one branch into each lane and a tap beside it for the top's registers over and under that lane. The rx and APB clocks
 each have a tree of their own behind their clock mux. Latency from the pin to the registers, flat, on the sign-off
-extraction (run P6). The lanes' clock gates, their drivers and leaf buffers count in the core clock's latency:
+extraction (run P7). The lanes' clock gates, their drivers and leaf buffers count in the core clock's latency:
 
 ===========================  ==========================  ==========================  ==========================
 Clock (ns)                   slow, max RC: mean (max)    fast, min RC: mean (max)    skew slow / fast
 ===========================  ==========================  ==========================  ==========================
-``core_clk``                 3.536 (3.929)               1.574 (1.742)               0.555 / 0.259
-``rx0_clk``                  1.315 (1.406)               0.540 (0.575)               0.119 / 0.048
+``core_clk``                 3.552 (3.998)               1.580 (1.797)               0.609 / 0.288
+``rx0_clk``                  1.317 (1.414)               0.541 (0.579)               0.128 / 0.050
 ``rx1_clk``                  1.195 (1.357)               0.502 (0.566)               0.194 / 0.077
 ``rx2_clk``                  1.293 (1.391)               0.539 (0.576)               0.120 / 0.050
-``apb_pclk``                 1.158 (1.222)               0.476 (0.502)               0.076 / 0.029
+``apb_pclk``                 1.165 (1.230)               0.479 (0.505)               0.076 / 0.029
 ===========================  ==========================  ==========================  ==========================
+
+Release 1.3 gave a core clock skew of 0.555 and 0.259 ns and a latest arrival of 3.929 and 1.742 ns (run P6). In
+release 1.4 one of the ECO's wires runs for 0.9 mm beside the root net of the tree that clocks the top's registers
+over and under lane 0, and its load delays that tree (``runs/P7_release.rst``, Layout and timing).
 
 The timing views carry these latencies, so the level above balances its own clocks against the views rather than
 against the pins.
@@ -120,7 +125,7 @@ through both of its lane's chains. A chain changes clock domain only through a l
 while its clock is low), and never ends on a synchronizer's first stage.
 
 =======  ================================  ==================================  ============================
-Chain    Ports                             Cells, run P6                       Lockup latches
+Chain    Ports                             Cells, runs P6 and P7               Lockup latches
 =======  ================================  ==================================  ============================
 0        ``scan_in[0]``, ``scan_out[0]``   1,143 flops: APB, rx0, core         2 (APB to rx0, rx0 to core)
 1        ``scan_in[1]``, ``scan_out[1]``   1,143 flops: rx1, core              1
@@ -141,7 +146,8 @@ and ``scan_en`` is the test enable of every one of them. With ``scan_en`` at 1 e
 register shifts. With ``scan_en`` at 0, in capture cycles as in mission mode, a gated register is clocked only when
 its functional enable is 1. No gate latch lies on a chain.
 ``make channelizer-scan-check`` traces every chain of the routed netlists, shifts a pattern through it in simulation
-and holds the lengths to the scan target. Release 1.3's chains are stitched anew (release 1.2 had 1,143, 1,142, 1,142
+and holds the lengths to the scan target; ``make eco-scan-check`` does so on release 1.4's netlist, whose chains are
+release 1.3's (run P7). Release 1.3's chains are stitched anew (release 1.2 had 1,143, 1,142, 1,142
 and 1,142 at the top), so test patterns made for an earlier release must be made again. The spare flops are on no
 chain. Each of chains 0 to 3 crosses the lane row once between the bands, and that crossing is its longest hop (919
 to 937 um, the lane row being 903 um high); release 1.2's ECO had joined its new flops to chains 1 to 3 with hops of
@@ -200,6 +206,12 @@ File                                             Contents
 ``LEVEL_clock_arrivals.txt``                     reference register of each clock with its early and late arrival
 ``LEVEL_pin_order.csv``                          pin-order file, from the placed layout
 ===============================================  ===================================================================
+
+Release 1.4's hand-off is ``make handoff-eco``, in which the ECO's top stands for the top. Its 17 lane files are
+release 1.3's: 14 equal by sha256 and the three extractions equal but for the date in their header (runs P7 and R3).
+Of the top's files, the pin-order file is equal to release 1.3's, and the LEF holds the same outline and pins in
+another order; the stream, netlist, timing views, extractions, constraints and clock arrivals change (the reference
+arrivals by up to 17 ps).
 
 Release 1.3 changes every file of both levels but the pin-order files: both are equal to release 1.2's, and so are
 the outlines and the pins of both LEFs, shapes and layers, while the pins' antenna figures follow the new wiring

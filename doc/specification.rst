@@ -1137,8 +1137,9 @@ The ECO is a stage of the flow on release 1.3's routed top database (``flow/eco/
 - ``splice_routes.py`` copies the new routes into the edited DEF, and ``finish.tcl`` makes it the ECO's database and
   reports each changed net's length and antenna ratios.
 
-The mapping carried out is the table of Release 1.4 on the spares, pin for pin. 17 nets are routed again, and the
-one-pin net left on revision bit 0's tielo has no wire. The long nets carry the diodes of cluster 15:
+The mapping carried out in the release run P7 is the table of Release 1.4 on the spares, pin for pin. 17 nets are
+routed again, and the one-pin net left on revision bit 0's tielo has no wire. The long nets carry the diodes of
+cluster 15:
 
 =========================  ========  ====================================  ===========================================
 Net                        Length    Highest cumulative antenna ratio      Limit there, with the diode's diffusion

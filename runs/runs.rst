@@ -59,6 +59,18 @@ R2     2a9419e  top          sign-off with  +0.453    0    +0.121      0        
 P6     9d4e8a3  lane, top    sign-off,      +0.442    0    +0.127      0         0     SIGNOFF PASS for the lane and the
                              hand-off                                                  top; every project check passes;
                                                                                        release 1.3
+P7     8391fe4  lane, ECO    sign-off,      +0.442    0    +0.127      0         0     SIGNOFF PASS for the lane and the
+                top          hand-off                                                  ECO's top; every project check
+                                                                                       passes; 0 cells added, removed, moved
+                                                                                       or resized, 17 nets rerouted; release
+                                                                                       1.4
+D3     8391fe4  ECO top      extra DRC      --        --   --          --        0     862 rules with the kit's extra ones,
+                                                                                       3,415 s
+D4     8391fe4  ECO top      density DRC    --        --   --          --        12    density rules fail (no fill); main
+                                                                                       deck clean
+R3     9d4e8a3  lane, top    sign-off,      +0.442    0    +0.127      0         0     release 1.3 rebuilt from its commit:
+                             hand-off                                                  SIGNOFF PASS at both levels; lane
+                                                                                       hand-off equal to run P7's
 =====  =======  ===========  =============  ========  ===  ==========  ========  ====  =====================================
 
 Function
@@ -85,11 +97,20 @@ M5     b2c8dcf  ECO top      mutants, coverage    release 1.2's patched RTL: 30 
 M6     9d4e8a3  both         mutants, coverage    release 1.3 in run P6: lane 28 of 30 and 18 of 20, top 30 of
                                                   30 and 16 of 20: passed; lines 100%, branches 98.75% lane,
                                                   99.4% top
+H1     33f315b  lane         hold buffers by      release 1.3's 257 routed hold buffers: 132 on paths that
+                             mode                 functional mode times, 125 on shift paths only (907.2 um2,
+                                                  13.9 nW)
+M7     8391fe4  both         mutants, coverage    release 1.4 in run P7: patched top 30 of 30 and 16 of 20,
+                                                  lines 100%, branches 99.39%; lane 28 of 30 and 18 of 20:
+                                                  passed
+F1     8391fe4  ECO top      bench probe          STATUS bits 14:13 one cycle late: the bench group passes
+                                                  (19 of 19), ``make eco-rotation-check`` fails it
 =====  =======  ===========  ===================  ============================================================
 
 Records: ``L1_lane_first_placement.rst``, ``T1_top_first_placement.rst``, ``B1_bench_and_mutants.rst`` (B1, M1 and
 M2), ``L2_lane_routed_signoff.rst``, ``T2_top_routed.rst``, ``S1_top_signoff.rst``, ``S2_top_signoff.rst``,
 ``M3_lane_mutants.rst``, ``X1_shift_exception_proof.rst``, ``C2_clock_groups.rst``, ``P1_first_full_signoff.rst``,
 ``P2_release.rst``, ``D1_top_drc_extra_rules.rst``, ``P3_release.rst`` (P3, Q1, G4, M4 and D2),
-``V1_shadow_eco.rst`` (V1 to V3 and M5), ``P4_release.rst`` and ``P6_release.rst`` (P5, R1, R2, P6 and M6). ``signoff.csv``
+``V1_shadow_eco.rst`` (V1 to V3 and M5), ``P4_release.rst``, ``P6_release.rst`` (P5, R1, R2, P6 and M6),
+``H1_lane_hold_buffers.rst`` and ``P7_release.rst`` (P7, D3, D4, R3, M7 and F1). ``signoff.csv``
 holds the main figures that the sign-off command writes with ``--record``.
