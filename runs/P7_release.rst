@@ -13,7 +13,7 @@ change documents and run records only.
 
 Runs D3 and D4 are the kit's extra and density rules on the ECO's stream (``make eco-drc-extra`` and ``make
 eco-drc-density`` in the same clone, once the stream was written). Run R3 rebuilt release 1.3 from its own commit
-for the lane's hand-off files. Run F1 is a probe of the new field's test.
+for the lane's hand-off files, and run R4 signed off release 1.3's top again from commit ``8391fe4``. Run F1 is a probe of the new field's test.
 
 Verdicts
 ========
@@ -358,8 +358,8 @@ copy of the ECO's configuration with the rules switched on, beside run P7's own 
 The lanes and the SRAM are black boxes in this run; the lane's own sign-off run in run P7 ran the same 862 rules on
 the lane's stream and passed.
 
-Lane hand-off (run R3)
-======================
+Release 1.3 and the lane's hand-off (runs R3 and R4)
+====================================================
 
 Run R3 is ``make -k signoff`` on a clean clone of commit ``9d4e8a3``, release 1.3's, with ``build/`` empty (4,084 s,
 beside run P7), then ``make handoff`` (78 s). It rebuilt release 1.3 from its commit: SIGNOFF PASS for the lane (30
@@ -378,6 +378,12 @@ Lane files                                         Release 1.3 (R3) against rele
 ``lane_maxrc_slow.spef``, ``_nominal_typ``,        equal but for the ``*DATE`` line of the header, the time at which
 ``_minrc_fast``                                    each run extracted
 =================================================  ===================================================================
+
+Run R4 is release 1.3's whole sign-off from commit ``8391fe4``, in run P7's clone after it: ``make -k
+signoff-channelizer own-checks`` (1,937 s) beside run P7's sign-off of the same lane, which is what ``make -k
+signoff-release13`` runs. SIGNOFF PASS for release 1.3's top (31 passed) and every own check of release 1.3 passed,
+release 1.3's bench on its routed netlists among them (12 runs, 0 failing checks), so release 1.3 is still built and
+signed off from main.
 
 Of the top's 17 files, ``channelizer_pin_order.csv`` is equal by sha256. ``channelizer.lef`` holds the same lines in
 another order (the ECO's database lists the supply pins first), and ``make eco-pins-check`` finds its outline and

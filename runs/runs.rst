@@ -71,6 +71,9 @@ D4     8391fe4  ECO top      density DRC    --        --   --          --       
 R3     9d4e8a3  lane, top    sign-off,      +0.442    0    +0.127      0         0     release 1.3 rebuilt from its commit:
                              hand-off                                                  SIGNOFF PASS at both levels; lane
                                                                                        hand-off equal to run P7's
+R4     8391fe4  top          sign-off       +0.442    0    +0.127      0         0     release 1.3's top signed off from
+                                                                                       main with run P7's lane: SIGNOFF
+                                                                                       PASS, every own check passes
 =====  =======  ===========  =============  ========  ===  ==========  ========  ====  =====================================
 
 Function
@@ -112,5 +115,5 @@ M2), ``L2_lane_routed_signoff.rst``, ``T2_top_routed.rst``, ``S1_top_signoff.rst
 ``M3_lane_mutants.rst``, ``X1_shift_exception_proof.rst``, ``C2_clock_groups.rst``, ``P1_first_full_signoff.rst``,
 ``P2_release.rst``, ``D1_top_drc_extra_rules.rst``, ``P3_release.rst`` (P3, Q1, G4, M4 and D2),
 ``V1_shadow_eco.rst`` (V1 to V3 and M5), ``P4_release.rst``, ``P6_release.rst`` (P5, R1, R2, P6 and M6),
-``H1_lane_hold_buffers.rst`` and ``P7_release.rst`` (P7, D3, D4, R3, M7 and F1). ``signoff.csv``
+``H1_lane_hold_buffers.rst`` and ``P7_release.rst`` (P7, D3, D4, R3, R4, M7 and F1). ``signoff.csv``
 holds the main figures that the sign-off command writes with ``--record``.
