@@ -221,6 +221,29 @@ reads, and ``reset_in_flight`` after its reset). No ``STATUS`` check failed: rel
 ``STATUS`` under masks that leave out bits 14:13. ``eco/release13_bench_causes.toml`` lists the two causes, and the
 check passes with 0 faults.
 
+The 18 failing checks, each with the run that failed it (``build/eco/release13_bench``); the first cause covers all but
+the sixth and the fifteenth, the ``ID`` reads whose value is printed with the transfer's error and waits, which the
+second cause covers::
+
+    +test=workload ID read of 000 gives 43484e03, expected 43484e02 under mask ffffffff
+    +test=remap ID read of 000 gives 43484e03, expected 43484e02 under mask ffffffff
+    +test=link_reset ID read of 000 gives 43484e03, expected 43484e02 under mask ffffffff
+    +test=core_reset ID read of 000 gives 43484e03, expected 43484e02 under mask ffffffff
+    +test=apb_reset ID read of 000 gives 43484e03, expected 43484e02 under mask ffffffff
+    +test=apb_reset apb reset: first ID read gives 43484e03, error 0, after 2 waits
+    +test=link_stop ID read of 000 gives 43484e03, expected 43484e02 under mask ffffffff
+    +test=wander_drop ID read of 000 gives 43484e03, expected 43484e02 under mask ffffffff
+    +test=coef_errors ID read of 000 gives 43484e03, expected 43484e02 under mask ffffffff
+    +test=dead_link ID read of 000 gives 43484e03, expected 43484e02 under mask ffffffff
+    +test=damaged_frame ID read of 000 gives 43484e03, expected 43484e02 under mask ffffffff
+    +test=reset_in_flight ID read of 000 gives 43484e03, expected 43484e02 under mask ffffffff
+    +test=reset_in_flight reset in flight: ID read of 000 gives 43484e03, expected 43484e02 under mask ffffffff
+    +test=registers ID read of 000 gives 43484e03, expected 43484e02 under mask ffffffff
+    +test=registers ID read gives 43484e03, error 0, 0 waits
+    +test=registers ID at byte offset 3 read of 003 gives 43484e03, expected 43484e02 under mask ffffffff
+    +test=registers ID after a write read of 000 gives 43484e03, expected 43484e02 under mask ffffffff
+    +test=registers ID between core reads read of 000 gives 43484e03, expected 43484e02 under mask ffffffff
+
 Equivalence: the sign-off command's ``equiv`` (final netlist against ``build/eco/synth.v``: 136 outputs, 4,569
 registers, 606 macro inputs) and ``rtl`` (against the patched RTL, with 64 random runs of 20,000 cycles) passed.
 
