@@ -91,8 +91,8 @@ in release 1.3; 22 um² more cell area).
 
 ``rtl/``, ``tb/``, ``constraints/`` and ``tools/`` are unchanged. Four existing files of ``flow/`` change, none in
 what it builds: ``flow/eco/test_eco_scripts.py`` gains tests of the new scripts (its 213 lines stand), and the three
-floorplan check files change one message each, the name of the forbidden regions (finding 3 of the review of release
-1.3, below): the top's check printed "4 lane channels and the coefficient macro's pin strip" and now prints "3 lane
+floorplan check files change one message each, the name of the forbidden regions, which run P6's record noted: the
+top's check printed "4 lane channels and the coefficient macro's pin strip" and now prints "3 lane
 channels and the coefficient macro's pin strip"; the lane's names its "3 history macro pin strips". Their boxes and
 rules are release 1.3's. The ``Makefile`` outside these folders includes ``flow/eco/eco.mk``, makes ``make signoff``
 release 1.4's whole sign-off and keeps release 1.3's as ``make signoff-release13``.
@@ -301,8 +301,8 @@ channel between lanes 0 and 1 on Metal4 on the track next to ``clknet_0_clock_to
 tree of the top's registers over and under lane 0, for 694 um, and on the track after that for another 220 um; the
 sign-off extraction at the slow corner gives that net 0.171 pF, against 0.093 pF on release 1.3's layout (run R3).
 The latest sink, ``u_output_switch.capture_q[1]``, is on that tree. Run R3's flat check on release 1.3 gives run P6's
-0.555 ns and 3.929 ns again. Both figures remain within the requirements (0.7 ns,
-5.1 ns), and no setup or hold figure of the top moved by more than 2 ps.
+0.555 ns and 3.929 ns again. Both figures remain within the requirements (0.7 ns, 5.1 ns), and no setup or hold
+figure of the top moved by more than 2 ps.
 
 New paths
 ---------
@@ -319,9 +319,9 @@ Path                                              Setup      Hold       Setup   
 ================================================  =========  =========  =========  =========  ==============
 
 Bit 13 keeps 0.38 ns less than estimated: its routed wire loads ``spare_03_buf`` with 0.477 pF against the estimate's
-0.258 pF, the far-end edge at the a21oi is 1.005 ns against 0.50 ns, and the buffer, wire and a21oi take 0.40 ns more.
-The net is 8% longer than sketched and runs beside the clock root net above. Bit 14's wire is 0.408 pF and meets its
-estimate.
+0.258 pF, so the buffer takes 0.625 ns against 0.53 ns, the wire 0.376 ns against 0.14 ns, and the far-end edge at
+the a21oi is 1.005 ns against 0.50 ns. The net is 8% longer than sketched and runs beside the clock root net above.
+Bit 14's wire is 0.408 pF against the estimate's 0.274 pF, and its slack meets the estimate.
 
 Spare cells
 ===========
