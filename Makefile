@@ -195,12 +195,12 @@ FORCE:
 include flow/scan.mk
 include flow/checks.mk
 
-# small pictures of the routed levels for the run records, from the current build: the lane and the ECO's top
+# small pictures of the routed levels for the run records, from the current build
 .PHONY: runs-pictures
-runs-pictures: lane-route eco-route
+runs-pictures: lane-route channelizer-route
 	@QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=2.5 PICTURE_DEF=$(LANE)/final.def PICTURE_PNG=runs/lane_routed.png \
 	  openroad -threads $(THREADS) -no_splash -exit flow/lib/picture.tcl > $(LANE)/logs/picture_runs.log 2>&1
-	@QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=5 PICTURE_DEF=$(BUILD)/eco/final.def PICTURE_PNG=runs/channelizer_routed.png \
+	@QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=5 PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=runs/channelizer_routed.png \
 	  MACRO_LEFS="$(MACRO_LEFS) $(LANE_VIEWS)/lane.lef" \
 	  openroad -threads $(THREADS) -no_splash -exit flow/lib/picture.tcl > $(LANE)/logs/picture_runs_top.log 2>&1
 
@@ -222,8 +222,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 CI_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check function-check early-check sim
-ci: model-check function-check sim latency-check xcheck gate-test-check shadow-check lane-place lane-equiv lane-scan-check \
-  early-check revision-check eco-scripts-check
+ci: model-check function-check sim latency-check xcheck gate-test-check shadow-check rotation-check lane-place lane-equiv \
+  lane-scan-check early-check revision-check eco-scripts-check
 
 # every bench run in the four-state simulator
 sim:
@@ -243,39 +243,28 @@ eco-scripts-check:
 	@python3 -m unittest discover -s flow/eco -p 'test_eco_scripts.py' -q
 	@$(PYTHON_EXE) -m unittest discover -s flow/eco -p 'test_compare_masks.py' -q
 
-# The function groups of release 1.3's top and of release 1.4's patched copy run side by side, each with its log
-# beside its folder, which a run empties.
-function-check: eco-sources
+function-check:
 	signoff run signoff/lane.toml --only $(CI_FUNCTION) -j 8 --out $(SIGNOFF_OUT)/lane.function
-	@echo "signoff run signoff/channelizer.toml and signoff/channelizer_eco.toml --only $(CI_FUNCTION), side by side"
-	@mkdir -p $(SIGNOFF_OUT)
-	@signoff run signoff/channelizer.toml --only $(CI_FUNCTION) -j 6 --out $(SIGNOFF_OUT)/channelizer.function \
-	  > $(SIGNOFF_OUT)/channelizer.function.log 2>&1 & top=$$!; \
-	  signoff run signoff/channelizer_eco.toml --only $(CI_FUNCTION) -j 6 --out $(SIGNOFF_OUT)/channelizer_eco.function \
-	  > $(SIGNOFF_OUT)/channelizer_eco.function.log 2>&1; eco=$$?; wait $$top; top=$$?; \
-	  cat $(SIGNOFF_OUT)/channelizer.function.log $(SIGNOFF_OUT)/channelizer_eco.function.log; [ $$top -eq 0 ] && [ $$eco -eq 0 ]
+	signoff run signoff/channelizer.toml --only $(CI_FUNCTION) -j 8 --out $(SIGNOFF_OUT)/channelizer.function
 
-# whole sign-off of release 1.4 (flow/eco/eco.mk): both levels of release 1.3 to GDS, the ECO on release 1.3's top,
-# the sign-off command on the lane and on the ECO's top, then the project's own checks on the netlists and parasitics
-# of those runs; run it as make -k signoff, so that every check reports
-.PHONY: signoff signoff-release13
-signoff: signoff-lane signoff-eco own-checks-eco
-
-# release 1.3's whole sign-off: the sign-off command on each level, then the own checks on those runs
+# whole sign-off: both levels to GDS, the sign-off command on each level, then the project's own checks on the netlists
+# and parasitics of those runs; run it as make -k signoff, so that every check reports. SIGNOFF_FLAGS=--record writes
+# the runs' figures to runs/signoff.csv, as a release run does.
+SIGNOFF_FLAGS ?=
 SIGNED := CHECK_PARASITICS=$(SIGNOFF_OUT) CHECK_TOP_NETLIST=$(SIGNOFF_OUT)/channelizer/layout/final.v \
   CHECK_LANE_NETLIST=$(SIGNOFF_OUT)/lane/layout/final.v
-.PHONY: signoff-lane signoff-channelizer own-checks flat-checks
-signoff-release13: signoff-lane signoff-channelizer own-checks
+.PHONY: signoff signoff-lane signoff-channelizer own-checks flat-checks
+signoff: signoff-lane signoff-channelizer own-checks
 
 signoff-lane: lane-gds lane-abstract
-	signoff run signoff/lane.toml -j 4 --out $(SIGNOFF_OUT)/lane
+	signoff run signoff/lane.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lane
 
 signoff-channelizer: channelizer-gds
-	signoff run signoff/channelizer.toml -j 4 --out $(SIGNOFF_OUT)/channelizer
+	signoff run signoff/channelizer.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/channelizer
 
 # The flat checks are a prerequisite of their own, so that make -k runs them when another check fails.
 own-checks: lane-scan-check channelizer-scan-check sync-exception-check latency-check xcheck gate-test-check shadow-check \
-  channelizer-check-place lane-check-cts channelizer-check-cts revision-check-final pins-check flat-checks
+  rotation-check channelizer-check-place lane-check-cts channelizer-check-cts revision-check-final pins-check flat-checks
 
 .PHONY: revision-check-final
 revision-check-final:
@@ -333,4 +322,3 @@ early-check: lane-place channelizer-synth
 	signoff run signoff/channelizer.toml --early $(BUILD)/channelizer/synth.v --out $(SIGNOFF_OUT)/channelizer.early
 
 include flow/handoff.mk
-include flow/eco/eco.mk

@@ -81,14 +81,14 @@
       "+test=workload",
       "+test=remap",
       "+test=link_reset",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=core_reset +then=rotation_reset",
+      "+test=apb_reset +then=rotation",
       "+test=link_stop",
       "+test=wander_drop",
       "+test=coef_errors",
       "+test=dead_link",
       "+test=damaged_frame",
-      "+test=reset_in_flight",
+      "+test=reset_in_flight +then=rotation_stop",
       "+test=registers"
     ],
     "timescale": "1ns/1ps"

@@ -26,7 +26,7 @@ module apb_slave (
 
   // The low byte of ID is the revision code, which a metal-only change can move bit by bit.
   localparam logic [23:0] BLOCK_ID = 24'h43484E;
-  localparam logic [7:0] REVISION = 8'h02;
+  localparam logic [7:0] REVISION = 8'h03;
   localparam logic [5:0] CORE_REGISTERS = 6'd13;
 
   logic        core_reset_n;

@@ -130,6 +130,7 @@ module channelizer (
   logic             mismatch_event;
   logic             frame_event;
   logic [1:0]       mismatch_port;
+  logic [1:0]       rotation_port;
 
   // register file
   logic        ctrl_run;
@@ -470,7 +471,8 @@ module channelizer (
     .done(remap_done),
     .mismatch_event(mismatch_event),
     .frame_event(frame_event),
-    .mismatch_port(mismatch_port)
+    .mismatch_port(mismatch_port),
+    .rotation_port(rotation_port)
   );
 
   // register file
@@ -539,7 +541,8 @@ module channelizer (
     .remap_done(remap_done),
     .mismatch_event(mismatch_event),
     .mismatch_port(mismatch_port),
-    .frame_event(frame_event)
+    .frame_event(frame_event),
+    .rotation_port(rotation_port)
   );
 
 endmodule

@@ -37,7 +37,8 @@ module core_registers (
   input  logic            remap_done,
   input  logic            mismatch_event,
   input  logic [1:0]      mismatch_port,
-  input  logic            frame_event
+  input  logic            frame_event,
+  input  logic [1:0]      rotation_port
 );
 
   localparam logic [5:0] CTRL = 6'd0;
@@ -135,7 +136,7 @@ module core_registers (
   always_comb begin
     case (bus_address)
       CTRL: read_value = {29'd0, ctrl_hold, ctrl_rotate, ctrl_run};
-      STATUS: read_value = {19'd0, running, stream_lane[2], stream_lane[1], stream_lane[0], spare_lane, admitted, acquired};
+      STATUS: read_value = {17'd0, rotation_port, running, stream_lane[2], stream_lane[1], stream_lane[0], spare_lane, admitted, acquired};
       REMAP: read_value = {21'd0, remap_done, remap_failed, remap_busy, 1'b0, remap_state, 2'd0, remap_current_port};
       COEF_ADDR: read_value = {26'd0, load_address};
       COEF_DATA0: read_value = coef_data0;

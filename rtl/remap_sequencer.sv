@@ -22,7 +22,8 @@ module remap_sequencer (
   output logic             done,
   output logic             mismatch_event,
   output logic             frame_event,
-  output logic [1:0]       mismatch_port
+  output logic [1:0]       mismatch_port,
+  output logic [1:0]       rotation_port
 );
 
   localparam logic [2:0] IDLE = 3'd0;
@@ -51,7 +52,6 @@ module remap_sequencer (
   logic [1:0]  live_lane;
   logic [4:0]  fill_count;
   logic [4:0]  compare_count;
-  logic [1:0]  rotation_port;
   logic [1:0]  next_rotation_port;
   logic        force_pending;
   logic        fill_ends;

@@ -2,7 +2,7 @@
 SIM_EXTRA := $(BUILD)/sim_extra
 SIM_ONE := tools/sim_one.sh
 
-.PHONY: latency-check xcheck gate-test-check
+.PHONY: latency-check xcheck gate-test-check rotation-check
 
 latency-check:
 	@echo "bench: coefficient and output latencies in every lane and lane-to-port assignment"
@@ -25,3 +25,10 @@ gate-test-check:
 	    ! grep -qE '^FAIL .*u_lane0\.u_reorder\.g_word\[0\]\.u_gate\.u_edge_counter passed' $$log; then \
 	    echo "FAIL gate_test_tb +break_gate failed, but not on the broken gate alone; log in $$log"; exit 1; fi; \
 	  echo "pass gate_test_tb +break_gate (fails on the broken gate, as it must)"
+
+# A STATUS read whose access cycle is the rotation's move cycle, and one a cycle later, which the main bench cannot
+# place from the ports because of the request's synchronizer (release 1.4's STATUS bits 14:13).
+rotation-check:
+	@echo "bench: STATUS bits 14:13 read in the cycle in which the rotation moves on"
+	@$(SIM_ONE) designs/channelizer.json $(SIM_EXTRA) rotation_port_tb tb/rotation_port_tb.sv; status=$$?; \
+	  grep -E "^(move|held|access|FAIL)" $(SIM_EXTRA)/rotation_port_tb.log | head -20; exit $$status

@@ -152,8 +152,12 @@ HANDOFF := $(BUILD)/handoff
 
 # The revision code's eight bits, each from one tie cell of its pair, must reach the read data register of their bit
 # (finding S4 of the design review). REVISION_NETLIST may name another netlist, such as the signed-off final one.
+# The code must read REVISION, the register map's 0x03 of release 1.4, which release 1.5 keeps.
 REVISION_NETLIST ?= $(TOP)/synth.v
+REVISION := 0x03
 .PHONY: revision-check
 revision-check: $(REVISION_NETLIST)
-	@echo "channelizer: revision code in $(REVISION_NETLIST)"
-	@python3 flow/lib/revision_check.py $(REVISION_NETLIST) | tail -1; exit $${PIPESTATUS[0]}
+	@echo "channelizer: revision code $(REVISION) in $(REVISION_NETLIST)"
+	@python3 flow/lib/revision_check.py $(REVISION_NETLIST) | tail -1 | tee $(TOP)/revision_check.txt; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] && grep -q "^pass revision code $(REVISION):" $(TOP)/revision_check.txt \
+	  || { echo "FAIL the netlist does not read $(REVISION)"; exit 1; }
