@@ -91,7 +91,7 @@ $(LANE)/floorplan.odb: $(STAMPS)/lane-floorplan.hash
 	$(call picture,lane,$(LANE)/floorplan.def,$(LANE)/reports/floorplan.png)
 
 $(STAMPS)/lane-place.hash: $(LANE)/floorplan.odb FORCE
-	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/place.tcl flow/lib/scan_swap.tcl flow/lib/spares.tcl flow/lib/report_timing.tcl \
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/place.tcl flow/lib/scan_swap.tcl flow/lib/spares.tcl flow/lib/ties.tcl flow/lib/fanout_tree.tcl flow/lib/report_timing.tcl \
 	  flow/lib/report_congestion.tcl $(PNR_INPUTS) $(call pnr_hooks,report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
 
 $(LANE)/placed.odb: $(STAMPS)/lane-place.hash
@@ -102,22 +102,24 @@ $(LANE)/placed.odb: $(STAMPS)/lane-place.hash
 	$(call picture,lane,$(LANE)/placed.def,$(LANE)/reports/placed.png)
 
 $(STAMPS)/lane-cts.hash: $(LANE)/placed.odb FORCE
-	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/clock_subtrees.tcl flow/lane/scan.tcl flow/lane/clock.tcl flow/lib/report_timing.tcl \
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/ties.tcl flow/lib/clock_subtrees.tcl flow/lane/scan.tcl flow/lane/clock.tcl flow/lib/repair_hold.tcl flow/lib/report_timing.tcl \
 	  $(PNR_INPUTS) $(call pnr_hooks,cts cts_options report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
 
 $(LANE)/cts.odb: $(STAMPS)/lane-cts.hash
 	$(call layout,lane,flow/lib/cts.tcl,cts,$(LANE_SESSION))
+	$(call layout,lane,flow/lib/repair_hold.tcl,cts_shift_hold,$(LANE_SESSION) STAGE=cts MODE=shift)
 	$(call layout,lane,flow/lib/report_timing.tcl,cts_func_slow,$(LANE_SESSION) STAGE=cts MODE=func CORNER=slow)
 	$(call layout,lane,flow/lib/report_timing.tcl,cts_func_fast,$(LANE_SESSION) STAGE=cts MODE=func CORNER=fast)
 	$(call layout,lane,flow/lib/report_timing.tcl,cts_shift_fast,$(LANE_SESSION) STAGE=cts MODE=shift CORNER=fast)
 
 $(STAMPS)/lane-route.hash: $(LANE)/cts.odb FORCE
-	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/route.tcl flow/lib/eco_hold.tcl flow/lib/spares.tcl flow/lib/report_timing.tcl \
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/route.tcl flow/lib/ties.tcl flow/lib/eco_hold.tcl flow/lib/spares.tcl flow/lib/report_timing.tcl \
 	  $(PNR_INPUTS) $(call pnr_hooks,route report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
 
 $(LANE)/final.odb: $(STAMPS)/lane-route.hash
 	$(call layout,lane,flow/lib/route.tcl,route,$(LANE_SESSION))
 	$(call layout,lane,flow/lib/eco_hold.tcl,eco_func,$(LANE_SESSION) MODE=func)
+	$(call layout,lane,flow/lib/eco_hold.tcl,eco_shift,$(LANE_SESSION) MODE=shift)
 	$(call layout,lane,flow/lib/report_timing.tcl,final_func_slow,$(LANE_SESSION) STAGE=final MODE=func CORNER=slow PARASITICS=extracted)
 	$(call layout,lane,flow/lib/report_timing.tcl,final_func_fast,$(LANE_SESSION) STAGE=final MODE=func CORNER=fast PARASITICS=extracted)
 	$(call layout,lane,flow/lib/report_timing.tcl,final_shift_slow,$(LANE_SESSION) STAGE=final MODE=shift CORNER=slow PARASITICS=extracted)

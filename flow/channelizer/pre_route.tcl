@@ -61,7 +61,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "antenna: $diode_count diodes at lane inputs"
-split_macro_ties
 legalize
 global_connect
 
@@ -74,6 +73,7 @@ unset_case_analysis [get_ports test_mode]
 set_max_transition $repair_slew [current_design]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+share_ties $tie_fanout $tie_distance $tie_keep
 legalize
 
 # hold cells

@@ -61,6 +61,13 @@ set spare_grid {{south_band 15 1} {north_band 15 1}}
 set spare_strip_macros {u_coef_store.*}
 set spare_strip_depth 40.0
 
+# tie cells
+# One tie drives at most the library's fanout of 8 pins, all within a box of this half perimeter (specification,
+# Tie cells). Spare ties stay with their clusters and the revision code's pairs with their readers.
+set tie_fanout 8
+set tie_distance 120.0
+set tie_keep {spare_* u_apb_slave.u_revision_code.*}
+
 # scan
 set scan_band 15.12
 set scan_port_buffer sg13g2_buf_2

@@ -44,11 +44,22 @@ set spare_grid {{core 5 4}}
 set spare_strip_macros {u_history.*}
 set spare_strip_depth 40.0
 
+# tie cells
+# One tie drives at most the library's fanout of 8 pins, all within a box of this half perimeter (specification,
+# Tie cells). Spare ties stay with their clusters.
+set tie_fanout 8
+set tie_distance 120.0
+set tie_keep {spare_*}
+
+# The scan enable, which case analysis holds in both modes, gets a tree planned for the fanout limit alone: leaves
+# of eight flops within 80 um, then eights of buffers within 300 and 800 um.
+set constant_net_trees {scan_en 8 {80 300 800 4000} {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} scan_enable}
+
 # scan
 set scan_band 15.12
 set scan_port_buffer sg13g2_buf_2
 set scan_hop_buffer sg13g2_buf_1
-set scan_hop_limit 40.0
+set scan_hop_limit 100.0
 set lockup_latch sg13g2_dllrq_1
 set synchronizer_first_stage {*.stage1$*}
 
@@ -64,14 +75,19 @@ set gate_leaf sg13g2_buf_4
 set gate_leaf_size 8
 set macro_clock_delay sg13g2_buf_1
 set macro_clock_tolerance 0.06
-# Hold into the history SRAMs' data pins, the lane's closest hold paths at the fast corner, came out 0.06 ns under
-# the flow's margin at sign-off (+0.039 ns in release 1.2 on a margin of 0.1).
-set hold_margin 0.15
+# Hold margins (specification, Hold margins). Repair after the tree and on global routes only clears what misses, since
+# the routed hold ECO pads every endpoint on the extraction to the margin that its class needs at sign-off: pairs of
+# flow and sign-off slack at the fast corner on release 1.4's lane gave sign-off at most 0.017 ns below the flow at
+# the flops and 0.069 ns below it at the history SRAMs' inputs, for a sign-off target of +0.05 ns.
+set hold_margin 0.02
+set mode_hold_margin 0.02
+set hold_margin_pins {u_history.g_macro*.u_sram.u_macro/A_CLK 0.05}
 # Extraction at sign-off reads about a tenth more capacitance at the slow corner than the flow does.
 set setup_margin 0.2
-# The hold ECO on the routed lane repairs on the extraction to this margin: the history SRAMs' data pins, repaired to
-# 0.15 ns on global routes, came out at +0.039 ns at sign-off's fast corner (run P5 before the ECO).
-set eco_hold_margins {func 0.12}
+set eco_hold_margins {func 0.07 shift 0.07}
+# Delay cells give hold repair its delay in one cell where buffers take several, as in front of the SRAMs' inputs.
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set eco_hold_margin_pins {u_history.g_macro*.u_sram.u_macro/A_CLK 0.125}
 
 # routing
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

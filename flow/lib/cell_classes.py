@@ -15,6 +15,7 @@ FILL = re.compile(r"sg13g2_(fill|decap)_\w+\Z")
 BUFFER = r"sg13g2_buf_\d+"
 BUFFER_OR_INVERTER = r"sg13g2_(buf|inv)_\d+"
 BUFFER_OR_DELAY = r"sg13g2_(buf_\d+|dlygate\w+)"
+BUFFER_INVERTER_OR_DELAY = r"sg13g2_(buf_\d+|inv_\d+|dlygate\w+)"
 COMBINATIONAL = r"sg13g2_(?!sdf|df|dl|slgcp|tie|antenna|fill|decap)\w+"
 
 # spare clusters and the revision code, counted apart from the function
@@ -40,7 +41,8 @@ ADDED = [
      r"|.+_clock_delay_\d+", BUFFER_OR_DELAY),
     ("clock trunk, branches, taps and shift feeds",
      r"clock_(trunk_\d+|west_\d+|east_\d+|lane\d+_(\d+|pin)|top\d+(_tree)?|shift_.+)", BUFFER),
-    ("rebuffering buffers and inverters", r"rebuffer\d+", BUFFER_OR_INVERTER),
+    ("rebuffering buffers and inverters", r"rebuffer\d+", BUFFER_INVERTER_OR_DELAY),
+    ("scan enable tree buffers", r"scan_enable_\d+_\d+", BUFFER),
     ("slew, load, fanout and length repair buffers", r"(load_slew|max_cap|max_length|fanout)\d+", BUFFER_OR_DELAY),
     ("cells of rebuilt logic cones", r"remap\d+", COMBINATIONAL),
     ("hold buffers and delay cells", r"hold\d+", BUFFER_OR_DELAY),

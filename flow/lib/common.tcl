@@ -137,37 +137,24 @@ proc legalize {} {
   detailed_placement
 }
 
-# One tie cell for each macro pin that a tie drives, beside that pin. A tie shared along a wide macro's pin edge
-# becomes a long net in the most crowded wiring of the die.
-proc split_macro_ties {} {
-  set block [ord::get_db_block]
-  set split 0
-  foreach inst [macro_insts] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
-      set tie ""
-      set loads 0
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
-            set tie $other
-          }
-        } else {
-          incr loads
-        }
-      }
-      if {$tie eq "" || $loads < 2} continue
-      set box [$iterm getBBox]
-      # The pin's bus brackets are left out of the name: inside a name, extraction's net names lost them (run P5).
-      set name [$inst getName]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]_tie
-      set cell [new_cell [[[$tie getInst] getMaster] getName] $name [list [$box xMin] [$box yMin]]]
-      set own [new_net ${name}_net]
-      [$cell findITerm [[$tie getMTerm] getName]] connect $own
-      $iterm disconnect
-      $iterm connect $own
-      incr split
-    }
+# Hold margins by endpoint class, in the flow's sessions only: the pins of $hold_margin_pins, each pattern with its
+# margin, get the hold uncertainty of the session's SDC plus the difference between their margin and the general one
+# that repair_timing is given, at their clock pin, so that every check at that pin (each input of an SRAM) is repaired
+# to the class's margin. The specification (Hold margins) derives both from pairs of flow and sign-off slack.
+proc set_hold_margins {general sdc_file {table hold_margin_pins}} {
+  if {![info exists ::$table]} return
+  set sdc [open $sdc_file]
+  set text [read $sdc]
+  close $sdc
+  if {![regexp {set_clock_uncertainty -hold ([0-9.]+)} $text -> uncertainty]} {
+    error "hold margins: no hold uncertainty in $sdc_file"
   }
-  puts "ties: $split macro pins given a tie of their own"
+  foreach {pattern margin} [set ::$table] {
+    set pins [get_pins -hierarchical $pattern]
+    if {![llength $pins]} {
+      error "hold margins: $pattern matches no pin"
+    }
+    set_clock_uncertainty -hold [expr {$uncertainty + $margin - $general}] $pins
+    puts [format "hold margins: %d pins of %s at %.3f ns, the others at %.3f ns" [llength $pins] $pattern $margin $general]
+  }
 }

@@ -1,12 +1,17 @@
 source flow/lib/common.tcl
 source flow/lib/scan_stitch.tcl
 source flow/lib/spares.tcl
+source flow/lib/ties.tcl
 
 read_corners
 read_db $results/placed.odb
 read_sdc $::env(SDC_FUNC)
 source $::env(WIRE_RC)
 set_dont_use $::env(DONT_USE)
+# delay cells for hold, where a block names them
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
 
 # block-specific steps ahead of the trees
 set block [ord::get_db_block]
@@ -19,6 +24,7 @@ source $::env(BLOCK_DIR)/scan.tcl
 legalize
 estimate_parasitics -placement
 repair_design
+share_ties $tie_fanout $tie_distance $tie_keep
 
 # clock trees
 source $::env(BLOCK_DIR)/clock.tcl
@@ -31,8 +37,9 @@ read_sdc $::env(SDC_FUNC)
 propagate_clocks
 estimate_parasitics -placement
 
-# The shift paths from each flop to the next one's scan input are timed for hold with the scan enable free.
-unset_case_analysis [get_ports scan_en]
+# Func is repaired as the SDC holds it, scan_en and test_mode at 0; shift hold has a session of its own after this one
+# (flow/lib/repair_hold.tcl).
+set_hold_margins $hold_margin $::env(SDC_FUNC)
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 legalize
 check_placement -verbose

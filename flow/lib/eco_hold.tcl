@@ -14,14 +14,12 @@ if {[info exists hold_cells]} {
   unset_dont_use $hold_cells
 }
 read_spef $results/final.spef
-if {$::env(MODE) eq "func"} {
-  unset_case_analysis [get_ports scan_en]
-}
 report_worst_slack -min
 
 remove_fillers
 set_routing_layers -signal $signal_layers -clock $signal_layers
 global_route -start_incremental
+set_hold_margins [dict get $eco_hold_margins $::env(MODE)] $::env(SDC_[string toupper $::env(MODE)]) eco_hold_margin_pins
 repair_timing -hold -hold_margin [dict get $eco_hold_margins $::env(MODE)]
 legalize
 global_route -end_incremental

@@ -1,6 +1,8 @@
 source flow/lib/common.tcl
 source flow/lib/scan_swap.tcl
 source flow/lib/spares.tcl
+source flow/lib/ties.tcl
+source flow/lib/fanout_tree.tcl
 
 read_libraries slow
 read_db $results/floorplan.odb
@@ -12,8 +14,34 @@ set_dont_use $::env(DONT_USE)
 scan_swap scan_en
 global_connect
 
+# Synthesis buffered its high-fanout nets without places; the buffers go, and the design rule repair after global
+# placement buffers those nets again by where their loads lie.
+# Buffers next to a port stay, since taking one out would join two ports on one net.
+set synthesized_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+  set at_port 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
+      set at_port 1
+    }
+  }
+  if {!$at_port} {
+    lappend synthesized_buffers [$inst getName]
+  }
+}
+# An empty list would strip every buffer, so the call stands only with names.
+if {[llength $synthesized_buffers]} {
+  remove_buffers {*}$synthesized_buffers
+}
+global_connect
+
 # global placement
-global_placement -timing_driven -density $place_density
+# Timing drives the placement, but the placer's own repair passes are left out (keep_resize_below_overflow 0): they
+# buffered the tie nets and every net over the fanout limit for timing as well (2,627 buffers in release 1.4's lane),
+# where the design rule repair below buffers for the limits alone and setup repair after the tree for timing.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 estimate_parasitics -placement
 
 # spare cells
@@ -24,8 +52,18 @@ spare_clusters $clock_port
 # Sign-off wants a buffer between every switching port and the logic.
 buffer_ports -inputs -outputs
 
+# planned trees for nets that case analysis holds in every mode, where a block names them
+if {[info exists constant_net_trees]} {
+  foreach {net fanout distances cells prefix} $constant_net_trees {
+    fanout_tree $net $fanout $distances $cells $prefix
+  }
+}
+
 # design rules and legal places
+# The repair gives ties a cell for each pin or two; they are shared again after it, one tie for up to the library's
+# fanout of pins that lie close together.
 repair_design
+share_ties $tie_fanout $tie_distance $tie_keep
 detailed_placement
 check_placement -verbose
 check_power_grid -net VDD

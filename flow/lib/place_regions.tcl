@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/spares.tcl
 source flow/lib/revision_code.tcl
+source flow/lib/ties.tcl
 
 read_libraries slow
 read_db $results/floorplan.odb
@@ -25,15 +26,14 @@ if {[info exists revision_code_cells]} {
   place_revision_code $revision_code_cells $revision_code_readers
 }
 
-# The macro's unused inputs share two ties of over 70 pins each, past the library's fanout limit of eight, until each
-# pin gets its own tie here.
-split_macro_ties
-
 # Sign-off wants a buffer between every switching port and the logic.
 buffer_ports -inputs -outputs
 
 # design rules and legal places
+# The repair gives ties a cell for each pin or two; they are shared again after it, one tie for up to the library's
+# fanout of pins that lie close together, the macro's unused inputs among them.
 repair_design
+share_ties $tie_fanout $tie_distance $tie_keep
 legalize
 
 # setup timing

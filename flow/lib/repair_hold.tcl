@@ -12,6 +12,7 @@ if {[info exists hold_cells]} {
   unset_dont_use $hold_cells
 }
 estimate_parasitics -placement
+set_hold_margins $mode_hold_margin $::env(SDC_[string toupper $::env(MODE)])
 repair_timing -hold -hold_margin $mode_hold_margin
 legalize
 check_placement -verbose

@@ -61,24 +61,41 @@ proc place_revision_code {prefix reader_pattern} {
       incr width [[$inst getMaster] getWidth]
     }
   }
-  set best ""
+  # Fixed cells, such as the spare clusters, keep their places: the line goes in the nearest row where it meets none.
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
+    lappend fixed [$inst getBBox]
+  }
+  set candidates {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box xMax] - [$box xMin] < $width} continue
-    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $centre_y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    lappend candidates [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $centre_y)}] $row]
+  }
+  set best ""
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set row [lindex $candidate 1]
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set x [expr {$centre_x - $width / 2}]
+    set x [expr {max([$box xMin], min($x, [$box xMax] - $width))}]
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}]
+    set clear 1
+    foreach other $fixed {
+      if {[$other xMin] < $x + $width && [$other xMax] > $x && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
       set best $row
-      set best_distance $distance
+      break
     }
   }
   if {$best eq ""} {
-    error "revision code: no row holds [microns $width] um"
+    error "revision code: no row holds [microns $width] um clear of fixed cells"
   }
-  set box [$best getBBox]
-  set site_width [[$best getSite] getWidth]
-  set x [expr {$centre_x - $width / 2}]
-  set x [expr {max([$box xMin], min($x, [$box xMax] - $width))}]
-  set x [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}]
   set y [$box yMin]
   set orient [$best getOrient]
 

@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/spares.tcl
+source flow/lib/ties.tcl
 
 read_corners
 read_db $results/cts.odb
@@ -8,6 +9,10 @@ read_sdc $::env(SDC_FUNC)
 propagate_clocks
 source $::env(WIRE_RC)
 set_dont_use $::env(DONT_USE)
+# delay cells for hold, where a block names them
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
 
 # block-specific preparation, such as antenna diodes at a partition's pins
 set block [ord::get_db_block]
@@ -29,8 +34,9 @@ if {[file exists $::env(BLOCK_DIR)/post_global_route.tcl]} {
   source $::env(BLOCK_DIR)/post_global_route.tcl
 }
 
-# repair on global routes, shift paths included for hold
-unset_case_analysis [get_ports scan_en]
+# repair on global routes, func as the SDC holds it; shift hold is repaired in shift mode alone, after the tree and
+# on the routed layout
+set_hold_margins $hold_margin $::env(SDC_FUNC)
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 legalize
 global_route -end_incremental

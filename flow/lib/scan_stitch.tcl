@@ -181,6 +181,10 @@ proc stitch_chain {chain_index in_port out_port groups} {
   }
   set input [$driver findITerm A]
   set old [$input getNet]
+  # A shared tie's net is kept as wired against repairs (flow/lib/ties.tcl), not against the stitch.
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
+  }
   $input disconnect
   $input connect $previous
   if {$old ne "NULL"} {
@@ -211,6 +215,7 @@ proc remove_dangling_tie {net} {
   }
   if {$loads == 0 && [llength [$net getBTerms]] == 0} {
     foreach tie $ties {
+      $tie setDoNotTouch 0
       odb::dbInst_destroy $tie
     }
     odb::dbNet_destroy $net
