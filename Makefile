@@ -102,11 +102,12 @@ $(LANE)/placed.odb: $(STAMPS)/lane-place.hash
 	$(call picture,lane,$(LANE)/placed.def,$(LANE)/reports/placed.png)
 
 $(STAMPS)/lane-cts.hash: $(LANE)/placed.odb FORCE
-	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/ties.tcl flow/lib/clock_subtrees.tcl flow/lane/scan.tcl flow/lane/clock.tcl flow/lib/repair_hold.tcl flow/lib/report_timing.tcl \
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/ties.tcl flow/lib/clock_subtrees.tcl flow/lane/scan.tcl flow/lane/clock.tcl flow/lib/recover.tcl flow/lib/repair_hold.tcl flow/lib/report_timing.tcl \
 	  $(PNR_INPUTS) $(call pnr_hooks,cts cts_options report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
 
 $(LANE)/cts.odb: $(STAMPS)/lane-cts.hash
 	$(call layout,lane,flow/lib/cts.tcl,cts,$(LANE_SESSION))
+	$(call layout,lane,flow/lib/recover.tcl,recover,$(LANE_SESSION))
 	$(call layout,lane,flow/lib/repair_hold.tcl,cts_shift_hold,$(LANE_SESSION) STAGE=cts MODE=shift)
 	$(call layout,lane,flow/lib/report_timing.tcl,cts_func_slow,$(LANE_SESSION) STAGE=cts MODE=func CORNER=slow)
 	$(call layout,lane,flow/lib/report_timing.tcl,cts_func_fast,$(LANE_SESSION) STAGE=cts MODE=func CORNER=fast)

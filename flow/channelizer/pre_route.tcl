@@ -42,25 +42,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "ports: $port_buffers buffers on input ports that reach a lane directly"
 
-# antenna diodes at the lanes' inputs
-# The lanes' view carries no gate area, so the router cannot see the gates that a long top net reaches inside a lane.
-# A diode beside each input pin protects them.
-set diode_count 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $lane_master} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    # The lanes' clock pins get none: the trunk's last net to each lane is a signal net to the database, and a diode
-    # there only loads the tree.
-    if {[[$iterm getNet] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in $lane_clock_pins} continue
-    set box [$iterm getBBox]
-    set diode [new_cell sg13g2_antennanp lane_pin_diode_$diode_count \
-      [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + [dbu 4.0]}]]]
-    [$diode findITerm A] connect [$iterm getNet]
-    incr diode_count
-  }
-}
-puts "antenna: $diode_count diodes at lane inputs"
+# Antenna diodes at the lanes' inputs come from the antenna repair after global routing alone: the lane's view gives
+# each input pin its gate area and each pin its partial metal areas inside the lane, so the repair and the routed
+# check judge the whole net, and a diode stands only where the ratio needs one (release 1.4 put one beside each of
+# the 324 input pins).
 legalize
 global_connect
 

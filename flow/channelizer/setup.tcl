@@ -3,8 +3,6 @@ set core_utilization 0.52
 # north and south band heights of release 1.0's outline, sized by the first synthesis
 set band_heights {147.42 75.60}
 set lane_master lane
-# the lanes' clock pins, which get no antenna diode before routing
-set lane_clock_pins {core_clk}
 set lane_channel 20.0
 set macro_halo 10.0
 set south_registers {u_output_switch.* u_remap_sequencer.* g_frame_delay.*}
@@ -68,6 +66,9 @@ set tie_fanout 8
 set tie_distance 120.0
 set tie_keep {spare_* u_apb_slave.u_revision_code.*}
 
+# a planned tree for the scan enable, for the fanout limit alone
+set constant_net_trees {scan_en 8 {80 300 1000 4600} {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} scan_enable}
+
 # scan
 set scan_band 15.12
 set scan_port_buffer sg13g2_buf_2
@@ -112,16 +113,25 @@ set top_group_bias 0.1
 # timing on sign-off's extraction the lanes' registers came out 0.06 ns later against the top's groups than that
 # (run C2, layout of run S2), so the top's groups aim that much later.
 set routed_top_group_bias 0.06
-set hold_margin 0.1
-# Shift mode is repaired for hold once, after the trees, with room for the wires to come.
-set mode_hold_margin 0.15
+# Hold margins (specification, Hold margins). Repair after the trees and on global routes only clears what misses, in
+# func and, in a session of its own after the trees, in shift; the routed hold ECO pads each endpoint on the
+# extraction to the margin that sign-off needs.
+set hold_margin 0.02
+set mode_hold_margin 0.02
 # The ECO on the routed database aims a little past zero, because sign-off extracts the fast corner with less
 # capacitance than the flow. More in shift put delay cells into Gray pointer paths, whose bound is 1.2 ns in func.
 set eco_hold_margins {func 0.05 shift 0.05}
 # Extraction at sign-off reads about a tenth more capacitance at the slow corner than the flow does.
 set setup_margin 0.2
+# Recovery keeps this much setup slack on the placement: sign-off's target of +0.30 ns and room for the routes.
+set recover_setup_margin 0.45
 set repair_slew 0.8
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# the core clock's port net, the trunk, its branches and feeds to the lanes and the taps, and the roots of the taps'
+# trees, routed with twice the spacing
+set clock_ndr_nets {core_clk clock_trunk_*_net clock_west_*_net clock_east_*_net clock_lane*_net clock_top*_net
+  clknet_0_clock_top*_tree_net}
 
 # routing
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

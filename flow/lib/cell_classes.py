@@ -43,6 +43,7 @@ ADDED = [
      r"clock_(trunk_\d+|west_\d+|east_\d+|lane\d+_(\d+|pin)|top\d+(_tree)?|shift_.+)", BUFFER),
     ("rebuffering buffers and inverters", r"rebuffer\d+", BUFFER_INVERTER_OR_DELAY),
     ("scan enable tree buffers", r"scan_enable_\d+_\d+", BUFFER),
+    ("planned long-net buffers", r"long_net_\d+_\d+_\d+", BUFFER),
     ("slew, load, fanout and length repair buffers", r"(load_slew|max_cap|max_length|fanout)\d+", BUFFER_OR_DELAY),
     ("cells of rebuilt logic cones", r"remap\d+", COMBINATIONAL),
     ("hold buffers and delay cells", r"hold\d+", BUFFER_OR_DELAY),

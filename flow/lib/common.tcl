@@ -158,3 +158,27 @@ proc set_hold_margins {general sdc_file {table hold_margin_pins}} {
     puts [format "hold margins: %d pins of %s at %.3f ns, the others at %.3f ns" [llength $pins] $pattern $margin $general]
   }
 }
+
+# Takes out the synthesized buffers but those next to a port, since taking one out would join two ports on one net,
+# and those under dont_touch.
+proc remove_synthesized_buffers {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set at_port 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
+        set at_port 1
+      }
+    }
+    if {!$at_port} {
+      lappend names [$inst getName]
+    }
+  }
+  # An empty list would strip every buffer, so the call stands only with names.
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  puts "buffers: [llength $names] synthesized buffers taken out"
+}

@@ -1,36 +1,31 @@
-# A planned buffer tree for a net that no timing check sees, such as the scan enable, which case analysis holds in
-# both modes: its loads are parted into groups of at most $fanout pins within $distance microns (the first level) or
-# within the next entry of $distances (the levels above), each group gets a buffer of that level's cell at its median
-# pin, and the buffers are grouped again until the driver takes at most $fanout of them. Repair would otherwise
-# buffer such a net by its own rule, with more cells than the fanout limit needs. Needs tie_groups (ties.tcl).
-proc fanout_tree {net_name fanout distances cells prefix} {
-  set block [ord::get_db_block]
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    error "fanout tree: no net $net_name"
+# Planned buffer trees
+# A net's loads are parted into groups of at most $fanout pins within the first of $distances (microns, half the
+# perimeter of a group's box), each group gets a buffer of the first of $cells at its median pin, and the buffers are
+# grouped again with the next distance and cell, until the driver takes at most $fanout of them within the last
+# distance that was used. Repair would otherwise buffer such a net by its own rule. Needs tie_groups (ties.tcl).
+
+proc items_span {items} {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
   }
-  # past the port's own buffer
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set net [[[lindex $loads 0] getInst] findITerm X]
-    set net [$net getNet]
-  }
+  return [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# buffers a net's loads; returns the number of buffers
+proc buffer_net_tree {net fanout distances cells prefix} {
   set items {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [inst_center [$iterm getInst]] x y
     lappend items [list $iterm $x $y]
   }
-  set sinks [llength $items]
   set level 0
   set total 0
-  while {[llength $items] > $fanout} {
-    set distance [lindex $distances [expr {min($level, [llength $distances] - 1)}]]
+  while {$level < [llength $distances] && ([llength $items] > $fanout || [items_span $items] > [lindex $distances $level])} {
+    set distance [lindex $distances $level]
     set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
     set next {}
     set index 0
@@ -53,14 +48,73 @@ proc fanout_tree {net_name fanout distances cells prefix} {
       lappend next [list [$buffer findITerm A] $x $y]
       incr index
     }
-    puts "fanout tree $net_name: level $level, [llength $items] loads on $index $cell within $distance um"
     incr total $index
     set items $next
     incr level
   }
   foreach item $items {
-    [lindex $item 0] disconnect
-    [lindex $item 0] connect $net
+    if {[[lindex $item 0] getNet] ne $net} {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $net
+    }
   }
-  puts "fanout tree $net_name: $sinks loads, $total buffers in $level levels"
+  return $total
+}
+
+# a net that no timing check sees, such as the scan enable, which case analysis holds in both modes, past the port's
+# own buffer
+proc fanout_tree {net_name fanout distances cells prefix} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "fanout tree: no net $net_name"
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  set total [buffer_net_tree $net $fanout $distances $cells $prefix]
+  puts "fanout tree $net_name: $sinks loads, $total buffers"
+}
+
+# Every signal net of the level whose pins span more than $min_span microns, but for nets of ports, clocks, ties and
+# dont_touch nets, gets a planned tree (specification, Long nets).
+proc plan_long_nets {min_span fanout distances cells prefix} {
+  set block [ord::get_db_block]
+  set planned {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net isSpecial] || [llength [$net getBTerms]]} continue
+    set driver ""
+    set items {}
+    foreach iterm [$net getITerms] {
+      lassign [inst_center [$iterm getInst]] x y
+      lappend items [list $iterm $x $y]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [llength $items] < 2} continue
+    if {[string match sg13g2_tie* [[$driver getMaster] getName]] || [$driver isFixed] && ![[$driver getMaster] isBlock]} continue
+    if {[items_span $items] > $min_span} {
+      lappend planned $net
+    }
+  }
+  set buffers 0
+  set index 0
+  foreach net $planned {
+    incr buffers [buffer_net_tree $net $fanout $distances $cells ${prefix}_$index]
+    incr index
+  }
+  puts "long nets: [llength $planned] nets over $min_span um, $buffers planned buffers"
 }

@@ -16,25 +16,7 @@ global_connect
 
 # Synthesis buffered its high-fanout nets without places; the buffers go, and the design rule repair after global
 # placement buffers those nets again by where their loads lie.
-# Buffers next to a port stay, since taking one out would join two ports on one net.
-set synthesized_buffers {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
-  set at_port 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
-      set at_port 1
-    }
-  }
-  if {!$at_port} {
-    lappend synthesized_buffers [$inst getName]
-  }
-}
-# An empty list would strip every buffer, so the call stands only with names.
-if {[llength $synthesized_buffers]} {
-  remove_buffers {*}$synthesized_buffers
-}
+remove_synthesized_buffers
 global_connect
 
 # global placement

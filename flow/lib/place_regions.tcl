@@ -2,6 +2,7 @@ source flow/lib/common.tcl
 source flow/lib/spares.tcl
 source flow/lib/revision_code.tcl
 source flow/lib/ties.tcl
+source flow/lib/fanout_tree.tcl
 
 read_libraries slow
 read_db $results/floorplan.odb
@@ -9,6 +10,11 @@ read_sdc $::env(SDC_FUNC)
 source $::env(WIRE_RC)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $signal_layers
+
+# Synthesis buffered its high-fanout nets without places; the buffers go, and the design rule repair after global
+# placement buffers those nets again by where their loads lie.
+remove_synthesized_buffers
+global_connect
 
 # global placement
 # The floorplan has swapped in the scan flops and put every cell in a region, whose boxes the placer holds it to.
@@ -28,6 +34,16 @@ if {[info exists revision_code_cells]} {
 
 # Sign-off wants a buffer between every switching port and the logic.
 buffer_ports -inputs -outputs
+
+# planned trees: nets that case analysis holds in every mode, and the long nets of the bands
+if {[info exists constant_net_trees]} {
+  foreach {net fanout distances cells prefix} $constant_net_trees {
+    fanout_tree $net $fanout $distances $cells $prefix
+  }
+}
+if {[info exists long_net_plan]} {
+  plan_long_nets {*}$long_net_plan
+}
 
 # design rules and legal places
 # The repair gives ties a cell for each pin or two; they are shared again after it, one tie for up to the library's

@@ -20,6 +20,27 @@ if {[file exists $::env(BLOCK_DIR)/pre_route.tcl]} {
   source $::env(BLOCK_DIR)/pre_route.tcl
 }
 
+# The core clock's trunk and root nets route with twice each layer's spacing, so that no signal wire runs on the
+# track beside them (specification, Clock routing). Nets that the tree builder gave its own rule keep it.
+if {[info exists clock_ndr_nets]} {
+  create_ndr -name CLOCK_TRUNK_NDR -spacing *2
+  set assigned 0
+  foreach pattern $clock_ndr_nets {
+    set matched 0
+    foreach net [$block getNets] {
+      if {![string match $pattern [$net getName]]} continue
+      incr matched
+      if {[$net getNonDefaultRule] ne "NULL"} continue
+      assign_ndr -ndr CLOCK_TRUNK_NDR -net [$net getName]
+      incr assigned
+    }
+    if {!$matched} {
+      error "clock rule: $pattern matches no net"
+    }
+  }
+  puts "clock rule: $assigned trunk and root nets given twice the spacing"
+}
+
 # global route
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $global_route_adjustments {
