@@ -102,12 +102,11 @@ $(LANE)/placed.odb: $(STAMPS)/lane-place.hash
 	$(call picture,lane,$(LANE)/placed.def,$(LANE)/reports/placed.png)
 
 $(STAMPS)/lane-cts.hash: $(LANE)/placed.odb FORCE
-	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/ties.tcl flow/lib/clock_subtrees.tcl flow/lane/scan.tcl flow/lane/clock.tcl flow/lib/recover.tcl flow/lib/repair_hold.tcl flow/lib/report_timing.tcl \
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/ties.tcl flow/lib/clock_subtrees.tcl flow/lane/scan.tcl flow/lane/clock.tcl flow/lib/repair_hold.tcl flow/lib/report_timing.tcl \
 	  $(PNR_INPUTS) $(call pnr_hooks,cts cts_options report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
 
 $(LANE)/cts.odb: $(STAMPS)/lane-cts.hash
 	$(call layout,lane,flow/lib/cts.tcl,cts,$(LANE_SESSION))
-	$(call layout,lane,flow/lib/recover.tcl,recover,$(LANE_SESSION))
 	$(call layout,lane,flow/lib/repair_hold.tcl,cts_shift_hold,$(LANE_SESSION) STAGE=cts MODE=shift)
 	$(call layout,lane,flow/lib/report_timing.tcl,cts_func_slow,$(LANE_SESSION) STAGE=cts MODE=func CORNER=slow)
 	$(call layout,lane,flow/lib/report_timing.tcl,cts_func_fast,$(LANE_SESSION) STAGE=cts MODE=func CORNER=fast)
@@ -238,13 +237,16 @@ model-check:
 	@python3 -m unittest discover -s model -q
 	@python3 model/make_cases.py --check
 
-# The ECO scripts are tried here on small inputs that the tests write: the cone and bench cause scripts, kept for a
-# later functional ECO, and those of release 1.4's ECO.
+# The scripts of flow/eco are tried here on small inputs that the tests write: the cone and bench cause scripts, kept
+# for a later functional ECO, the LEF pin comparison, and the splice, antenna and mask scripts of release 1.4's
+# metal-only ECO, kept for the next one; then the layout report scripts of flow/lib.
 .PHONY: eco-scripts-check
 eco-scripts-check:
 	@echo "eco: cone, LEF pin, bench cause, splice, antenna and mask scripts on small inputs"
 	@python3 -m unittest discover -s flow/eco -p 'test_eco_scripts.py' -q
 	@$(PYTHON_EXE) -m unittest discover -s flow/eco -p 'test_compare_masks.py' -q
+	@echo "layout reports: buffer trees, cell area, scan leaves and hold correlation scripts on small inputs"
+	@python3 -m unittest discover -s flow/lib -p 'test_lib_scripts.py' -q
 
 function-check:
 	signoff run signoff/lane.toml --only $(CI_FUNCTION) -j 8 --out $(SIGNOFF_OUT)/lane.function
@@ -265,9 +267,20 @@ signoff-lane: lane-gds lane-abstract
 signoff-channelizer: channelizer-gds
 	signoff run signoff/channelizer.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/channelizer
 
+# Release 1.5's function is release 1.4's: sign-off's equiv proves the final top netlist equal to release 1.4's
+# patched synthesis, which a build of release 1.4's commit 8391fe4 writes to build/eco/synth.v (make eco-synth there).
+RELEASE14_SYNTH ?=
+.PHONY: release14-equiv
+release14-equiv: channelizer-route
+	@test -n "$(RELEASE14_SYNTH)" && test -f "$(RELEASE14_SYNTH)" \
+	  || { echo "release14-equiv: RELEASE14_SYNTH must name release 1.4's patched synthesis"; exit 1; }
+	signoff run signoff/channelizer.toml --only equiv -D synth=$(abspath $(RELEASE14_SYNTH)) -j 4 \
+	  --out $(SIGNOFF_OUT)/channelizer.release14_equiv
+
 # The flat checks are a prerequisite of their own, so that make -k runs them when another check fails.
 own-checks: lane-scan-check channelizer-scan-check sync-exception-check latency-check xcheck gate-test-check shadow-check \
-  rotation-check channelizer-check-place lane-check-cts channelizer-check-cts revision-check-final pins-check flat-checks
+  rotation-check channelizer-check-place lane-check-cts channelizer-check-cts revision-check-final pins-check \
+  hold-buffer-modes layout-report flat-checks
 
 .PHONY: revision-check-final
 revision-check-final:

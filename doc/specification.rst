@@ -1159,3 +1159,134 @@ The ECO's sign-off configuration is ``signoff/channelizer_eco.toml``. Its ``[fro
 1.3's routed top and keeps ports, pins, pin order, outline, placement, base layers and the clock trees, and holds
 TopVia1, TopMetal1, TopVia2 and TopMetal2, the layers that the ECO's routes do not use. Its goals are 0 cells added,
 removed, moved and resized and at most 50 nets rerouted.
+
+Release 1.5
+===========
+
+Release 1.5 is a new layout of both levels with release 1.4's function, registers, ``ID`` (0x43484E03), outlines,
+LEF pins, pin order, macro places, spare clusters and revision code. Release 1.4's patches are folded into ``rtl/``
+and ``tb/``, so make builds release 1.5 from the sources as they stand; release 1.4's ECO stage, its patches and its
+configuration stay in release 1.4's commit ``8391fe4``. ``make pins-check`` compares both levels' pins and outlines
+with release 1.2's views (``flow/release12``) and their macro and lane places with release 1.4's
+(``flow/release14``, written by ``flow/lib/macro_places.py`` from release 1.4's routed DEFs of run R5).
+
+The layout takes out the cells that release 1.4's layouts carried beyond what timing and the design rules need, at
+the causes that the gap tables of Sizes give. Each change below acts at one stage and is judged there.
+
+Placement buffering
+-------------------
+
+Release 1.4's 2,627 rebuffering buffers in a lane come from timing-driven global placement, whose own repair passes
+buffer every net past the library's fanout limit of 8 and size for timing. ``flow/lib/buffer_trees.py`` groups them
+by the root net that each tree hangs from (run R5, release 1.4's lane rebuilt from its commit): 628 sit on the
+scan enable (3,581 loads), 573 on the tiehi net of the registers without reset and the SRAMs' tied pins (3,444
+loads), 32 on the filter's strobe, and 1,394 on 616 logic nets, nearly all of them over the fanout limit (1,252 of
+the buffers on five trees of over 64 loads). Timing needed few of them: the lane's setup slack was +0.76 ns at
+placement.
+
+Release 1.5 places with timing but without the placer's repair (``global_placement -keep_resize_below_overflow
+0``), takes out the 540 buffers of the synthesized netlist beforehand (all but those next to a port), and leaves the
+fanout limit to the design rule repair after placement and the setup to the repair after the trees. The scan
+enable and the tie nets get trees of their own (below).
+
+Tie cells
+---------
+
+One tie drives at most the library's 8 pins, all within a box of 120 um half perimeter, the reset pins of
+registers without reset and the SRAMs' tied pins included (``flow/lib/ties.tcl``). The pins of each value are taken
+in rows of 48 um, alternately west to east and back, and a group closes when it holds 8 pins, when the next pin
+would take it past 120 um, or at the end of a row. A tie's wire within 120 um carries at most about 21 fF of wire
+and 8 pins, far below the tie's 0.3 pF limit, and the net does not switch. The router's design rule repair parts ties
+again by a rule of its own (it took release 1.4's lane to 412 ties on 409 tielo pins, one each), so the shared ties and
+their nets are dont_touch and the sharing runs again after each repair. The spares' and the revision code's ties are
+left as they are. 120 um gives 458 tiehi cells for the 3,447 pins of a lane against 8 pins a cell's floor of 431;
+80 um gave 500 (run record P8).
+
+Scan enable
+-----------
+
+The scan enable, which case analysis holds in both modes and no timing check sees, gets a planned tree for the
+fanout limit alone (``flow/lib/fanout_tree.tcl``): leaves of ``sg13g2_buf_1`` for up to 8 flops within 80 um, then
+groups of 8 buffers of ``sg13g2_buf_4`` within 300 um and ``sg13g2_buf_8`` within 800 um (1,000 at the top), and
+``sg13g2_buf_16`` above. The lane's tree has 590 buffers for 3,581 loads, against 628 of release 1.4.
+
+Long nets
+---------
+
+The top's long nets are those of the bands that run the length of the strip. The estimate's wire is 2.07 ohm/um and
+0.173 fF/um (the kit's ``setRC.tcl``). At the slow corner the kit's buffers drive with about 4.36, 2.18, 1.09, 0.55
+and 0.27 kohm (``sg13g2_buf_1`` to ``buf_16``, from the slope of their delay tables). The delay-optimal spacing,
+``sqrt(2 R C / (r c))``, is about 200 um for every size, since drive and input capacitance scale together. A buffer
+of ``sg13g2_buf_8`` keeps a 0.8 ns edge, the bound that the top's long-net repair uses, over at most 1,185 um of
+wire with no load, so a repeater every 1,000 um is the longest spacing that holds the edge with eight loads; it costs
+about 0.29 ns a millimetre, against 0.40 for ``buf_4`` every 600 um and 0.25 for ``buf_16`` every 1,000 um.
+
+Two attempts at planning the long nets with such repeaters before the design rule repair cost more cells than the
+repair alone (run record P8): trees of grouped loads for every net over 800 um took 2,408 planned buffers and the
+repair still added 1,690, against 2,429 from the repair alone. The top therefore keeps the repair's own buffering of
+long nets, with the slew bound of 0.8 ns before routing, and the planned repeaters are not used.
+
+Hold margins
+------------
+
+Hold is repaired after the trees and on global routes only where it misses (a margin of 0.02 ns), in ``func`` with
+``scan_en`` and ``test_mode`` held at 0 by the SDC, and in ``shift`` in a session of its own after the trees. The
+routed hold ECO then pads each endpoint on the flow's extraction to the margin that its class needs at sign-off,
+one mode a session. The margins come from pairs of the flow's and sign-off's hold slack at the fast corner at every
+endpoint that sign-off puts under 0.2 ns, on release 1.4's layouts rebuilt in run R5 (``flow/lib/hold_endpoints.tcl``
+and ``flow/lib/hold_correlation.py``):
+
+=====================================  ======  ==============  ==============  ==========================
+Class                                  Pairs   Mean, sign-off  Least           Margin for +0.05 ns at
+                                               less flow                       sign-off
+=====================================  ======  ==============  ==============  ==========================
+lane, history SRAMs' data inputs       41      -0.048 ns       -0.069 ns       0.119 ns
+lane, history SRAMs' other inputs      25      -0.033 ns       -0.036 ns       0.086 ns
+lane, scan inputs of flops             2,458   -0.003 ns       -0.017 ns       0.067 ns
+lane, data inputs of flops             978     -0.003 ns       -0.014 ns       0.064 ns
+top, scan inputs of flops              3,068   -0.002 ns       -0.016 ns       0.066 ns
+top, data inputs of flops              1,200   -0.002 ns       -0.025 ns       0.075 ns
+=====================================  ======  ==============  ==============  ==========================
+
+The lane's ECO margin is 0.07 ns, and 0.125 ns at the history SRAMs, which the flow gives by raising the hold
+uncertainty at their clock pins in its own sessions, so that every input of the SRAMs is padded to it. The top's
+margin is 0.075 ns in both modes. Shift mode pairs alike (the same least differences). Delay cells
+(``sg13g2_dlygate4sd1_1`` to ``sd3_1``) serve hold repair at both levels, since one of them gives the delay that
+takes several buffers, as in front of the SRAMs.
+
+Scan stitching
+--------------
+
+The chains are stitched after the clock trees are built, with the same chains and domains as before. Within a chain
+the flops of one leaf net follow one another, and the leaves of one feed (the net ahead of their drivers) too:
+the chain starts at the feed whose flops' centre is nearest the serpentine's first flop and goes each time to the
+nearest feed not yet taken, inside a feed from leaf to nearest leaf and inside a leaf from flop to nearest flop
+(``scan_order`` in ``flow/lib/scan_stitch.tcl``). A lockup latch stands where a chain changes clock domain, as
+before. A hop longer than 100 um gets a buffer beside the flop that drives it. ``flow/lib/scan_leaves.py`` counts
+the hops by the leaves of their two flops on the routed layout (run record P8).
+
+Clock routing
+-------------
+
+The core clock's port net, the trunk, its branches and feeds to the lanes and the taps, and the tap trees' root
+nets at the top, and the port and root nets in a lane, route with a rule of twice each layer's spacing
+(``clock_ndr_nets``, ``flow/lib/route.tcl``), so that no signal wire takes the track beside them. Nets that the tree
+builder gave its own rule (``CTS_NDR_0``, 0.44 to 0.56 um on Metal1 to Metal5) keep it.
+
+Antenna diodes at the lanes' inputs
+-----------------------------------
+
+Release 1.4 put a diode beside each of the 324 input pins of the lanes, because a lane's view was taken to carry no
+gate area. The lane's view from the layout tool gives every input pin its gate area and its partial metal areas
+inside the lane (``ANTENNAGATEAREA``, ``ANTENNAPARTIALMETALAREA``, 82 inputs of 82 in run P8), so the antenna repair
+after global routing and the routed check judge each top net with the gates it reaches inside a lane. Release 1.5
+puts no diode there beforehand and keeps what the repair adds (run record P8).
+
+Cell sizes
+----------
+
+Area and power recovery by the layout tool's ``repair_timing -recover_power`` was tried after the trees at both
+levels (run record P8). In a lane, a setup margin that keeps sign-off's +0.30 ns (0.45 ns on the placement) changed
+nothing, and 0.15 ns saved 1,771 um2 (0.4%) but the lane's new views then cost the top 553 more hold cells. At the
+top, 0.3 ns took out 573 buffers and added 200, but the design rule repair after it cost 1.3 ns of setup that the
+repair on global routes bought back with more cells than it had saved. No recovery stage is kept.

@@ -97,16 +97,17 @@ netlist-bench: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) flow/eco/bench_causes.
 	@python3 flow/eco/bench_causes.py $(NETLIST_BENCH)/runs $(NETLIST_BENCH)/summary.txt \
 	  $(if $(BENCH_CAUSES),--causes $(BENCH_CAUSES)) | tee $(NETLIST_BENCH)/causes.txt; exit $${PIPESTATUS[0]}
 
-# outlines, LEF pins and pin order of both levels against release 1.2's hand-off views, which release 1.3 keeps
-# PINS_TOP and PINS_LANE may name other folders with channelizer.lef, lane.lef and pin_order.csv. Every comparison
-# prints its line before the target fails.
+# outlines, LEF pins and pin order of both levels against release 1.2's hand-off views, which releases 1.3 to 1.5
+# keep, and the macros' and lanes' places against release 1.4's (flow/release14, from run R5)
+# PINS_TOP and PINS_LANE may name other folders with channelizer.lef, lane.lef, pin_order.csv and final.def. Every
+# comparison prints its line before the target fails.
 RELEASE12 := flow/release12
 PINS_TOP ?= $(TOP)
 PINS_LANE ?= $(LANE)
 .PHONY: pins-check
 pins-check: $(PINS_TOP)/channelizer.lef $(PINS_TOP)/pin_order.csv $(PINS_LANE)/lane.lef $(PINS_LANE)/pin_order.csv \
-  flow/eco/lef_pins.py
-	@echo "pins: both levels against release 1.2 in $(RELEASE12)"
+  $(PINS_TOP)/final.def $(PINS_LANE)/final.def flow/eco/lef_pins.py flow/lib/macro_places.py
+	@echo "pins: both levels against release 1.2 in $(RELEASE12), macro places against release 1.4 in flow/release14"
 	@status=0; \
 	  for level in channelizer:$(PINS_TOP) lane:$(PINS_LANE); do \
 	    name=$${level%%:*}; folder=$${level#*:}; \
@@ -114,4 +115,42 @@ pins-check: $(PINS_TOP)/channelizer.lef $(PINS_TOP)/pin_order.csv $(PINS_LANE)/l
 	      echo "pass $$name pin order equal to release 1.2's ($$(grep -vc '^#' $$folder/pin_order.csv) rows)"; \
 	    else echo "FAIL $$name pin order: $$difference"; status=1; fi; \
 	    python3 flow/eco/lef_pins.py $$folder/$$name.lef $(RELEASE12)/$$name.lef || status=1; \
+	    python3 flow/lib/macro_places.py $$folder/final.def --compare flow/release14/$${name}_macro_places.txt || status=1; \
 	  done; exit $$status
+
+# hold buffers and delay cells of each routed level by the mode that times them (run H1's count): every cell that the
+# hold repairs named hold<N>, from the final DEF, timed on the flow's extraction at the typical corner in both modes
+.PHONY: hold-buffer-modes hold-buffer-modes-lane hold-buffer-modes-channelizer
+hold-buffer-modes: hold-buffer-modes-lane hold-buffer-modes-channelizer
+
+hold-buffer-modes-lane: $(LANE)/final.odb flow/lib/hold_buffer_modes.tcl
+	@mkdir -p $(CHECKS)/hold_modes
+	@grep -oE '^    - hold[0-9]+ ' $(LANE)/final.def | awk '{print $$2}' > $(CHECKS)/hold_modes/lane.txt
+	@echo "hold cells of the lane by mode: $$(wc -l < $(CHECKS)/hold_modes/lane.txt) cells"
+	@BLOCK=lane BLOCK_DIR=flow/lane RESULTS=$(LANE) $(LANE_SESSION) HOLD_BUFFERS=$(CHECKS)/hold_modes/lane.txt \
+	  $(PNR) flow/lib/hold_buffer_modes.tcl > $(CHECKS)/hold_modes/lane.log 2>&1 || { tail -5 $(CHECKS)/hold_modes/lane.log; exit 1; }
+	@grep -E "^(hold buffers|timed|shift only|endpoints all)" $(CHECKS)/hold_modes/lane.log
+
+hold-buffer-modes-channelizer: $(TOP)/final.odb flow/lib/hold_buffer_modes.tcl
+	@mkdir -p $(CHECKS)/hold_modes
+	@grep -oE '^    - hold[0-9]+ ' $(TOP)/final.def | awk '{print $$2}' > $(CHECKS)/hold_modes/channelizer.txt
+	@echo "hold cells of the top by mode: $$(wc -l < $(CHECKS)/hold_modes/channelizer.txt) cells"
+	@BLOCK=channelizer BLOCK_DIR=flow/channelizer RESULTS=$(TOP) $(TOP_SESSION) HOLD_BUFFERS=$(CHECKS)/hold_modes/channelizer.txt \
+	  $(PNR) flow/lib/hold_buffer_modes.tcl > $(CHECKS)/hold_modes/channelizer.log 2>&1 \
+	  || { tail -5 $(CHECKS)/hold_modes/channelizer.log; exit 1; }
+	@grep -E "^(hold buffers|timed|shift only|endpoints all)" $(CHECKS)/hold_modes/channelizer.log
+
+# the layout's cells by class against synthesis, its standard-cell area, and its scan hops by clock leaf, at both
+# levels, from the routed DEFs; the scan report fails where a scan input traces to no flop
+.PHONY: layout-report
+layout-report: $(LANE)/final.def $(TOP)/final.def flow/lib/cell_classes.py flow/lib/cell_area.py flow/lib/scan_leaves.py
+	@mkdir -p $(CHECKS)/layout
+	@for level in lane:$(LANE) channelizer:$(TOP); do \
+	  name=$${level%%:*}; folder=$${level#*:}; \
+	  python3 flow/lib/cell_classes.py $$folder/synth.v $$folder/final.def > $(CHECKS)/layout/$${name}_classes.txt || exit 1; \
+	  python3 flow/lib/cell_area.py $$folder/final.def $(CELL_LEF) > $(CHECKS)/layout/$${name}_area.txt || exit 1; \
+	  python3 flow/lib/scan_leaves.py $$folder/final.def > $(CHECKS)/layout/$${name}_scan_leaves.txt || { cat $(CHECKS)/layout/$${name}_scan_leaves.txt; exit 1; }; \
+	  echo "$$name: $$(grep '^function cells ' $(CHECKS)/layout/$${name}_classes.txt | head -1)"; \
+	  echo "$$name: $$(cat $(CHECKS)/layout/$${name}_area.txt)"; \
+	  sed -n '2,4p' $(CHECKS)/layout/$${name}_scan_leaves.txt | sed "s/^/$$name: scan hops, /"; \
+	done

@@ -2,8 +2,13 @@ include = "signoff/channelizer.limits.toml"
 design = "designs/channelizer.json"
 patience = 3
 
-[files]
+# The synthesized netlist that equiv compares the final one with; -D synth=PATH names another, such as release 1.4's
+# patched synthesis (make release14-equiv).
+[vars]
 synth = "build/channelizer/synth.v"
+
+[files]
+synth = "$synth"
 def = "build/channelizer/final.def"
 gds = "build/channelizer/final.gds"
 

@@ -8,7 +8,8 @@ proc clock_source {net} {
     if {![$iterm isOutputSignal]} continue
     foreach input [[$iterm getInst] getITerms] {
       if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
-      foreach bterm [[$input getNet] getBTerms] {
+      # past the buffers that a tree or a port may have put ahead of the mux
+      foreach bterm [[clock_root_net [$input getNet]] getBTerms] {
         if {[$bterm getName] ne $::core_clock_port && [$bterm getName] ne "test_mode"} {
           return [$bterm getName]
         }
@@ -47,11 +48,11 @@ set start 0
 foreach chain {0 1 2 3} heads $chain_heads size $core_sizes {
   set groups {}
   foreach domain $heads {
-    lappend groups [end_off_synchronizer [serpentine [dict get $domains $domain] $scan_band]]
+    lappend groups [end_off_synchronizer [scan_order [dict get $domains $domain] $scan_band]]
   }
   set core [lrange $core_flops $start [expr {$start + $size - 1}]]
   set start [expr {$start + $size}]
-  lappend groups [end_off_synchronizer [serpentine $core $scan_band]]
+  lappend groups [end_off_synchronizer [scan_order $core $scan_band]]
   stitch_chain $chain scan_in\[$chain\] scan_out\[$chain\] $groups
 }
 if {$start < [llength $core_flops]} {

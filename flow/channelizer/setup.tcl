@@ -75,7 +75,7 @@ set scan_port_buffer sg13g2_buf_2
 set port_buffer_cell sg13g2_buf_4
 set port_repeater_spacing 500.0
 set scan_hop_buffer sg13g2_buf_1
-set scan_hop_limit 40.0
+set scan_hop_limit 100.0
 set lockup_latch sg13g2_dllrq_1
 set synchronizer_first_stage {*.stage1$*}
 
@@ -118,15 +118,16 @@ set routed_top_group_bias 0.06
 # extraction to the margin that sign-off needs.
 set hold_margin 0.02
 set mode_hold_margin 0.02
-# The ECO on the routed database aims a little past zero, because sign-off extracts the fast corner with less
-# capacitance than the flow. More in shift put delay cells into Gray pointer paths, whose bound is 1.2 ns in func.
-set eco_hold_margins {func 0.05 shift 0.05}
+# The hold ECO on the routed top pads every endpoint on the extraction to this margin: pairs of flow and sign-off
+# slack at the fast corner on release 1.4's top gave sign-off at most 0.025 ns below the flow at the flops, for a
+# sign-off target of +0.05 ns (specification, Hold margins).
+set eco_hold_margins {func 0.075 shift 0.075}
 # Extraction at sign-off reads about a tenth more capacitance at the slow corner than the flow does.
 set setup_margin 0.2
-# Recovery keeps this much setup slack on the placement: sign-off's target of +0.30 ns and room for the routes.
-set recover_setup_margin 0.45
 set repair_slew 0.8
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Hold repair takes the delay cells alone, each worth several of the smallest buffers.
+set hold_delay_only_buffers {sg13g2_buf_1 sg13g2_buf_2}
 
 # the core clock's port net, the trunk, its branches and feeds to the lanes and the taps, and the roots of the taps'
 # trees, routed with twice the spacing

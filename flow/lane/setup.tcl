@@ -84,15 +84,13 @@ set mode_hold_margin 0.02
 set hold_margin_pins {u_history.g_macro*.u_sram.u_macro/A_CLK 0.05}
 # Extraction at sign-off reads about a tenth more capacitance at the slow corner than the flow does.
 set setup_margin 0.2
-# Recovery keeps this much setup slack on the placement: sign-off's target of +0.30 ns and room for the routes.
-set recover_setup_margin 0.45
 set eco_hold_margins {func 0.07 shift 0.07}
 # Delay cells give hold repair its delay in one cell where buffers take several, as in front of the SRAMs' inputs.
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set eco_hold_margin_pins {u_history.g_macro*.u_sram.u_macro/A_CLK 0.125}
 
-# the core clock's port net and the tree's root and first level, routed with twice the spacing
-set clock_ndr_nets {core_clk clknet_0_core_clk clknet_1_*_core_clk}
+# the core clock's port net and the tree's root net, routed with twice the spacing
+set clock_ndr_nets {core_clk clknet_0_core_clk}
 
 # routing
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -182,3 +182,15 @@ proc remove_synthesized_buffers {} {
   }
   puts "buffers: [llength $names] synthesized buffers taken out"
 }
+
+# Hold repair with the delay cells alone where a block names $hold_delay_only_buffers: those buffers are barred for
+# the call, so that each hold cell gives the delay of several buffers (specification, Hold margins).
+proc repair_hold_timing {args} {
+  if {[info exists ::hold_delay_only_buffers]} {
+    set_dont_use $::hold_delay_only_buffers
+  }
+  repair_timing -hold {*}$args
+  if {[info exists ::hold_delay_only_buffers]} {
+    unset_dont_use $::hold_delay_only_buffers
+  }
+}

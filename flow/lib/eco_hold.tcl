@@ -20,7 +20,7 @@ remove_fillers
 set_routing_layers -signal $signal_layers -clock $signal_layers
 global_route -start_incremental
 set_hold_margins [dict get $eco_hold_margins $::env(MODE)] $::env(SDC_[string toupper $::env(MODE)]) eco_hold_margin_pins
-repair_timing -hold -hold_margin [dict get $eco_hold_margins $::env(MODE)]
+repair_hold_timing -hold_margin [dict get $eco_hold_margins $::env(MODE)]
 legalize
 global_route -end_incremental
 filler_placement $filler_cells

@@ -88,33 +88,64 @@ proc fanout_tree {net_name fanout distances cells prefix} {
   puts "fanout tree $net_name: $sinks loads, $total buffers"
 }
 
-# Every signal net of the level whose pins span more than $min_span microns, but for nets of ports, clocks, ties and
-# dont_touch nets, gets a planned tree (specification, Long nets).
-proc plan_long_nets {min_span fanout distances cells prefix} {
+# Repeaters for long nets of few loads (specification, Long nets): every signal net of the level with at most
+# $most_loads loads whose pins span more than $min_span microns, but for nets of ports, clocks, ties, spares and
+# dont_touch nets, gets a chain of $cell from its driver toward the centre of its loads, one every $spacing microns of
+# the Manhattan way, the last one driving the loads.
+proc plan_long_nets {min_span most_loads spacing cell prefix} {
   set block [ord::get_db_block]
-  set planned {}
+  set planned 0
+  set buffers 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net isSpecial] || [llength [$net getBTerms]]} continue
     set driver ""
+    set loads {}
     set items {}
     foreach iterm [$net getITerms] {
       lassign [inst_center [$iterm getInst]] x y
       lappend items [list $iterm $x $y]
       if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [list $iterm $x $y]
       }
     }
-    if {$driver eq "" || [llength $items] < 2} continue
-    if {[string match sg13g2_tie* [[$driver getMaster] getName]] || [$driver isFixed] && ![[$driver getMaster] isBlock]} continue
-    if {[items_span $items] > $min_span} {
-      lappend planned $net
+    if {$driver eq "" || ![llength $loads] || [llength $loads] > $most_loads} continue
+    set master [[$driver getInst] getMaster]
+    if {[string match sg13g2_tie* [$master getName]] || ([[$driver getInst] isFixed] && ![$master isBlock])} continue
+    if {[items_span $items] <= $min_span} continue
+    lassign [inst_center [$driver getInst]] x0 y0
+    if {[$master isBlock]} {
+      set box [$driver getBBox]
+      set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
     }
+    set sx 0
+    set sy 0
+    foreach load $loads {
+      incr sx [lindex $load 1]
+      incr sy [lindex $load 2]
+    }
+    set x1 [expr {$sx / [llength $loads]}]
+    set y1 [expr {$sy / [llength $loads]}]
+    set steps [expr {int(floor([microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] / $spacing))}]
+    if {$steps < 1} continue
+    set source $net
+    for {set step 1} {$step <= $steps} {incr step} {
+      set x [expr {$x0 + ($x1 - $x0) * $step / ($steps + 1)}]
+      set y [expr {$y0 + ($y1 - $y0) * $step / ($steps + 1)}]
+      set buffer [new_cell $cell ${prefix}_${planned}_$step [list $x $y]]
+      set output [new_net ${prefix}_net_${planned}_$step]
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm X] connect $output
+      set source $output
+      incr buffers
+    }
+    foreach load $loads {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $source
+    }
+    incr planned
   }
-  set buffers 0
-  set index 0
-  foreach net $planned {
-    incr buffers [buffer_net_tree $net $fanout $distances $cells ${prefix}_$index]
-    incr index
-  }
-  puts "long nets: [llength $planned] nets over $min_span um, $buffers planned buffers"
+  puts "long nets: $planned nets of at most $most_loads loads over $min_span um, $buffers repeaters ($cell every $spacing um)"
 }

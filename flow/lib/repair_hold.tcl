@@ -13,7 +13,7 @@ if {[info exists hold_cells]} {
 }
 estimate_parasitics -placement
 set_hold_margins $mode_hold_margin $::env(SDC_[string toupper $::env(MODE)])
-repair_timing -hold -hold_margin $mode_hold_margin
+repair_hold_timing -hold_margin $mode_hold_margin
 legalize
 check_placement -verbose
 report_worst_slack -min

@@ -23,7 +23,7 @@ if {[file exists $::env(BLOCK_DIR)/pre_route.tcl]} {
 # The core clock's trunk and root nets route with twice each layer's spacing, so that no signal wire runs on the
 # track beside them (specification, Clock routing). Nets that the tree builder gave its own rule keep it.
 if {[info exists clock_ndr_nets]} {
-  create_ndr -name CLOCK_TRUNK_NDR -spacing *2
+  create_ndr -name CLOCK_TRUNK_NDR -spacing *2 -width *1
   set assigned 0
   foreach pattern $clock_ndr_nets {
     set matched 0
@@ -58,7 +58,8 @@ if {[file exists $::env(BLOCK_DIR)/post_global_route.tcl]} {
 # repair on global routes, func as the SDC holds it; shift hold is repaired in shift mode alone, after the tree and
 # on the routed layout
 set_hold_margins $hold_margin $::env(SDC_FUNC)
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_hold_timing -hold_margin $hold_margin
 legalize
 global_route -end_incremental
 repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin

@@ -12,7 +12,8 @@ proc clock_net_name {flop} {
   return [[[$flop findITerm CLK] getNet] getName]
 }
 
-# the net ahead of any clock gates, so that registers behind gates of one clock share a domain
+# the net ahead of any clock gates and clock tree buffers, so that registers behind gates and leaves of one clock
+# share a domain
 proc clock_root_net {net} {
   while 1 {
     set driver ""
@@ -21,11 +22,120 @@ proc clock_root_net {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match sg13g2_*lgcp* [[$driver getMaster] getName]]} {
+    if {$driver eq ""} {
       return $net
     }
-    set net [[$driver findITerm CLK] getNet]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf_\d+|dlygate\w+)$} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return $net
+    }
+    if {$net eq "NULL"} {
+      error "scan: [$driver getName] has no clock input net"
+    }
   }
+}
+
+# Flops in chain order. Before the clock tree, rows of flops as serpentine gives them. On a built tree, the flops of
+# each leaf net follow one another, and the leaves of one feed (the net ahead of their drivers) too: the chain starts
+# at the feed whose flops' centre is nearest the serpentine's first flop and goes on each time to the nearest feed not
+# yet taken, inside a feed from leaf to nearest leaf, and inside a leaf from flop to nearest flop, so that a hop stays
+# on one leaf or goes to a neighbouring one.
+proc nearest_first {items x y} {
+  set best ""
+  foreach item $items {
+    set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $item
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# the net that feeds a leaf net's driver, or the leaf net itself where no buffer drives it
+proc leaf_feed {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach pin {A CLK} {
+      set input [[$iterm getInst] findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [[$input getNet] getName]
+      }
+    }
+  }
+  return [$net getName]
+}
+
+# centres of groups of flops: {name x y} for each key of a dict of flop lists
+proc group_centres {groups} {
+  set centres {}
+  dict for {name members} $groups {
+    set sx 0
+    set sy 0
+    foreach flop $members {
+      lassign [inst_center $flop] x y
+      incr sx $x
+      incr sy $y
+    }
+    lappend centres [list $name [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+  }
+  return $centres
+}
+
+proc scan_order {flops band} {
+  set rows [serpentine $flops $band]
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return $rows
+  }
+  # leaves, and the leaves of one feed
+  set leaves [dict create]
+  set feeds [dict create]
+  foreach flop $rows {
+    set net [[$flop findITerm CLK] getNet]
+    if {![dict exists $leaves [$net getName]]} {
+      dict lappend feeds [leaf_feed $net] [$net getName]
+    }
+    dict lappend leaves [$net getName] $flop
+  }
+  set feed_flops [dict create]
+  dict for {feed names} $feeds {
+    foreach name $names {
+      dict lappend feed_flops $feed {*}[dict get $leaves $name]
+    }
+  }
+  lassign [inst_center [lindex $rows 0]] x y
+  set ordered {}
+  set open_feeds [group_centres $feed_flops]
+  while {[llength $open_feeds]} {
+    set feed [nearest_first $open_feeds $x $y]
+    set open_feeds [lsearch -all -inline -not -exact $open_feeds $feed]
+    set feed_leaves [dict create]
+    foreach name [dict get $feeds [lindex $feed 0]] {
+      dict set feed_leaves $name [dict get $leaves $name]
+    }
+    set open [group_centres $feed_leaves]
+    while {[llength $open]} {
+      set leaf [nearest_first $open $x $y]
+      set open [lsearch -all -inline -not -exact $open $leaf]
+      set left {}
+      foreach flop [dict get $leaves [lindex $leaf 0]] {
+        lassign [inst_center $flop] fx fy
+        lappend left [list $flop $fx $fy]
+      }
+      while {[llength $left]} {
+        set next [nearest_first $left $x $y]
+        set left [lsearch -all -inline -not -exact $left $next]
+        lappend ordered [lindex $next 0]
+        set x [lindex $next 1]
+        set y [lindex $next 2]
+      }
+    }
+  }
+  return $ordered
 }
 
 # rows of flops from north to south, alternately west to east and back
