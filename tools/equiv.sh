@@ -18,13 +18,39 @@ mkdir -p "$out/in"
 cp "$netlist" "$out/in/net.v"
 cp -r "$stages" "$out/in/stages"
 
+# EQUIV_REMOVE_PORTS names outputs that layout rewired, such as the scan outputs: they leave the reference
+# (--remove-port) and become plain wires in the copy of the netlist, so that they are not compared.
+removed=()
+for port in ${EQUIV_REMOVE_PORTS:-}; do
+  removed+=(--remove-port "$port")
+  python3 - "$out/in/net.v" "$top" "$port" <<'PY'
+import re, sys
+path, top, port = sys.argv[1:]
+text = open(path).read()
+start = re.search(r"\bmodule\s+" + re.escape(top) + r"\b", text)
+if not start:
+    sys.exit(f"equiv.sh: no module {top} in the netlist")
+end = text.index("endmodule", start.start())
+body = text[start.start():end]
+header_end = body.index(");")
+header = re.sub(r"\s*\b" + re.escape(port) + r"\b\s*,?", " ", body[:header_end], count=1)
+header = re.sub(r",\s*$", "", header.rstrip())
+declared = re.sub(r"\boutput(\s+(?:\[[^\]]+\]\s*)?" + re.escape(port) + r"\s*;)", r"wire\1", body[header_end:], count=1)
+if declared == body[header_end:]:
+    sys.exit(f"equiv.sh: no output {port} in module {top}")
+open(path, "w").write(text[:start.start()] + header + declared + text[end:])
+PY
+done
+
 libs=()
 for lib in $LIBS_SLOW; do
   libs+=(--lib "$lib")
 done
-gatesyn ref --top "$top" "${libs[@]}" -o "$out/in/ref.v" --findings "$out/in/findings.txt" "$@" > "$out/ref.log" 2>&1
+gatesyn ref --top "$top" "${libs[@]}" "${removed[@]}" -o "$out/in/ref.v" --findings "$out/in/findings.txt" "$@" \
+  > "$out/ref.log" 2>&1
 
-liberty=$(printf "'%s', " $LIBS_SLOW)
+# The checker runs in the output folder, so the libraries go by their full paths.
+liberty=$(for lib in $LIBS_SLOW; do printf "'%s', " "$(realpath "$lib")"; done)
 clock_list=$(printf "'%s', " $clocks)
 cat > "$out/job.yaml" <<JOB
 input_paths:
@@ -46,6 +72,13 @@ threads: ${THREADS:-4}
 JOB
 if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
   echo "control_rule: off" >> "$out/job.yaml"
+fi
+# EQUIV_RESET names the resets that start both designs, as NAME=VALUE words, held for EQUIV_RESET_CYCLES ticks
+# (3 by default, past the two-stage reset synchronizers).
+if [ -n "${EQUIV_RESET:-}" ]; then
+  reset=$(for item in $EQUIV_RESET; do printf "%s: %s, " "${item%%=*}" "${item#*=}"; done)
+  echo "reset: {${reset%, }}" >> "$out/job.yaml"
+  echo "reset_cycles: ${EQUIV_RESET_CYCLES:-3}" >> "$out/job.yaml"
 fi
 
 cd "$out"
