@@ -161,3 +161,21 @@ revision-check: $(REVISION_NETLIST)
 	@python3 flow/lib/revision_check.py $(REVISION_NETLIST) | tail -1 | tee $(TOP)/revision_check.txt; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] && grep -q "^pass revision code $(REVISION):" $(TOP)/revision_check.txt \
 	  || { echo "FAIL the netlist does not read $(REVISION)"; exit 1; }
+
+# The equivalence tool on the top's final netlist against the RTL, in func with scan_en and test_mode at 0, the lanes
+# and the SRAM as boxes, every clock listed, both resets held at the start, and the scan outputs, which the chains
+# rewired, left out. A synthesis of its own writes the inner stages that guide the proof; its netlist is not used.
+TOP_EQUIV := $(TOP)/equiv
+TOP_CLOCKS := core_clk rx0_clk rx1_clk rx2_clk apb_pclk
+.PHONY: channelizer-equiv
+channelizer-equiv: $(TOP)/final.odb
+	@mkdir -p $(TOP_EQUIV)/synth
+	@echo "channelizer: synthesis for the equivalence tool's stages"
+	@$(TOP_KIT) SYNTH_TOP=channelizer SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/channelizer.func.sdc \
+	  SYNTH_OUT=$(TOP_EQUIV)/synth/synth.v SYNTH_REPORTS=$(TOP_EQUIV)/synth SYNTH_STAGES=$(TOP_EQUIV)/stages \
+	  SYNTH_DONT_TOUCH="$(TOP_SYNTH_DONT_TOUCH)" $(SYNTH) > $(TOP)/logs/equiv_synth.log 2>&1 \
+	  || { tail -30 $(TOP)/logs/equiv_synth.log; exit 1; }
+	@echo "channelizer: equivalence of the final netlist with the RTL"
+	@$(TOP_KIT) EQUIV_REMOVE_PORTS="scan_out" EQUIV_RESET="rst_n=0 apb_presetn=0" $(EQUIV) channelizer $(TOP)/final.v $(TOP_EQUIV)/stages $(TOP_EQUIV)/run \
+	  "$(TOP_CLOCKS)" -- $(TOP_RTL) > $(TOP)/logs/equiv.log 2>&1 || { tail -5 $(TOP)/logs/equiv.log; exit 1; }
+	@grep -h "Verdict" $(TOP)/logs/equiv.log | cut -c1-160
