@@ -122,6 +122,11 @@ set mode_hold_margin 0.02
 # slack at the fast corner on release 1.4's top gave sign-off at most 0.025 ns below the flow at the flops, for a
 # sign-off target of +0.05 ns (specification, Hold margins).
 set eco_hold_margins {func 0.075 shift 0.075}
+# In shift, flat timing with the lanes' netlists puts the core clock's mean arrival, which the output budgets count
+# from, 0.107 ns later than the top's own timing over the lanes' views, so the APB outputs' hold read -0.001 ns flat
+# against +0.106 ns at the top (run P8). Their ECO margin in shift is 0.15 ns, from the SDC's minimum
+# output delay of 0.0 ns, so that flat timing keeps about +0.05 ns (specification, Hold margins).
+set eco_hold_port_margins {shift {{apb_prdata[*] apb_pready apb_pslverr} 0.15 0.0}}
 # Extraction at sign-off reads about a tenth more capacitance at the slow corner than the flow does.
 set setup_margin 0.2
 set repair_slew 0.8

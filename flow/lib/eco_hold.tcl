@@ -20,6 +20,20 @@ remove_fillers
 set_routing_layers -signal $signal_layers -clock $signal_layers
 global_route -start_incremental
 set_hold_margins [dict get $eco_hold_margins $::env(MODE)] $::env(SDC_[string toupper $::env(MODE)]) eco_hold_margin_pins
+# Output ports with a margin of their own in a mode, in the flow's session only: their minimum output delay, against
+# the core clock's mean arrival as the SDC gives it, is lowered by the difference to the mode's margin, so that the
+# repair pads them that much further.
+if {[info exists eco_hold_port_margins] && [dict exists $eco_hold_port_margins $::env(MODE)]} {
+  lassign [dict get $eco_hold_port_margins $::env(MODE)] patterns margin minimum
+  set ports [get_ports $patterns]
+  if {![llength $ports]} {
+    error "hold margins: $patterns match no port"
+  }
+  set extra [expr {$margin - [dict get $eco_hold_margins $::env(MODE)]}]
+  set_output_delay {*}[at_mean_arrival core_clk] -min [expr {$minimum - $extra}] $ports
+  puts [format "hold margins: %d output ports at %.3f ns, the others at %.3f ns" [llength $ports] $margin \
+    [dict get $eco_hold_margins $::env(MODE)]]
+}
 repair_hold_timing -hold_margin [dict get $eco_hold_margins $::env(MODE)]
 legalize
 global_route -end_incremental
