@@ -165,11 +165,11 @@ These findings were raised on the plan of release 1.2, the rotation hold and fra
 ====  =====================================================  ========  =====================================================  ====================================
 ID    Failing case                                           Severity  Fix                                                    Covering test or run
 ====  =====================================================  ========  =====================================================  ====================================
-E1    A 16-bit ``SHADOW_FRAMES`` saturates after 30.5 ms of  high      ``SHADOW_FRAMES`` has 32 bits (33 minutes held), and   ``make eco-shadow-check``: counts
+E1    A 16-bit ``SHADOW_FRAMES`` saturates after 30.5 ms of  high      ``SHADOW_FRAMES`` has 32 bits (33 minutes held), and   ``make shadow-check``: counts
       held rotation while ``SHADOW_MISMATCH`` counts on,               while it reads 0xFFFFFFFF ``SHADOW_MISMATCH`` does     deposited near the maximum stop
       so a lane that disagrees once in 1,000 frames, polled            not count either, judged in the same cycle, so the     together at saturation and count
-      each second, reads 65,535 frames and about 2,148                 pair covers the same frames.                           again after the clearing writes
-      mismatches: 3.3% for 0.1%.
+      each second, reads 65,535 frames and about 2,148                 pair covers the same frames.                           again after the clearing writes;
+      mismatches: 3.3% for 0.1%.                                                                                              runs P4 and P9
 E2    Frames with no data count as compared and agreeing.    high      A decision counts only if either lane had a valid      bench runs ``test=link_reset`` and
       With the held port's link down both lanes are                    output in at least one slot of the frame (the          ``test=remap``: a link soft reset of
       invalid and compare equal, so ``SHADOW_FRAMES``                  sequencer's frame activity flag).                      the held port leaves
@@ -187,15 +187,19 @@ E4    A clock leaf with fanout to spare may lie below a      high      New regis
       word). A new register hung there is clocked only in              port and skips any behind a gate. A new leaf buffer    gate-level runs of the ECO's
       the gate's enable cycle, so a ``CTRL`` write or a                on an ungated branch would be a named frozen           netlist; the clock leaf list of
       counter clear in another cycle is lost.                          exception; none was needed.                            run P4
-E5    Stitching the new flops into one chain makes it 17 or  medium    The new flops are spread over the four core-domain     ``make eco-scan-check``: every
-      more flops longer than the top's other three,                    chains, each on the chain that is shortest at that     chain shifted from the ECO's
-      breaking the balanced chains, and a shift simulation             point; the new lengths are the ECO's scan target and   netlist with 0 mismatches, and the
-      that takes release 1.1's lengths fails on it.                    the shift simulation traces its chains from the        lengths held to the target (1,143,
-                                                                       ECO's netlist.                                         1,142, 1,142, 1,142), run P4
+E5    Stitching the new flops into one chain makes it 17 or  medium    The new flops are spread over the four core-domain     ``make channelizer-scan-check``:
+      more flops longer than the top's other three,                    chains, each on the chain that is shortest at that     every chain shifted from the final
+      breaking the balanced chains, and a shift simulation             point; the new lengths are the ECO's scan target and   netlist with 0 mismatches and its
+      that takes release 1.1's lengths fails on it.                    the shift simulation traces its chains from the        length held to the scan target; the
+                                                                       ECO's netlist.                                         ECO's lengths (1,143, 1,142, 1,142,
+                                                                                                                              1,142) in run P4, release 1.5's
+                                                                                                                              chains (1,143, 1,143, 1,143, 1,140)
+                                                                                                                              in run P9
 ====  =====================================================  ========  =====================================================  ====================================
 
-Release 1.2's targets named above ran on its patched copy; with release 1.3 the function is in the main line, and
-``make shadow-check`` and ``make channelizer-scan-check`` cover E1 and E5.
+Release 1.2's targets named above ran on its patched copy; from release 1.3 the function is in the main line, and
+``make shadow-check`` and ``make channelizer-scan-check`` cover E1 and E5 (run P9 for release 1.5). E3 and E4 are
+findings on release 1.2's ECO method and stay covered by its run P4.
 
 Spare cells review
 ==================
@@ -208,12 +212,13 @@ S1 to S4 here are not the second review's S1 to S4; elsewhere they are cited as 
 ID    Failing case                                           Severity  Fix                                                    Covering test or run
 ====  =====================================================  ========  =====================================================  ====================================
 S1    One tie cell a cluster drives all 24 tied spare        high      Three tielo cells a cluster, each driving eight        sign-off's electrical check at both
-      inputs against the kit's fanout limit of 8. The ties             inputs, and a spare tiehi: 18 cells a cluster          levels, runs P6 and P7; the
+      inputs against the kit's fanout limit of 8. The ties             inputs, and a spare tiehi: 18 cells a cluster          levels, runs P6, P7 and P9; the
       are dont_touch, so repair cannot split them, and the             (specification, Spare cells, with the pins of each     floorplan check's ``tie_fanout``
-      electrical check fails at every cluster of both                  tie).                                                  rule (every tie cell of the level
-      levels.                                                                                                                 at eight pins or fewer), run P6 on
-                                                                                                                              release 1.3 and run P7 on release
-                                                                                                                              1.4's top (``make eco-spares``)
+      electrical check fails at every cluster of both                  tie).                                                  rule (every tie cell of the level at
+      levels.                                                                                                                 eight pins or fewer, release 1.5's
+                                                                                                                              shared ties included), runs P6 and
+                                                                                                                              P9, and run P7 on release 1.4's top
+                                                                                                                              (``make eco-spares``)
 S2    A metal-only ECO net that crosses the lane row and     medium    Two unconnected antenna diodes a cluster, which the    release 1.4's antenna check (run
       runs about 1 mm along the north band hangs only on a             ECO connects beside a spare input that a long net      P7): both long nets carry a diode
       spare gate's input: a ratio of about 830 against the             reaches, or the route changes layer near the input.    of cluster 15, with ratios of 931
@@ -222,25 +227,26 @@ S2    A metal-only ECO net that crosses the lane row and     medium    Two uncon
                                                                                                                               length
 S3    Release 1.4 uses the cluster at the west end of the    medium    The spare counts and distances hold for the full       the floorplan check's
       north band and clusters near the sequencer, which                layout of release 1.3; release 1.4's record lists the  ``spare_clusters`` and
-      are then no longer whole, leaving register-file cells            clusters used and the spares left.                     ``spare_reach`` rules on release
-      far from a whole cluster, so the ECO could not pass                                                                     1.3, run P6; on release 1.4 (run
-      its own targets.                                                                                                        P7, ``make eco-spares``) the
+      are then no longer whole, leaving register-file cells            clusters used and the spares left.                     ``spare_reach`` rules: release 1.3
+      far from a whole cluster, so the ECO could not pass                                                                     in run P6; release 1.4 in run P7
+      its own targets.                                                                                                        (``make eco-spares``), with the
                                                                                                                               clusters used (03, 04, 15), the
-                                                                                                                              spares left and the 867 logic
-                                                                                                                              cells beyond 250 um of a whole
-                                                                                                                              cluster are reported as figures
+                                                                                                                              spares left and the 867 logic cells
+                                                                                                                              beyond 250 um of a whole cluster
+                                                                                                                              reported as figures; release 1.5,
+                                                                                                                              every cluster whole again, in run P9
 S4    A revision code written as an RTL constant is folded   medium    The ``revision_code`` wrapper instantiates the         ``make revision-check`` on the
-      into the read logic, so the tie pairs drive nothing              sixteen tie cells in its RTL, synthesis keeps them     synthesized (CI) and final netlists
-      and a metal move changes nothing, while the                      (``SYNTH_DONT_TOUCH``) and the layout holds them       (run P6): each of the eight nets
-      equivalence check against the resynthesized netlist              dont_touch; each of the eight nets reaches the read    reaches its ``apb_prdata``
-      fails.                                                           data register of its bit.                              register; the locked bench reads
-                                                                                                                              0x43484E02 on RTL (CI) and on the
-                                                                                                                              routed netlists (``make
-                                                                                                                              netlist-bench``, run P6); after
-                                                                                                                              the move of bit 0 in release 1.4
-                                                                                                                              (run P7), sign-off's equiv and rtl
-                                                                                                                              pass, ``make eco-revision-check``
-                                                                                                                              reads 0x03 on the ECO's netlist
-                                                                                                                              and fails on release 1.3's, and
-                                                                                                                              the patched bench reads 0x43484E03
+      into the read logic, so the tie pairs drive nothing              sixteen tie cells in its RTL, synthesis keeps them     synthesized (CI) and final netlists:
+      and a metal move changes nothing, while the                      (``SYNTH_DONT_TOUCH``) and the layout holds them       each of the eight nets reaches its
+      equivalence check against the resynthesized netlist              dont_touch; each of the eight nets reaches the read    ``apb_prdata`` register, 0x02 in run
+      fails.                                                           data register of its bit.                              P6 and 0x03 in run P9, and the check
+                                                                                                                              fails on any other value; the locked
+                                                                                                                              bench reads ``ID`` on RTL (CI) and
+                                                                                                                              on the routed netlists (``make
+                                                                                                                              netlist-bench``, runs P6 and P9);
+                                                                                                                              release 1.4's move of bit 0 (run
+                                                                                                                              P7): sign-off's equiv and rtl passed
+                                                                                                                              and ``make eco-revision-check`` read
+                                                                                                                              0x03 on the ECO's netlist and failed
+                                                                                                                              on release 1.3's
 ====  =====================================================  ========  =====================================================  ====================================

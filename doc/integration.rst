@@ -5,12 +5,14 @@ Integration notes
 The channelizer sits between the converter-interface block along its north edge and the subchannel router along its
 south edge. The processor carries two of them, one per polarization. Ports and registers are in
 ``doc/interface.rst``. This note covers what the level above needs to place, connect, power and time the block.
-Figures name the run in ``runs/`` that made them; run P7 is the release run of release 1.4, run P6 that of release
-1.3, run P4 that of release 1.2, run P3 that of release 1.1, and run P2 that of release 1.0. Release 1.3 is a new
+Figures name the run in ``runs/`` that made them; run P9 is the release run of release 1.5, run P7 that of release
+1.4, run P6 that of release 1.3, run P4 that of release 1.2, run P3 that of release 1.1, and run P2 that of release
+1.0. Release 1.3 is a new
 layout of both levels with release 1.2's function, outlines, pins, pin order and macro placement, and adds spare
 cells and a revision code (Spare cells and revision code, below). Release 1.4 is a metal-only revision of release
 1.3's top, made on its spares: it changes Metal2 to Metal5 and Via1 to Via4 of the top, and no other mask of either
-level (Release 1.4, below).
+level (Release 1.4, below). Release 1.5 is a new layout of both levels with release 1.4's function, outlines, pins,
+pin order, macro places, spares and revision code, a drop-in replacement for release 1.4 (Release 1.5, below).
 
 Outline and pins
 ================
@@ -54,10 +56,10 @@ coefficient SRAM has a Metal5 grid of its own joined to TopMetal1.
 The static IR-drop limit of 3% per rail is shared out between the levels, because their drops add:
 
 ===========  ======  ==========================================  ==========================================
-Level        Share   Drop, run P7                                Fed at
+Level        Share   Drop, run P9                                Fed at
 ===========  ======  ==========================================  ==========================================
-lane         2%      VDD 0.023%, VSS 0.023%                      its 52 TopMetal1 pin shapes per rail
-top          1%      VDD 0.178%, VSS 0.160%                      the 30 TopMetal2 straps per rail
+lane         2%      VDD 0.025%, VSS 0.025%                      its 52 TopMetal1 pin shapes per rail
+top          1%      VDD 0.155%, VSS 0.139%                      the 30 TopMetal2 straps per rail
 chip         0%      the rest is not budgeted here               the level above
 ===========  ======  ==========================================  ==========================================
 
@@ -65,9 +67,9 @@ No bump map is given, so each level is fed over all of its supply pins (``[power
 above must keep its own drop up to these straps out of the 3%.
 
 Power on the workload run (``test=workload``, func, typical corner, activity from the bench without cell delays, so
-glitch power is left out) was 45.8 mW for a lane alone and 227.0 mW for the whole block, of which the four
-lanes take 183.2 mW, the top's coefficient SRAM 2.6 mW and the spare cells of both levels 0.8 mW, mostly the spare
-flops' clock pins (run P7; release 1.3 gave 226.9 mW in run P6, release 1.2 225.3 mW in run P4, release 1.1
+glitch power is left out) was 46.4 mW for a lane alone and 227.6 mW for the whole block, of which the four
+lanes take 185.8 mW, the top's coefficient SRAM 2.6 mW and the spare cells of both levels 0.8 mW, mostly the spare
+flops' clock pins (run P9; release 1.4 gave 227.0 mW in run P7, release 1.3 226.9 mW in run P6, release 1.2 225.3 mW in run P4, release 1.1
 224.9 mW in run P3 and release 1.0 279.0 mW in run P2), the clock gates having cut the clock pins' power of the
 registers that load on a condition.
 
@@ -81,21 +83,22 @@ scan shift ``test_mode`` selects ``core_clk`` for every domain.
 The core clock reaches the registers through a trunk of placed buffers from the west pin to a balanced split, with
 one branch into each lane and a tap beside it for the top's registers over and under that lane. The rx and APB clocks
 each have a tree of their own behind their clock mux. Latency from the pin to the registers, flat, on the sign-off
-extraction (run P7). The lanes' clock gates, their drivers and leaf buffers count in the core clock's latency:
+extraction (run P9). The lanes' clock gates, their drivers and leaf buffers count in the core clock's latency:
 
 ===========================  ==========================  ==========================  ==========================
 Clock (ns)                   slow, max RC: mean (max)    fast, min RC: mean (max)    skew slow / fast
 ===========================  ==========================  ==========================  ==========================
-``core_clk``                 3.552 (3.998)               1.580 (1.797)               0.609 / 0.288
-``rx0_clk``                  1.317 (1.414)               0.541 (0.579)               0.128 / 0.050
-``rx1_clk``                  1.195 (1.357)               0.502 (0.566)               0.194 / 0.077
-``rx2_clk``                  1.293 (1.391)               0.539 (0.576)               0.120 / 0.050
-``apb_pclk``                 1.165 (1.230)               0.479 (0.505)               0.076 / 0.029
+``core_clk``                 3.479 (3.825)               1.554 (1.711)               0.514 / 0.226
+``rx0_clk``                  1.288 (1.424)               0.520 (0.570)               0.222 / 0.081
+``rx1_clk``                  1.244 (1.333)               0.502 (0.537)               0.141 / 0.053
+``rx2_clk``                  1.182 (1.276)               0.500 (0.538)               0.117 / 0.048
+``apb_pclk``                 1.050 (1.114)               0.445 (0.474)               0.038 / 0.020
 ===========================  ==========================  ==========================  ==========================
 
-Release 1.3 gave a core clock skew of 0.555 and 0.259 ns and a latest arrival of 3.929 and 1.742 ns (run P6). In
-release 1.4 one of the ECO's wires runs for 0.9 mm beside the root net of the tree that clocks the top's registers
-over and under lane 0, and its load delays that tree (``runs/P7_release.rst``, Layout and timing).
+Release 1.4 gave a core clock skew of 0.609 and 0.288 ns and a latest arrival of 3.998 and 1.797 ns (run P7), where
+one of the ECO's wires ran for 0.9 mm beside the root net of the tree that clocks the top's registers over and under
+lane 0; release 1.3 gave 0.555 and 0.259 ns (run P6). Release 1.5 routes the core clock's trunk and root nets at
+twice the spacing.
 
 The timing views carry these latencies, so the level above balances its own clocks against the views rather than
 against the pins.
@@ -125,7 +128,7 @@ through both of its lane's chains. A chain changes clock domain only through a l
 while its clock is low), and never ends on a synchronizer's first stage.
 
 =======  ================================  ==================================  ============================
-Chain    Ports                             Cells, runs P6 and P7               Lockup latches
+Chain    Ports                             Cells, runs P6, P7 and P9           Lockup latches
 =======  ================================  ==================================  ============================
 0        ``scan_in[0]``, ``scan_out[0]``   1,143 flops: APB, rx0, core         2 (APB to rx0, rx0 to core)
 1        ``scan_in[1]``, ``scan_out[1]``   1,143 flops: rx1, core              1
@@ -146,12 +149,13 @@ and ``scan_en`` is the test enable of every one of them. With ``scan_en`` at 1 e
 register shifts. With ``scan_en`` at 0, in capture cycles as in mission mode, a gated register is clocked only when
 its functional enable is 1. No gate latch lies on a chain.
 ``make channelizer-scan-check`` traces every chain of the routed netlists, shifts a pattern through it in simulation
-and holds the lengths to the scan target; ``make eco-scan-check`` does so on release 1.4's netlist, whose chains are
-release 1.3's (run P7). Release 1.3's chains are stitched anew (release 1.2 had 1,143, 1,142, 1,142
-and 1,142 at the top), so test patterns made for an earlier release must be made again. The spare flops are on no
-chain. Each of chains 0 to 3 crosses the lane row once between the bands, and that crossing is its longest hop (919
-to 937 um, the lane row being 903 um high); release 1.2's ECO had joined its new flops to chains 1 to 3 with hops of
-0.9 to 2.9 mm.
+and holds the lengths to the scan target (run P9). Release 1.5's chains hold the same flops as release 1.3's and
+1.4's but run in a new order, leaf by leaf over the clock trees (95% of a lane's hops and 97% of the top's on one
+leaf or a neighbouring one), so test patterns made for an earlier release must be made again; release 1.2 had 1,143,
+1,142, 1,142 and 1,142 at the top. The spare flops are on no
+chain. Each of chains 0 to 3 crosses the lane row between the bands, and its longest hop is such a crossing (962 to
+1,156 um in release 1.5, 919 to 937 um in release 1.3, the lane row being 903 um high); release 1.2's ECO had joined
+its new flops to chains 1 to 3 with hops of 0.9 to 2.9 mm.
 
 Constraints
 ===========
@@ -207,7 +211,12 @@ File                                             Contents
 ``LEVEL_pin_order.csv``                          pin-order file, from the placed layout
 ===============================================  ===================================================================
 
-Release 1.4's hand-off is ``make handoff-eco``, in which the ECO's top stands for the top. Its 17 lane files are
+Release 1.5's hand-off is ``make handoff``: 34 files, and flat on the delivered netlists and extractions the
+hand-off constraints give every port of both levels the same worst setup and hold slack as the committed ones, 0.0000
+ns apart, in both modes at the three corners (``make -k handoff-check``, run P9). Against release 1.4's files, the
+two pin-order files are equal to release 1.2's, which release 1.4 kept; every other file changes.
+
+Release 1.4's hand-off was ``make handoff-eco``, in which the ECO's top stood for the top. Its 17 lane files are
 release 1.3's: 14 equal by sha256 and the three extractions equal but for the date in their header (runs P7 and R3).
 Of the top's files, the pin-order file is equal to release 1.3's, and the LEF holds the same outline and pins in
 another order; the stream, netlist, timing views, extractions, constraints and clock arrivals change (the reference
@@ -331,38 +340,66 @@ move a bit, cut the net from the one cell's output and join it to the other's, a
 Metal2; ``ID`` then reads the new value. The cells and nets are dont_touch in the layout, so no repair has merged or
 moved them.
 
-Release 1.4
+Release 1.5
 ===========
 
-Release 1.4 takes spare cells of three clusters of the top and moves bit 0 of the revision code, with metal and vias
-alone. No cell of either level is added, removed, moved or resized, and the lane's layout and hand-off files are
-release 1.3's. The top's masks that change are Metal2 to Metal5 and Via1 to Via4; the base layers, Metal1,
-TopMetal1 and TopMetal2 are release 1.3's (``make eco-masks``, run P7).
+Release 1.5 is a drop-in replacement for release 1.4: the same function, registers and ``ID`` (0x43484E03), the
+same outline, LEF pins, pin order and macro and lane places (``make pins-check``, run P9), and the same spare
+clusters and revision code, now built by the layout rather than by a metal change. It is a new layout of both
+levels, so every delivered file but the two pin-order files changes: the GDS, the netlists, the extractions, the
+timing views and the hand-off constraints of both levels, while the LEFs keep the outline and every pin shape and
+differ in their antenna figures (and, at the top, in the order in which the pins are written; run P9, Hand-off). Test patterns made for an earlier release must be made again, since the chains run in a new order
+(Scan).
 
-Two new wires run a long way. ``eco_rotation_port_0`` climbs the channel between lanes 0 and 1 on Metal4 and runs
-along the north edge of the north band on Metal5. ``eco_rotation_port_1`` runs along the south band on Metal5 and
-climbs past lane 0 on Metal2 at x = 2.4 um, between the die's west edge and the core. Both lie inside the die and
-under the LEF's obstructions, as every wire of the block does.
+Every cluster of both levels is whole again: 30 at the top and 20 in each lane, 540 and 4 x 360 spares. The places
+of the clusters are those of the table above. Bit 0 of the revision code is on its tiehi from synthesis, as release
+1.4's metal change put it, and ``ID`` reads 0x43484E03 (``make revision-check-final``, run P9).
 
-===========  ============================  ====================================================================
-Level        Clusters                      Spares left for the next change
-===========  ============================  ====================================================================
-top          27 whole, 03, 04 and 15 in    58 nand2, 60 nor2, 58 inv_2, 29 a21oi, 30 o21ai, 30 mux2, 30 xor2,
-             part                          28 buf_4, 30 flops, 58 diodes and every tiehi
-lane         20 whole                      each cluster whole: 40 nand2, 40 nor2, 40 inv_2, 20 each of a21oi,
-                                           o21ai, mux2, xor2, buf_4 and flops, and 40 diodes
-===========  ============================  ====================================================================
+Every logic cell lies within 250 um of a whole cluster again: the farthest is 206.2 um from one in a lane and 213.1 um
+at the top (run P9), against 867 of the top's logic cells beyond 250 um after release 1.4's change.
 
-Cluster 15, at the west end of the north band, keeps its nor2, o21ai, mux2, xor2, buf_4, flop and tiehi; clusters
-03 and 04, by the remap sequencer, keep all but their buf_4. With 27 whole clusters, 867 of the top's 18,580 logic
-cells lie more than 250 um from a whole cluster (at the west end of the north band and around the sequencer), so a
-later change there reaches farther for its spares.
+The layout carries fewer cells than release 1.4's (``runs/P9_release.rst``): ties shared eight to a cell, a planned
+scan enable tree, hold cells only where sign-off needs them, and no diode beside the lanes' input pins but those that
+the antenna repair adds. The function places 22,091 cells a lane and 17,139 at the top, against 23,526 and
+18,564, with 185 and 325 hold cells against 873 and 1,137.
 
-The lane's hold repair on the routed lane adds 257 buffers (251 ``sg13g2_buf_1``, 2 ``sg13g2_buf_2`` and 4
-``sg13g2_buf_4``, 1,897.9 um² of cell area). 132 of them lie on paths that functional mode times, and 125 lie only on
-scan shift paths, each driving a single scan data pin that the scan enable at 0 leaves unselected in functional
-mode. Those 125 are all ``sg13g2_buf_1`` and cost 907.2 um² of cell area and 13.9 nW of leakage at the typical
-corner (run H1). A later area and power release can repair shift hold at the scan data pins alone.
+Release 1.4
+-----------
+
+Release 1.4 took spare cells of three clusters of the top and moved bit 0 of the revision code, with metal and vias
+alone. No cell of either level was added, removed, moved or resized. The top's masks that changed were Metal2 to
+Metal5 and Via1 to Via4 (run P7). Its wire ``eco_rotation_port_1`` climbed past lane 0 on Metal2 at x = 2.4 um,
+between the die's west edge and the core, and ``eco_rotation_port_0`` ran for 0.9 mm on the track beside the root
+net of a tap tree of the core clock, which raised the core clock's skew by 54 ps (run P7).
+
+The next metal-only change
+--------------------------
+
+A metal-only change routes only the nets whose pins change, in a scratch router session in which every other net's
+wiring is held as special wiring, and splices the new routes into the edited layout (release 1.4's
+``route_changed.tcl`` and ``splice_routes.py``, commit ``8391fe4``; ``splice_routes.py`` stays in ``flow/eco`` with
+its tests). Held wiring keeps the router off the wires themselves, not off the tracks beside them, nor out of the
+strip outside the core. The session should therefore, before it routes:
+
+- put a routing obstruction on each signal layer over the four strips between the die's edge and the core (3.84 um
+  wide on the west and east, 3.78 um on the south and north, at both levels), so that no new wire runs there, as
+  ``eco_rotation_port_1`` did;
+- put a routing obstruction on each clock wire's layer over the wire's shape widened by one track pitch (0.48 um on
+  Metal2 to Metal5) on each side, for every net of the core clock's trunk, branches, lane feeds, taps and tree roots
+  (the nets of ``clock_ndr_nets`` in ``flow/channelizer/setup.tcl``) and every other net of type CLOCK, so that no new
+  wire takes the track beside a clock wire. Release 1.5 routes those nets with twice the spacing, so the held wiring
+  already keeps the next track free, but a held special wire carries no such rule into the scratch session.
+
+Both are obstructions of the scratch session alone, and the spliced layout carries none. The change's own clock
+and skew figures are then compared with the release's on the sign-off extraction, as run P7 did.
+
+Hold cells by mode
+------------------
+
+Hold is repaired in functional mode with the scan enable and test mode held at 0, and in shift mode in sessions of its
+own, so shift hold cells stand only where shift timing needs them: of the lane's 185 hold cells every one lies on a
+path that functional mode times, and of the top's 325, 5 lie on shift paths alone, each before a single scan data
+pin (``make hold-buffer-modes``, run P9). Release 1.4 had 291 and 172 such cells (run R5).
 
 Do not
 ======

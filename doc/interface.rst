@@ -98,6 +98,9 @@ Release 1.4 is a metal-only revision of release 1.3. Bits 14:13 of
 ``STATUS`` were reserved and read 0 in earlier releases, so software that
 masks reserved bits sees no other change.
 
+Release 1.5 is a new layout with release 1.4's registers and ports: ``ID``
+reads 0x43484E03 and every register and field is as in release 1.4.
+
 APB domain
 ----------
 

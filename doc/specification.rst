@@ -698,6 +698,46 @@ synthesis it has 88,075 cells (4 x 19,047 + 11,887). Release 1.1 placed 23,114
 cells a lane and 18,373 at the top (run P3), and release 1.2's top 18,799
 (run P4).
 
+Release 1.5 takes out cells at their causes (Release 1.5). Its gap by class, on
+the release run P9's layouts, stands beside release 1.4's on run R5's, which
+rebuilt release 1.4 from its commit and gave run P7's layouts again. The top's
+synthesized netlist differs from release 1.4's by ten cells, because the top's
+synthesis reads the lane's timing view, which the new lane changes.
+
+=============================================  =========  =========  =========  =========
+Class (function cells)                         Lane 1.4   Lane 1.5   Top 1.4    Top 1.5  
+=============================================  =========  =========  =========  =========
+synthesized                                       19,047     19,047     11,871     11,881
+clock gate drivers, branch and leaf buffers         +418       +418       +455       +454
+clock tree buffers                                  +317       +354       +577       +578
+rebuffering buffers and inverters                 +2,627          0       +899       +864
+slew, load, fanout and length repair buffers        +161     +1,289     +2,578     +2,363
+cells of rebuilt logic cones                        +300        +77       +170          0
+hold buffers and delay cells                        +873       +185     +1,137       +325
+port buffers                                        +111       +111       +262       +262
+scan hop and scan port buffers                      +210       +128       +180        +84
+tie cells                                           +412       +526       +681       +501
+antenna diodes                                        +1         +1       +324          0
+synthesized buffers and inverters removed           -745       -548       -244       -759
+synthesized cells of rebuilt cones                  -206        -85       -456          0
+scan enable tree buffers                               0       +590          0       +460
+synthesized tie cells merged into a neighbour          0         -2         -1         -2
+clock gate copies                                      0          0        +18        +18
+clock latency matching buffers                         0          0        +44        +41
+clock trunk, branches, taps and shift feeds            0          0        +36        +36
+repeaters from ports to lanes                          0          0        +29        +29
+scan lockup latches                                    0          0         +4         +4
+gap                                               +4,479     +3,044     +6,693     +5,258
+placed                                            23,526     22,091     18,564     17,139
+=============================================  =========  =========  =========  =========
+
+The block places 105,503 cells of the function in release 1.5 (4 x 22,091 +
+17,139), against 112,668 in release 1.4, and 107,499 with the spares (4 x
+22,451 + 17,695, the top's 16 revision code cells included). The standard-cell
+area, macros apart and spares included, is 410,107 um2 a lane and 425,001 um2
+at the top, against 415,862 and 434,333 um2 (``flow/lib/cell_area.py``, runs
+P9 and R5).
+
 Pins
 ----
 
@@ -815,8 +855,9 @@ corners, so that a late rx tree cannot hide a hold miss.
 Scan
 ====
 
-Scan flip-flops are swapped in after the floorplan and stitched by location
-after global placement. Each lane has two chains. The top has four chains of
+Scan flip-flops are swapped in after the floorplan and, from release 1.5, stitched
+over the built clock trees (Release 1.5, Scan stitching); releases 1.0 to 1.4
+stitched them by location after global placement. Each lane has two chains. The top has four chains of
 its own registers and four that run through the lanes. A chain changes clock
 domain only through a lockup latch and never ends on a synchronizer's first
 stage. Scan ports stand in the RTL with their outputs tied low until
@@ -833,12 +874,15 @@ top 3      ``scan_in[3]``, ``scan_out[3]``   the eastmost core flops
 top 4..7   ``scan_in[4..7]``                 both chains of lane 0 to 3 in turn
 =========  ================================  ===========================================
 
-The top's own chains are of equal length. Within a domain the flops are taken
-in rows of 15.12 um from north to south, alternately west to east and back. A
-lockup latch (``sg13g2_dllrq_1``, open while its clock is low) on the
-launching clock stands at each change of domain, and a hop longer than 40 um
-gets a buffer beside the flop that drives it, so that a functional net keeps
-its short wire. The scan enable is buffered as a tree by the design rule repair.
+The top's own chains are of equal length. The flops are split among the chains
+by their place, and within a domain release 1.5 takes them leaf by leaf (Release
+1.5, Scan stitching); releases 1.0 to 1.4 took them in rows of 15.12 um from north
+to south, alternately west to east and back. A lockup latch (``sg13g2_dllrq_1``,
+open while its clock is low) on the launching clock stands at each change of
+domain, and a hop longer than 100 um (40 um up to release 1.4) gets a buffer
+beside the flop that drives it, so that a functional net keeps its short wire.
+The scan enable is a planned tree (Release 1.5, Scan enable); up to release 1.4
+the design rule repair buffered it.
 
 In ``shift`` every scan flop takes its scan input, so the functional paths into
 the synchronizers' first stages capture nothing and are not timed for hold in
@@ -1118,12 +1162,15 @@ held, 0 after ``rst_n`` and the core soft reset, and kept when ``rotate`` is cle
 The lanes are not touched, and the top's cells, placement, clock trees and base layers are release 1.3's. The
 change is made with metal and vias alone on release 1.3's routed top, as mapped in Release 1.4 on the spares.
 
-The RTL, testbench, constraints and layout scripts of release 1.3 are left as they are, so that make still builds
-release 1.3's databases. The change of the RTL and of the testbench is a patch in ``eco/``, which make applies to a
-copy under ``build/eco/src``, and the copy is synthesized with release 1.3's synthesis script. Its netlist is what
-the equivalence check compares the ECO's netlist with.
+In release 1.4's commit (``8391fe4``) the RTL, testbench, constraints and layout scripts of release 1.3 were left
+as they were, so that make still built release 1.3's databases. The change of the RTL and of the testbench was a
+patch in ``eco/``, which make applied to a copy under ``build/eco/src``, synthesized with release 1.3's synthesis
+script. Its netlist is what the equivalence check compared the ECO's netlist with. Release 1.5 folds the patch into
+``rtl/`` and ``tb/`` and leaves the ECO's stage, patches and configuration in that commit; the scripts of
+``flow/eco`` that a later metal-only change can use again (splice, antenna ratios, masks, LEF pins, cones, bench
+causes) stay on main with their tests.
 
-The ECO is a stage of the flow on release 1.3's routed top database (``flow/eco/``):
+The ECO was a stage of the flow on release 1.3's routed top database (``flow/eco/`` in commit ``8391fe4``):
 
 - ``rotation_port.tcl`` finds every object by query: the read data and port registers by name, each old read term
   by tracing back from its register's data pin through the read gate, the word-1 decode by tracing the read terms of
@@ -1180,9 +1227,9 @@ Release 1.4's 2,627 rebuffering buffers in a lane come from timing-driven global
 buffer every net past the library's fanout limit of 8 and size for timing. ``flow/lib/buffer_trees.py`` groups them
 by the root net that each tree hangs from (run R5, release 1.4's lane rebuilt from its commit): 628 sit on the
 scan enable (3,581 loads), 573 on the tiehi net of the registers without reset and the SRAMs' tied pins (3,444
-loads), 32 on the filter's strobe, and 1,394 on 616 logic nets, nearly all of them over the fanout limit (1,252 of
-the buffers on five trees of over 64 loads). Timing needed few of them: the lane's setup slack was +0.76 ns at
-placement.
+loads), 32 on the filter's strobe (160 loads), and 1,394 on 616 logic nets: 979 on nets over the fanout limit and
+415 on trees of at most eight loads, which only the placer's timing and slew passes asked for. Timing needed few of
+them: the lane's setup slack was +0.81 ns at placement.
 
 Release 1.5 places with timing but without the placer's repair (``global_placement -keep_resize_below_overflow
 0``), takes out the 540 buffers of the synthesized netlist beforehand (all but those next to a port), and leaves the
@@ -1200,7 +1247,7 @@ and 8 pins, far below the tie's 0.3 pF limit, and the net does not switch. The r
 again by a rule of its own (it took release 1.4's lane to 412 ties on 409 tielo pins, one each), so the shared ties and
 their nets are dont_touch and the sharing runs again after each repair. The spares' and the revision code's ties are
 left as they are. 120 um gives 458 tiehi cells for the 3,447 pins of a lane against 8 pins a cell's floor of 431;
-80 um gave 500 (run record P8).
+80 um gave 500 (run record P9).
 
 Scan enable
 -----------
@@ -1221,10 +1268,13 @@ of ``sg13g2_buf_8`` keeps a 0.8 ns edge, the bound that the top's long-net repai
 wire with no load, so a repeater every 1,000 um is the longest spacing that holds the edge with eight loads; it costs
 about 0.29 ns a millimetre, against 0.40 for ``buf_4`` every 600 um and 0.25 for ``buf_16`` every 1,000 um.
 
-Two attempts at planning the long nets with such repeaters before the design rule repair cost more cells than the
-repair alone (run record P8): trees of grouped loads for every net over 800 um took 2,408 planned buffers and the
-repair still added 1,690, against 2,429 from the repair alone. The top therefore keeps the repair's own buffering of
-long nets, with the slew bound of 0.8 ns before routing, and the planned repeaters are not used.
+One attempt at planning the long nets before the design rule repair was run (run record P9, trial T6): a tree of
+grouped loads for every net over 800 um, ``sg13g2_buf_4`` within 600 um, ``buf_8`` within 1,000 um and ``buf_16``
+above, took 2,408 planned buffers, and the repair still added 1,690, against 2,429 from the repair alone. The top
+therefore keeps the repair's own buffering of long nets, with the slew bound of 0.8 ns before routing, and the
+derived repeater is not used; a trial that loosened that bound to 1.5 ns, with trial L8's lane (T11), left the top's
+setup slack at +0.363 ns in the flow, against +0.486 ns. Repeaters along single long nets of few loads, one
+``buf_8`` every 1,000 um, were not tried and stay open.
 
 Hold margins
 ------------
@@ -1250,7 +1300,10 @@ top, data inputs of flops              1,200   -0.002 ns       -0.025 ns       0
 
 The lane's ECO margin is 0.07 ns, and 0.125 ns at the history SRAMs, which the flow gives by raising the hold
 uncertainty at their clock pins in its own sessions, so that every input of the SRAMs is padded to it. The top's
-margin is 0.075 ns in both modes. Shift mode pairs alike (the same least differences). Delay cells
+margin is 0.075 ns in both modes, and 0.15 ns in shift at the APB outputs: flat timing with the lanes' netlists
+counts the output budgets from a mean clock arrival 0.107 ns later than the top's own timing over the lanes' views
+does, which left those outputs at -0.001 ns flat against +0.106 ns at the top in run P8; with the port margin they
+keep +0.120 ns flat (run P9). Shift mode pairs alike (the same least differences). Delay cells
 (``sg13g2_dlygate4sd1_1`` to ``sd3_1``) serve hold repair at both levels, since one of them gives the delay that
 takes several buffers, as in front of the SRAMs.
 
@@ -1263,7 +1316,7 @@ the chain starts at the feed whose flops' centre is nearest the serpentine's fir
 nearest feed not yet taken, inside a feed from leaf to nearest leaf and inside a leaf from flop to nearest flop
 (``scan_order`` in ``flow/lib/scan_stitch.tcl``). A lockup latch stands where a chain changes clock domain, as
 before. A hop longer than 100 um gets a buffer beside the flop that drives it. ``flow/lib/scan_leaves.py`` counts
-the hops by the leaves of their two flops on the routed layout (run record P8).
+the hops by the leaves of their two flops on the routed layout (run record P9).
 
 Clock routing
 -------------
@@ -1278,15 +1331,15 @@ Antenna diodes at the lanes' inputs
 
 Release 1.4 put a diode beside each of the 324 input pins of the lanes, because a lane's view was taken to carry no
 gate area. The lane's view from the layout tool gives every input pin its gate area and its partial metal areas
-inside the lane (``ANTENNAGATEAREA``, ``ANTENNAPARTIALMETALAREA``, 82 inputs of 82 in run P8), so the antenna repair
+inside the lane (``ANTENNAGATEAREA``, ``ANTENNAPARTIALMETALAREA``, 82 inputs of 82 in run P9), so the antenna repair
 after global routing and the routed check judge each top net with the gates it reaches inside a lane. Release 1.5
-puts no diode there beforehand and keeps what the repair adds (run record P8).
+puts no diode there beforehand and keeps what the repair adds (run record P9).
 
 Cell sizes
 ----------
 
 Area and power recovery by the layout tool's ``repair_timing -recover_power`` was tried after the trees at both
-levels (run record P8). In a lane, a setup margin that keeps sign-off's +0.30 ns (0.45 ns on the placement) changed
+levels (run record P9). In a lane, a setup margin that keeps sign-off's +0.30 ns (0.45 ns on the placement) changed
 nothing, and 0.15 ns saved 1,771 um2 (0.4%) but the lane's new views then cost the top 553 more hold cells. At the
 top, 0.3 ns took out 573 buffers and added 200, but the design rule repair after it cost 1.3 ns of setup that the
 repair on global routes bought back with more cells than it had saved. No recovery stage is kept.

@@ -74,6 +74,18 @@ R3     9d4e8a3  lane, top    sign-off,      +0.442    0    +0.127      0        
 R4     8391fe4  top          sign-off       +0.442    0    +0.127      0         0     release 1.3's top signed off from
                                                                                        main with run P7's lane: SIGNOFF
                                                                                        PASS, every own check passes
+R5     8391fe4  lane, ECO    sign-off       +0.442    0    +0.127      0         0     release 1.4 rebuilt from its commit:
+                top                                                                    every check passes but lock (the
+                                                                                       locked bench is release 1.4's),
+                                                                                       and levels and record after it
+P8     e9f8f59  lane, top    sign-off,      +0.361    0    +0.120      0         0     SIGNOFF PASS for the lane and the
+                             hand-off                                                  top; flat shift hold -0.001 ns at
+                                                                                       ``apb_prdata[4]``, the one project
+                                                                                       check to fail
+P9     53fe066  lane, top    sign-off,      +0.361    0    +0.120      0         0     SIGNOFF PASS for the lane and the
+                             hand-off                                                  top; every project check passes;
+                                                                                       105,503 placed cells of the
+                                                                                       function; release 1.5
 =====  =======  ===========  =============  ========  ===  ==========  ========  ====  =====================================
 
 Function
@@ -108,6 +120,13 @@ M7     8391fe4  both         mutants, coverage    release 1.4 in run P7: patched
                                                   passed
 F1     8391fe4  ECO top      bench probe          STATUS bits 14:13 one cycle late: the bench group passes
                                                   (19 of 19), ``make eco-rotation-check`` fails it
+A1     53fe066  top          equiv against 1.4    sign-off's equiv of run P9's final top against release
+                                                  1.4's patched synthesis (run R5): passed, 6 of 6
+K1     53fe066  top          equivalence tool     the final top against the RTL, scan constants and resets
+                                                  held: INCONCLUSIVE after 715 s, no relation found
+M8     53fe066  both         mutants, coverage    release 1.5 in run P9: lane 28 of 30 and 18 of 20, top 30
+                                                  of 30 and 16 of 20: passed; lines 100%, branches 98.75%
+                                                  lane, 99.39% top
 =====  =======  ===========  ===================  ============================================================
 
 Records: ``L1_lane_first_placement.rst``, ``T1_top_first_placement.rst``, ``B1_bench_and_mutants.rst`` (B1, M1 and
@@ -115,5 +134,6 @@ M2), ``L2_lane_routed_signoff.rst``, ``T2_top_routed.rst``, ``S1_top_signoff.rst
 ``M3_lane_mutants.rst``, ``X1_shift_exception_proof.rst``, ``C2_clock_groups.rst``, ``P1_first_full_signoff.rst``,
 ``P2_release.rst``, ``D1_top_drc_extra_rules.rst``, ``P3_release.rst`` (P3, Q1, G4, M4 and D2),
 ``V1_shadow_eco.rst`` (V1 to V3 and M5), ``P4_release.rst``, ``P6_release.rst`` (P5, R1, R2, P6 and M6),
-``H1_lane_hold_buffers.rst`` and ``P7_release.rst`` (P7, D3, D4, R3, R4, M7 and F1). ``signoff.csv``
+``H1_lane_hold_buffers.rst``, ``P7_release.rst`` (P7, D3, D4, R3, R4, M7 and F1) and ``P9_release.rst`` (P9, P8,
+R5, A1, K1, M8 and the layout trials L3 to L8 and T3 to T11). ``signoff.csv``
 holds the main figures that the sign-off command writes with ``--record``.
