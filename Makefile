@@ -10,6 +10,20 @@ export THREADS := 4
 include tools/tools.mk
 include tb/bench.mk
 
+# speed grades (Specification, Speed grades)
+# The constraints take each grade's core and beam clock periods and setup uncertainties from these variables. The
+# layout is built and repaired against the 150 MHz grade, which every layout session gets; the checks that judge
+# both grades set each grade's variables for their own sessions, and the sign-off configurations in their modes.
+GRADES := 137.5 150
+FLOW_GRADE := 150
+grade_vars_137.5 := CORE_PERIOD=7.2727 CORE_UNCERTAINTY=0.2182 RX_PERIOD=14.5454 RX_UNCERTAINTY=0.4364
+grade_vars_150 := CORE_PERIOD=6.6667 CORE_UNCERTAINTY=0.2 RX_PERIOD=13.3333 RX_UNCERTAINTY=0.4
+grade_env = $(or $(grade_vars_$(1)),$(error no speed grade $(1): the grades are $(GRADES)))
+$(foreach var,$(call grade_env,$(FLOW_GRADE)),$(eval export $(var)))
+# the sign-off configuration of each level at each grade
+grade_config_137.5 = $(1)
+grade_config_150 = $(1)_150
+
 # kit views
 # Cells come from the flow platform's copy of the kit, which sign-off reads. The SRAM's Liberty comes from the kit
 # itself, because the platform's copy gives A_DOUT a capacitance limit of 6.4e-14 pF where the kit has 0.064 pF.
@@ -35,7 +49,7 @@ PYTHON_EXE ?= /opt/eda/bin/python
 export DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
   sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn* \
   sg13g2_antennanp sg13g2_fill* sg13g2_decap*
-KIT_SETTINGS := $(KIT) $(SRAM) $(MACROS) $(DONT_USE)
+KIT_SETTINGS := $(KIT) $(SRAM) $(MACROS) $(DONT_USE) $(call grade_env,$(FLOW_GRADE))
 
 # layout session: $(call layout,BLOCK,SCRIPT,LOG[,VARIABLES])
 # A constraint that names nothing, or a timing report that finds an unconstrained endpoint, stops the flow.
@@ -224,7 +238,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 CI_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check function-check early-check sim
-ci: model-check function-check sim latency-check xcheck gate-test-check shadow-check rotation-check lane-place lane-equiv \
+ci: model-check grade-designs-check function-check sim latency-check xcheck gate-test-check shadow-check rotation-check lane-place lane-equiv \
   lane-scan-check early-check revision-check eco-scripts-check
 
 # every bench run in the four-state simulator
@@ -248,24 +262,41 @@ eco-scripts-check:
 	@echo "layout reports: buffer trees, cell area, scan leaves and hold correlation scripts on small inputs"
 	@python3 -m unittest discover -s flow/lib -p 'test_lib_scripts.py' -q
 
+# The 150 MHz configurations run the bench at that grade's period on the same RTL, whose mutants and coverage the
+# 137.5 MHz ones judge.
+CI_FUNCTION_150 := lock,design,bench
 function-check:
 	signoff run signoff/lane.toml --only $(CI_FUNCTION) -j 8 --out $(SIGNOFF_OUT)/lane.function
 	signoff run signoff/channelizer.toml --only $(CI_FUNCTION) -j 8 --out $(SIGNOFF_OUT)/channelizer.function
+	signoff run signoff/lane_150.toml --only $(CI_FUNCTION_150) -j 8 --out $(SIGNOFF_OUT)/lane_150.function
+	signoff run signoff/channelizer_150.toml --only $(CI_FUNCTION_150) -j 8 --out $(SIGNOFF_OUT)/channelizer_150.function
+
+# the 150 MHz design descriptions against their generator
+.PHONY: grade-designs-check
+grade-designs-check:
+	@python3 flow/lib/grade_designs.py --check
 
 # whole sign-off: both levels to GDS, the sign-off command on each level, then the project's own checks on the netlists
 # and parasitics of those runs; run it as make -k signoff, so that every check reports. SIGNOFF_FLAGS=--record writes
 # the runs' figures to runs/signoff.csv, as a release run does.
 SIGNOFF_FLAGS ?=
-SIGNED := CHECK_PARASITICS=$(SIGNOFF_OUT) CHECK_TOP_NETLIST=$(SIGNOFF_OUT)/channelizer/layout/final.v \
-  CHECK_LANE_NETLIST=$(SIGNOFF_OUT)/lane/layout/final.v
-.PHONY: signoff signoff-lane signoff-channelizer own-checks flat-checks
+# Both speed grades are signed off side by side, each configuration in a folder of its own; the top's at each grade
+# reads the lane's run at that grade.
+signed = CHECK_GRADE=$(1) CHECK_PARASITICS=$(SIGNOFF_OUT) \
+  CHECK_TOP_NETLIST=$(SIGNOFF_OUT)/$(call grade_config_$(1),channelizer)/layout/final.v \
+  CHECK_LANE_NETLIST=$(SIGNOFF_OUT)/$(call grade_config_$(1),lane)/layout/final.v
+SIGNOFF_CONFIGS := lane lane_150 channelizer channelizer_150
+.PHONY: signoff signoff-lane signoff-channelizer own-checks flat-checks $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 signoff: signoff-lane signoff-channelizer own-checks
 
 signoff-lane: lane-gds lane-abstract
-	signoff run signoff/lane.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lane
+	$(MAKE) -k -j 2 signoff-run-lane signoff-run-lane_150
 
 signoff-channelizer: channelizer-gds
-	signoff run signoff/channelizer.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/channelizer
+	$(MAKE) -k -j 2 signoff-run-channelizer signoff-run-channelizer_150
+
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
+	signoff run signoff/$*.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
 
 # Release 1.5's function is release 1.4's: sign-off's equiv proves the final top netlist equal to release 1.4's
 # patched synthesis, which a build of release 1.4's commit 8391fe4 writes to build/eco/synth.v (make eco-synth there).
@@ -286,17 +317,25 @@ own-checks: lane-scan-check channelizer-scan-check sync-exception-check latency-
 revision-check-final:
 	$(MAKE) REVISION_NETLIST=$(SIGNOFF_OUT)/channelizer/layout/final.v revision-check
 
+# the flat checks at both grades, side by side
+FLAT_CHECKS := lane-clock-skew clock-skew gray-spread flat-timing power-groups netlist-bench
+.PHONY: $(addprefix flat-checks-,$(GRADES))
 flat-checks:
-	$(MAKE) -k $(SIGNED) lane-clock-skew clock-skew gray-spread flat-timing power-groups netlist-bench
+	$(MAKE) -k -j 2 $(addprefix flat-checks-,$(GRADES))
 
-# power by group from the sign-off runs' power checks; the top counts each lane with the lane's own run
+$(addprefix flat-checks-,$(GRADES)): flat-checks-%:
+	$(MAKE) -k $(call signed,$*) $(FLAT_CHECKS)
+
+# power by group from the sign-off runs' power checks at a grade; the top counts each lane with the lane's own run
 POWER_GROUPS := python3 flow/lib/power_groups.py
 .PHONY: power-groups
 power-groups:
-	@echo "power by group, lane and top, from the sign-off runs"
-	@$(POWER_GROUPS) lane $(SIGNOFF_OUT)/lane/power/instances.tsv --report $(SIGNOFF_OUT)/lane/report.json
-	@$(POWER_GROUPS) channelizer $(SIGNOFF_OUT)/channelizer/power/instances.tsv \
-	  --lane $(SIGNOFF_OUT)/lane/power/instances.tsv --report $(SIGNOFF_OUT)/channelizer/report.json
+	@echo "power by group at $(CHECK_GRADE) MHz, lane and top, from the sign-off runs"
+	@$(POWER_GROUPS) lane $(SIGNOFF_OUT)/$(call check_config,lane)/power/instances.tsv \
+	  --report $(SIGNOFF_OUT)/$(call check_config,lane)/report.json
+	@$(POWER_GROUPS) channelizer $(SIGNOFF_OUT)/$(call check_config,channelizer)/power/instances.tsv \
+	  --lane $(SIGNOFF_OUT)/$(call check_config,lane)/power/instances.tsv \
+	  --report $(SIGNOFF_OUT)/$(call check_config,channelizer)/report.json
 
 # The kit's extra DRC rules on the top, once on a release layout: the sign-off configuration leaves them out, as the
 # sign-off command does at a release over 10,000 cells, so this run reads a copy of it with the rules switched on,
@@ -306,9 +345,12 @@ DRC_EXTRA_OUT := $(SIGNOFF_OUT)/channelizer.drc_extra
 .PHONY: drc-extra
 drc-extra: channelizer-gds
 	@mkdir -p $(SIGNOFF_OUT)
-	@{ echo 'name = "channelizer"'; sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^patience = 3/patience = 12/' \
+	@sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^patience = 3/patience = 12/' signoff/channelizer.common.toml \
+	  > $(SIGNOFF_OUT)/channelizer_drc_extra.common.toml
+	@{ echo 'name = "channelizer"'; sed -e 's#signoff/channelizer.common.toml#$(SIGNOFF_OUT)/channelizer_drc_extra.common.toml#' \
 	  signoff/channelizer.toml; } > $(SIGNOFF_OUT)/channelizer_drc_extra.toml
-	@grep -q '^extra_rules = true' $(SIGNOFF_OUT)/channelizer_drc_extra.toml || { echo "drc-extra: rules not switched on"; exit 1; }
+	@grep -q '^extra_rules = true' $(SIGNOFF_OUT)/channelizer_drc_extra.common.toml || { echo "drc-extra: rules not switched on"; exit 1; }
+	@grep -q 'channelizer_drc_extra.common.toml' $(SIGNOFF_OUT)/channelizer_drc_extra.toml || { echo "drc-extra: copy not included"; exit 1; }
 	timeout $(DRC_EXTRA_LIMIT) signoff run $(SIGNOFF_OUT)/channelizer_drc_extra.toml --only drc --out $(DRC_EXTRA_OUT)
 
 # The kit's density rules on both levels, once on a release layout. They judge the metal and active fill that chip
@@ -327,9 +369,11 @@ drc-density-lane: lane-gds
 
 drc-density-channelizer: channelizer-gds
 	@mkdir -p $(SIGNOFF_OUT)
-	@{ echo 'name = "channelizer"'; sed -e 's/^\[decks\]$$/[decks]\ndensity = true/' signoff/channelizer.toml; } \
-	  > $(SIGNOFF_OUT)/channelizer_drc_density.toml
-	@grep -q '^density = true' $(SIGNOFF_OUT)/channelizer_drc_density.toml || { echo "drc-density: rules not switched on"; exit 1; }
+	@sed -e 's/^\[decks\]$$/[decks]\ndensity = true/' signoff/channelizer.common.toml > $(SIGNOFF_OUT)/channelizer_drc_density.common.toml
+	@{ echo 'name = "channelizer"'; sed -e 's#signoff/channelizer.common.toml#$(SIGNOFF_OUT)/channelizer_drc_density.common.toml#' \
+	  signoff/channelizer.toml; } > $(SIGNOFF_OUT)/channelizer_drc_density.toml
+	@grep -q '^density = true' $(SIGNOFF_OUT)/channelizer_drc_density.common.toml || { echo "drc-density: rules not switched on"; exit 1; }
+	@grep -q 'channelizer_drc_density.common.toml' $(SIGNOFF_OUT)/channelizer_drc_density.toml || { echo "drc-density: copy not included"; exit 1; }
 	timeout $(DRC_DENSITY_LIMIT) signoff run $(SIGNOFF_OUT)/channelizer_drc_density.toml --only drc \
 	  --out $(SIGNOFF_OUT)/channelizer.drc_density
 

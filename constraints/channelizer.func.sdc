@@ -1,21 +1,31 @@
+# speed grade
+# The core and beam clocks' periods and setup uncertainties come from the speed grade, which the sign-off
+# configuration's mode or the flow sets: 7.2727 / 0.2182 and 14.5454 / 0.4364 ns at 137.5 MHz, 6.6667 / 0.2 and
+# 13.3333 / 0.4 ns at 150 MHz (Specification, Speed grades). The APB clock and the port budgets are the same at both.
+foreach name {CORE_PERIOD CORE_UNCERTAINTY RX_PERIOD RX_UNCERTAINTY} {
+  if {![info exists ::env($name)]} { error "speed grade: $name is not set" }
+}
+set core_period $::env(CORE_PERIOD)
+set rx_period $::env(RX_PERIOD)
+
 # core clock
-create_clock -name core_clk -period 7.2727 [get_ports core_clk]
-set_clock_uncertainty -setup 0.2182 [get_clocks core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $::env(CORE_UNCERTAINTY) [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # beam clocks
-create_clock -name rx0_clk -period 14.5454 [get_ports rx0_clk]
-create_clock -name rx1_clk -period 14.5454 [get_ports rx1_clk]
-create_clock -name rx2_clk -period 14.5454 [get_ports rx2_clk]
-set_clock_uncertainty -setup 0.4364 [get_clocks {rx0_clk rx1_clk rx2_clk}]
+create_clock -name rx0_clk -period $rx_period [get_ports rx0_clk]
+create_clock -name rx1_clk -period $rx_period [get_ports rx1_clk]
+create_clock -name rx2_clk -period $rx_period [get_ports rx2_clk]
+set_clock_uncertainty -setup $::env(RX_UNCERTAINTY) [get_clocks {rx0_clk rx1_clk rx2_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {rx0_clk rx1_clk rx2_clk}]
 
 # beam clocks at their pins
 # These virtual clocks have no latency, so beam data timed against them counts from the edge at the rx clock pin
 # and a late rx tree cannot hide a hold miss.
-create_clock -name rx0_pin -period 14.5454
-create_clock -name rx1_pin -period 14.5454
-create_clock -name rx2_pin -period 14.5454
+create_clock -name rx0_pin -period $rx_period
+create_clock -name rx1_pin -period $rx_period
+create_clock -name rx2_pin -period $rx_period
 
 # APB clock
 create_clock -name apb_pclk -period 40.0 [get_ports apb_pclk]
@@ -79,7 +89,7 @@ set_false_path -to $scan_outputs
 
 # asynchronous resets
 # Both resets are released through a synchronizer in each domain they reach, so only a settling bound is kept.
-set_max_delay 7.2727 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 # the reset release is resynchronized in every domain, so it has no hold check
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
@@ -87,15 +97,15 @@ set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 # Every crossing ends at a synchronizer or at data that a synchronized pointer or handshake qualifies two capture
 # cycles later, so each is bounded by one period of the faster clock and has no hold check.
 foreach rx {rx0_clk rx1_clk rx2_clk} {
-  set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks $rx] -to [get_clocks core_clk]
-  set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $rx]
-  set_max_delay 14.5454 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks $rx]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks $rx] -to [get_clocks core_clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $rx]
+  set_max_delay $rx_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks $rx]
   set_false_path -hold -from [get_clocks $rx] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $rx]
   set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks $rx]
 }
-set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
-set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 

@@ -1,6 +1,14 @@
+# speed grade
+# The core clock's period and setup uncertainty come from the speed grade, which the sign-off configuration's mode
+# or the flow sets: 7.2727 and 0.2182 ns at 137.5 MHz, 6.6667 and 0.2 ns at 150 MHz (Specification, Speed grades).
+foreach name {CORE_PERIOD CORE_UNCERTAINTY} {
+  if {![info exists ::env($name)]} { error "speed grade: $name is not set" }
+}
+set core_period $::env(CORE_PERIOD)
+
 # core clock
-create_clock -name core_clk -period 7.2727 [get_ports core_clk]
-set_clock_uncertainty -setup 0.2182 [get_clocks core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $::env(CORE_UNCERTAINTY) [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # on-chip variation
@@ -22,7 +30,7 @@ set_load 0.020 [all_outputs]
 # boundary budgets
 # every lane port is registered on the lane side, so the lane and the top each get half a period
 source /opt/signoff/sdc.tcl
-set half_period 3.6364
+set half_period [expr {$core_period / 2.0}]
 set core_arrival [at_mean_arrival core_clk]
 set data_inputs [get_ports {in_* coef_* scan_in[*]}]
 set data_outputs [get_ports {out_* scan_out[*]}]

@@ -2,6 +2,12 @@
 # The top is timed with each lane's own netlist and parasitics in place of the lane's views. The inputs can be
 # pointed at copies, for example CHECK_LANE_SPEF=build/lane_copy/final.spef.
 CHECKS := $(BUILD)/checks
+# The flat checks judge one speed grade at a time, CHECK_GRADE (the flow's by default), in a folder of its own, with
+# that grade's constraint variables and, under CHECK_PARASITICS, that grade's sign-off runs.
+CHECK_GRADE ?= $(FLOW_GRADE)
+GRADE_CHECKS := $(CHECKS)/grade_$(CHECK_GRADE)
+CHECK_GRADE_ENV := $(call grade_env,$(CHECK_GRADE))
+check_config = $(call grade_config_$(CHECK_GRADE),$(1))
 CHECK_TOP_NETLIST ?= $(BUILD)/channelizer/final.v
 CHECK_TOP_SPEF ?= $(BUILD)/channelizer/final.spef
 CHECK_LANE_NETLIST ?= $(BUILD)/lane/final.v
@@ -24,26 +30,26 @@ GRAY_LIMITS = GRAY_SPREAD_LIMIT=$(GRAY_SPREAD_LIMIT) GRAY_BUSES=$(GRAY_BUSES) GR
 CHECK_PARASITICS ?=
 corner_spef_slow := slow_1p08V_125C.spef
 corner_spef_fast := fast_1p32V_m40C.spef
-top_spef = $(if $(CHECK_PARASITICS),$(CHECK_PARASITICS)/channelizer/parasitics/$(corner_spef_$(1)),$(CHECK_TOP_SPEF))
-lane_spef = $(if $(CHECK_PARASITICS),$(CHECK_PARASITICS)/lane/parasitics/$(corner_spef_$(1)),$(CHECK_LANE_SPEF))
+top_spef = $(if $(CHECK_PARASITICS),$(CHECK_PARASITICS)/$(call check_config,channelizer)/parasitics/$(corner_spef_$(1)),$(CHECK_TOP_SPEF))
+lane_spef = $(if $(CHECK_PARASITICS),$(CHECK_PARASITICS)/$(call check_config,lane)/parasitics/$(corner_spef_$(1)),$(CHECK_LANE_SPEF))
 
 # Every check reads parasitics for all of the block's wires: DEVELOP=1, which lets them go, is for trials by hand.
-FLAT_TOP = BLOCK=channelizer BLOCK_DIR=flow/channelizer RESULTS=$(CHECKS)/channelizer DEVELOP=0 \
+FLAT_TOP = BLOCK=channelizer BLOCK_DIR=flow/channelizer RESULTS=$(GRADE_CHECKS)/channelizer DEVELOP=0 \
   NETLIST=$(CHECK_TOP_NETLIST) SPEF=$(call top_spef,$(1)) LANE_NETLIST=$(CHECK_LANE_NETLIST) LANE_SPEF=$(call lane_spef,$(1)) \
   SDC_FUNC=constraints/channelizer.func.sdc SDC_SHIFT=constraints/channelizer.shift.sdc
 FLAT_TOP_INPUTS := $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
-FLAT_LANE = BLOCK=lane BLOCK_DIR=flow/lane RESULTS=$(CHECKS)/lane DEVELOP=0 \
+FLAT_LANE = BLOCK=lane BLOCK_DIR=flow/lane RESULTS=$(GRADE_CHECKS)/lane DEVELOP=0 \
   NETLIST=$(CHECK_LANE_NETLIST) SPEF=$(call lane_spef,$(1)) \
   SDC_FUNC=constraints/lane.func.sdc SDC_SHIFT=constraints/lane.shift.sdc
 FLAT_LANE_INPUTS := $(CHECK_LANE_NETLIST)
 
 # check session: $(call flat_check,LEVEL,SCRIPT,LOG,VARIABLES)
 define flat_check
-	@mkdir -p $(CHECKS)/$(1)/logs
-	@echo "$(1): $(3)"
-	@$(4) $(PNR) $(2) > $(CHECKS)/$(1)/logs/$(3).log 2>&1 || { tail -30 $(CHECKS)/$(1)/logs/$(3).log; exit 1; }
-	@! grep -E "$(CONSTRAINT_FAULTS)" $(CHECKS)/$(1)/logs/$(3).log || { echo "$(1): $(3): constraint fault"; exit 1; }
-	@grep -E "^PASS " $(CHECKS)/$(1)/logs/$(3).log
+	@mkdir -p $(GRADE_CHECKS)/$(1)/logs
+	@echo "$(1) at $(CHECK_GRADE) MHz: $(3)"
+	@$(CHECK_GRADE_ENV) $(4) $(PNR) $(2) > $(GRADE_CHECKS)/$(1)/logs/$(3).log 2>&1 || { tail -30 $(GRADE_CHECKS)/$(1)/logs/$(3).log; exit 1; }
+	@! grep -E "$(CONSTRAINT_FAULTS)" $(GRADE_CHECKS)/$(1)/logs/$(3).log || { echo "$(1): $(3): constraint fault"; exit 1; }
+	@grep -E "^PASS " $(GRADE_CHECKS)/$(1)/logs/$(3).log
 endef
 
 # one target for each mode and corner: flat-timing-func-slow and so on
@@ -82,14 +88,14 @@ shadow-check:
 # the main bench on the routed netlists, with the lane's netlist in place of its RTL
 # Every failing check fails the target unless BENCH_CAUSES names a causes file that explains it (see
 # flow/eco/bench_causes.py). The simulator's status is 1 when a run fails, which the cause script then judges.
-NETLIST_BENCH := $(CHECKS)/netlist_bench
+NETLIST_BENCH := $(GRADE_CHECKS)/netlist_bench
 BENCH_CAUSES ?=
 .PHONY: netlist-bench
 netlist-bench: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) flow/eco/bench_causes.py
-	@echo "bench: every run of the main bench on $(CHECK_TOP_NETLIST) with $(CHECK_LANE_NETLIST)"
+	@echo "bench at $(CHECK_GRADE) MHz: every run of the main bench on $(CHECK_TOP_NETLIST) with $(CHECK_LANE_NETLIST)"
 	@rm -rf $(NETLIST_BENCH)
 	@mkdir -p $(NETLIST_BENCH)
-	@python3 -c 'import json, sys; design = json.load(open("designs/channelizer.json")); \
+	@python3 -c 'import json, sys; design = json.load(open("designs/$(call check_config,channelizer).json")); \
 	  design["files"] = ["rtl/chn_pkg.sv", sys.argv[1], sys.argv[2]]; json.dump(design, open(sys.argv[3], "w"), indent=2)' \
 	  $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) $(NETLIST_BENCH)/design.json
 	@$(SIM) $(NETLIST_BENCH)/design.json $(NETLIST_BENCH)/runs > $(NETLIST_BENCH)/summary.txt; \
