@@ -105,7 +105,7 @@ $(LANE)/floorplan.odb: $(STAMPS)/lane-floorplan.hash
 	$(call picture,lane,$(LANE)/floorplan.def,$(LANE)/reports/floorplan.png)
 
 $(STAMPS)/lane-place.hash: $(LANE)/floorplan.odb FORCE
-	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/place.tcl flow/lib/scan_swap.tcl flow/lib/spares.tcl flow/lib/ties.tcl flow/lib/fanout_tree.tcl flow/lib/report_timing.tcl \
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/place.tcl flow/lib/macro_captures.tcl flow/lib/scan_swap.tcl flow/lib/spares.tcl flow/lib/ties.tcl flow/lib/fanout_tree.tcl flow/lib/report_timing.tcl \
 	  flow/lib/report_congestion.tcl $(PNR_INPUTS) $(call pnr_hooks,report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
 
 $(LANE)/placed.odb: $(STAMPS)/lane-place.hash
@@ -116,7 +116,7 @@ $(LANE)/placed.odb: $(STAMPS)/lane-place.hash
 	$(call picture,lane,$(LANE)/placed.def,$(LANE)/reports/placed.png)
 
 $(STAMPS)/lane-cts.hash: $(LANE)/placed.odb FORCE
-	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/ties.tcl flow/lib/clock_subtrees.tcl flow/lane/scan.tcl flow/lane/clock.tcl flow/lib/repair_hold.tcl flow/lib/report_timing.tcl \
+	@$(STAMP) $@ $< $(LANE_SDC) $(LANE_FLOW) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/ties.tcl flow/lib/clock_subtrees.tcl flow/lib/macro_captures.tcl flow/lane/scan.tcl flow/lane/clock.tcl flow/lib/repair_hold.tcl flow/lib/report_timing.tcl \
 	  $(PNR_INPUTS) $(call pnr_hooks,cts cts_options report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
 
 $(LANE)/cts.odb: $(STAMPS)/lane-cts.hash

@@ -17,6 +17,10 @@ CHECK_LANE_SPEF ?= $(BUILD)/lane/final.spef
 CLOCK_LIMITS := core_clk 0.7 5.1 rx0_clk 0.5 2.7 rx1_clk 0.5 2.7 rx2_clk 0.5 2.7 apb_pclk 0.5 2.7
 # The lane alone is held to its share of the core clock's skew.
 LANE_CLOCK_LIMITS := core_clk 0.2 5.1
+# The macros' clock pins lead the registers that capture their reads, so the skew report lists them apart from the
+# balanced tree, and the skew with them is held to the requirements' 0.7 ns at both levels.
+SCHEDULED_SINKS := */A_CLK
+SCHEDULED_SKEW_LIMIT := 0.7
 # spare flops among the core clock's sinks, one a cluster: 20 in a lane, 30 in the top's bands and 110 in the flat top
 LANE_SPARE_FLOPS := 20
 TOP_SPARE_FLOPS := 110
@@ -69,13 +73,13 @@ $(FLAT_TIMING_RUNS): flat-timing-%: $(FLAT_TOP_INPUTS)
 	$(call flat_check,channelizer,flow/lib/flat_timing.tcl,flat_timing_$*,$(call FLAT_TOP,$(word 2,$(subst -, ,$*))) MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)))
 
 $(CLOCK_SKEW_RUNS): clock-skew-%: $(FLAT_TOP_INPUTS)
-	$(call flat_check,channelizer,flow/lib/clock_skew.tcl,clock_skew_$*,$(call FLAT_TOP,$*) MODE=func CORNER=$* CLOCK_LIMITS="$(CLOCK_LIMITS)" SPARE_FLOPS=$(TOP_SPARE_FLOPS))
+	$(call flat_check,channelizer,flow/lib/clock_skew.tcl,clock_skew_$*,$(call FLAT_TOP,$*) MODE=func CORNER=$* CLOCK_LIMITS="$(CLOCK_LIMITS)" SPARE_FLOPS=$(TOP_SPARE_FLOPS) SCHEDULED_SINKS="$(SCHEDULED_SINKS)" SCHEDULED_SKEW_LIMIT=$(SCHEDULED_SKEW_LIMIT))
 
 $(GRAY_SPREAD_RUNS): gray-spread-%: $(FLAT_TOP_INPUTS)
 	$(call flat_check,channelizer,flow/lib/gray_spread.tcl,gray_spread_$*,$(call FLAT_TOP,$*) MODE=func CORNER=$* $(GRAY_LIMITS))
 
 $(LANE_CLOCK_SKEW_RUNS): lane-clock-skew-%: $(FLAT_LANE_INPUTS)
-	$(call flat_check,lane,flow/lib/clock_skew.tcl,clock_skew_$*,$(call FLAT_LANE,$*) MODE=func CORNER=$* CLOCK_LIMITS="$(LANE_CLOCK_LIMITS)" SPARE_FLOPS=$(LANE_SPARE_FLOPS))
+	$(call flat_check,lane,flow/lib/clock_skew.tcl,clock_skew_$*,$(call FLAT_LANE,$*) MODE=func CORNER=$* CLOCK_LIMITS="$(LANE_CLOCK_LIMITS)" SPARE_FLOPS=$(LANE_SPARE_FLOPS) SCHEDULED_SINKS="$(SCHEDULED_SINKS)" SCHEDULED_SKEW_LIMIT=$(SCHEDULED_SKEW_LIMIT))
 
 # forced disagreements and deposited counts, which the main bench cannot make because it never reaches inside the
 # design

@@ -3,11 +3,18 @@
 # Liberty views keep their work in work/, and the checks theirs in check/.
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CHECK := $(HANDOFF)/check
-HANDOFF_MODES := func shift
+# Functional mode comes at both speed grades: func at 137.5 MHz, as in release 1.5, and func_150 at 150 MHz. Shift
+# runs at 25 MHz at both grades. A run's session takes the mode before the underscore and the grade's variables.
+HANDOFF_MODES := func func_150 shift
 HANDOFF_CORNERS := slow typ fast
 handoff_runs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1).$(mode).$(corner)))
 run_mode = $(word 2,$(subst ., ,$(1)))
 run_corner = $(word 3,$(subst ., ,$(1)))
+session_mode = $(firstword $(subst _, ,$(call run_mode,$(1))))
+run_grade = $(if $(filter %_150,$(call run_mode,$(1))),150,137.5)
+run_grade_env = $(call grade_env,$(call run_grade,$(1)))
+# the Liberty views of a grade: lane and channelizer at 137.5 MHz, lane_150 and channelizer_150 at 150 MHz
+view_name = $(call grade_config_$(2),$(1))
 
 # sign-off extractions, named in the hand-off by RC corner
 signoff_spef_slow := slow_1p08V_125C.spef
@@ -45,15 +52,15 @@ LANE_HANDOFF_SDC := $(foreach run,$(call handoff_runs,lane),$(HANDOFF_WORK)/$(ru
 TOP_HANDOFF_SDC := $(foreach run,$(call handoff_runs,channelizer),$(HANDOFF_WORK)/$(run).sdc)
 
 $(LANE_HANDOFF_SDC): $(HANDOFF_WORK)/%.sdc: $(LANE_SDC) $(call signoff_spefs,lane) $(HANDOFF_FLAT_INPUTS) flow/lib/write_handoff_sdc.tcl
-	$(call handoff_session,$(HANDOFF_WORK),flow/lib/write_handoff_sdc.tcl,sdc_$*,$(call handoff_flat_lane,$(call run_corner,$*)) \
-	  RESULTS=$(HANDOFF_WORK)/lane $(LANE_SESSION) MODE=$(call run_mode,$*) CORNER=$(call run_corner,$*) \
+	$(call handoff_session,$(HANDOFF_WORK),flow/lib/write_handoff_sdc.tcl,sdc_$*,$(call run_grade_env,$*) $(call handoff_flat_lane,$(call run_corner,$*)) \
+	  RESULTS=$(HANDOFF_WORK)/lane $(LANE_SESSION) MODE=$(call session_mode,$*) CORNER=$(call run_corner,$*) \
 	  HANDOFF_SDC=$@ HANDOFF_ARRIVALS=$(HANDOFF_WORK)/$*.arrivals)
 
 $(TOP_HANDOFF_SDC): $(HANDOFF_WORK)/%.sdc: $(TOP_SDC) $(call signoff_spefs,lane) $(call signoff_spefs,channelizer) \
   $(HANDOFF_FLAT_INPUTS) flow/lib/write_handoff_sdc.tcl
-	$(call handoff_session,$(HANDOFF_WORK),flow/lib/write_handoff_sdc.tcl,sdc_$*,$(call handoff_flat_channelizer,$(call run_corner,$*)) \
+	$(call handoff_session,$(HANDOFF_WORK),flow/lib/write_handoff_sdc.tcl,sdc_$*,$(call run_grade_env,$*) $(call handoff_flat_channelizer,$(call run_corner,$*)) \
 	  RESULTS=$(HANDOFF_WORK)/channelizer SDC_FUNC=constraints/channelizer.func.sdc SDC_SHIFT=constraints/channelizer.shift.sdc \
-	  MODE=$(call run_mode,$*) CORNER=$(call run_corner,$*) HANDOFF_SDC=$@ HANDOFF_ARRIVALS=$(HANDOFF_WORK)/$*.arrivals)
+	  MODE=$(call session_mode,$*) CORNER=$(call run_corner,$*) HANDOFF_SDC=$@ HANDOFF_ARRIVALS=$(HANDOFF_WORK)/$*.arrivals)
 
 # Liberty views on the sign-off extractions
 # The flow's own views rest on its nominal extraction, because the top's layout reads the lane's views before any
@@ -61,30 +68,42 @@ $(TOP_HANDOFF_SDC): $(HANDOFF_WORK)/%.sdc: $(TOP_SDC) $(call signoff_spefs,lane)
 # lane's hand-off views. The view sessions read the routed database and views.sdc from their results folder, so that
 # folder links both.
 HANDOFF_VIEWS := $(HANDOFF_WORK)/views
-HANDOFF_LANE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/lane/lane_$(corner).lib)
-HANDOFF_TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/channelizer/channelizer_$(corner).lib)
-HANDOFF_TOP_KIT := MACRO_LEFS="$(MACRO_LEFS) $(LANE)/lane.lef" LIBS_SLOW="$(LIBS_SLOW) $(HANDOFF_VIEWS)/lane/lane_slow.lib" \
-  LIBS_TYP="$(LIBS_TYP) $(HANDOFF_VIEWS)/lane/lane_typ.lib" LIBS_FAST="$(LIBS_FAST) $(HANDOFF_VIEWS)/lane/lane_fast.lib"
+HANDOFF_GRADES := $(GRADES)
+handoff_lane_libs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(call view_name,lane,$(1))/lane_$(corner).lib)
+handoff_top_libs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(call view_name,channelizer,$(1))/channelizer_$(corner).lib)
+handoff_top_kit = MACRO_LEFS="$(MACRO_LEFS) $(LANE)/lane.lef" \
+  LIBS_SLOW="$(LIBS_SLOW) $(HANDOFF_VIEWS)/$(call view_name,lane,$(1))/lane_slow.lib" \
+  LIBS_TYP="$(LIBS_TYP) $(HANDOFF_VIEWS)/$(call view_name,lane,$(1))/lane_typ.lib" \
+  LIBS_FAST="$(LIBS_FAST) $(HANDOFF_VIEWS)/$(call view_name,lane,$(1))/lane_fast.lib"
 
-$(HANDOFF_VIEWS)/lane/views.sdc: $(LANE)/views.sdc
-$(HANDOFF_VIEWS)/channelizer/views.sdc: $(TOP)/views.sdc
-$(HANDOFF_VIEWS)/lane/views.sdc $(HANDOFF_VIEWS)/channelizer/views.sdc:
-	@mkdir -p $(@D)
-	@ln -sf $(abspath $(<D)/final.odb) $(abspath $<) $(@D)
+# Each grade's views come from the functional constraints at that grade, in a folder that links the routed database
+# and views.sdc; they differ in the blocks' minimum_period, which follows the period.
+define handoff_views
+$(HANDOFF_VIEWS)/$(call view_name,lane,$(1))/views.sdc: $(LANE)/views.sdc
+$(HANDOFF_VIEWS)/$(call view_name,channelizer,$(1))/views.sdc: $(TOP)/views.sdc
+$(HANDOFF_VIEWS)/$(call view_name,lane,$(1))/views.sdc $(HANDOFF_VIEWS)/$(call view_name,channelizer,$(1))/views.sdc:
+	@mkdir -p $$(@D)
+	@ln -sf $$(abspath $$(<D)/final.odb) $$(abspath $$<) $$(@D)
 
-$(HANDOFF_LANE_LIBS): $(HANDOFF_VIEWS)/lane/lane_%.lib: $(HANDOFF_VIEWS)/lane/views.sdc $(call signoff_spefs,lane) \
+$(call handoff_lane_libs,$(1)): $(HANDOFF_VIEWS)/$(call view_name,lane,$(1))/lane_%.lib: \
+  $(HANDOFF_VIEWS)/$(call view_name,lane,$(1))/views.sdc $(call signoff_spefs,lane) flow/lib/write_views.tcl
+	$$(call handoff_session,$(HANDOFF_VIEWS),flow/lib/write_views.tcl,views_$(call view_name,lane,$(1))_$$*,$(call grade_env,$(1)) \
+	  BLOCK=lane BLOCK_DIR=flow/lane RESULTS=$(HANDOFF_VIEWS)/$(call view_name,lane,$(1)) $(LANE_SESSION) VIEW=$$* \
+	  VIEW_SPEF=$$(call signoff_spef,lane,$$*))
+
+$(call handoff_top_libs,$(1)): $(HANDOFF_VIEWS)/$(call view_name,channelizer,$(1))/channelizer_%.lib: \
+  $(HANDOFF_VIEWS)/$(call view_name,channelizer,$(1))/views.sdc $(call handoff_lane_libs,$(1)) $(call signoff_spefs,channelizer) \
   flow/lib/write_views.tcl
-	$(call handoff_session,$(HANDOFF_VIEWS),flow/lib/write_views.tcl,views_lane_$*,BLOCK=lane BLOCK_DIR=flow/lane \
-	  RESULTS=$(HANDOFF_VIEWS)/lane $(LANE_SESSION) VIEW=$* VIEW_SPEF=$(call signoff_spef,lane,$*))
-
-$(HANDOFF_TOP_LIBS): $(HANDOFF_VIEWS)/channelizer/channelizer_%.lib: $(HANDOFF_VIEWS)/channelizer/views.sdc \
-  $(HANDOFF_LANE_LIBS) $(call signoff_spefs,channelizer) flow/lib/write_views.tcl
-	$(call handoff_session,$(HANDOFF_VIEWS),flow/lib/write_views.tcl,views_channelizer_$*,BLOCK=channelizer \
-	  BLOCK_DIR=flow/channelizer RESULTS=$(HANDOFF_VIEWS)/channelizer SDC_FUNC=constraints/channelizer.func.sdc \
-	  SDC_SHIFT=constraints/channelizer.shift.sdc $(HANDOFF_TOP_KIT) VIEW=$* VIEW_SPEF=$(call signoff_spef,channelizer,$*))
+	$$(call handoff_session,$(HANDOFF_VIEWS),flow/lib/write_views.tcl,views_$(call view_name,channelizer,$(1))_$$*,$(call grade_env,$(1)) \
+	  BLOCK=channelizer BLOCK_DIR=flow/channelizer RESULTS=$(HANDOFF_VIEWS)/$(call view_name,channelizer,$(1)) \
+	  SDC_FUNC=constraints/channelizer.func.sdc SDC_SHIFT=constraints/channelizer.shift.sdc $(call handoff_top_kit,$(1)) VIEW=$$* \
+	  VIEW_SPEF=$$(call signoff_spef,channelizer,$$*))
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_views,$(grade))))
 
 # reference registers and their clock arrivals, for timing on the Liberty views
 $(HANDOFF_WORK)/%_clock_arrivals.txt: $(HANDOFF_WORK)/%.func.slow.sdc $(HANDOFF_WORK)/%.func.typ.sdc $(HANDOFF_WORK)/%.func.fast.sdc \
+  $(HANDOFF_WORK)/%.func_150.slow.sdc $(HANDOFF_WORK)/%.func_150.typ.sdc $(HANDOFF_WORK)/%.func_150.fast.sdc \
   $(HANDOFF_WORK)/%.shift.slow.sdc $(HANDOFF_WORK)/%.shift.typ.sdc $(HANDOFF_WORK)/%.shift.fast.sdc
 	@{ echo "# mode, corner, clock, early and late arrival at the reference pin in ns, reference pin"; \
 	  cat $(patsubst %.sdc,%.arrivals,$^); } > $@
@@ -99,12 +118,13 @@ $(HANDOFF_WORK)/channelizer_pin_order.csv: $(TOP)/pin_order.csv
 	@cp $< $@
 
 # delivered files: $(call handoff_files,LEVEL)
-handoff_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v \
+handoff_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_150_$(corner).lib) $(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(rc_corner_$(corner)).spef) $(foreach run,$(call handoff_runs,$(1)),$(run).sdc) \
   $(1)_clock_arrivals.txt $(1)_pin_order.csv
 
 # source of each delivered file: $(call handoff_sources,LEVEL,FOLDER)
-handoff_sources = $(2)/final.gds $(2)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(1)/$(1)_$(corner).lib) \
+handoff_sources = $(2)/final.gds $(2)/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS)/$(1)/$(1)_$(corner).lib \
+  $(HANDOFF_VIEWS)/$(1)_150/$(1)_$(corner).lib) \
   $(2)/final.v $(call signoff_spefs,$(1)) $(foreach run,$(call handoff_runs,$(1)),$(HANDOFF_WORK)/$(run).sdc) \
   $(HANDOFF_WORK)/$(1)_clock_arrivals.txt $(HANDOFF_WORK)/$(1)_pin_order.csv
 
@@ -136,16 +156,16 @@ handoff_level = $(word 1,$(subst ., ,$(1)))
 
 $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_CHECK)/$(run).committed): $(HANDOFF_CHECK)/%.committed: $(LANE_SDC) $(TOP_SDC) \
   $(call signoff_spefs,lane) $(call signoff_spefs,channelizer) $(HANDOFF_FLAT_INPUTS) flow/lib/compare_port_timing.tcl
-	$(call handoff_session,$(HANDOFF_CHECK),flow/lib/compare_port_timing.tcl,committed_$*, \
+	$(call handoff_session,$(HANDOFF_CHECK),flow/lib/compare_port_timing.tcl,committed_$*,$(call run_grade_env,$*) \
 	  $(call handoff_flat_$(call handoff_level,$*),$(call run_corner,$*)) RESULTS=$(HANDOFF_CHECK)/$(call handoff_level,$*) \
 	  SDC_FUNC=constraints/$(call handoff_level,$*).func.sdc SDC_SHIFT=constraints/$(call handoff_level,$*).shift.sdc \
-	  MODE=$(call run_mode,$*) CORNER=$(call run_corner,$*) PORT_SLACK=$@)
+	  MODE=$(call session_mode,$*) CORNER=$(call run_corner,$*) PORT_SLACK=$@)
 
 $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_CHECK)/$(run).sdc_check): $(HANDOFF_CHECK)/%.sdc_check: \
   $(HANDOFF_CHECK)/%.committed $(HANDOFF)/manifest.txt flow/lib/compare_port_timing.tcl
 	$(call handoff_session,$(HANDOFF_CHECK),flow/lib/compare_port_timing.tcl,handoff_$*, \
 	  $(call handoff_flat_$(call handoff_level,$*),$(call run_corner,$*)) RESULTS=$(HANDOFF_CHECK)/$(call handoff_level,$*) \
-	  SDC_FUNC=$(HANDOFF)/$*.sdc SDC_SHIFT=$(HANDOFF)/$*.sdc MODE=$(call run_mode,$*) CORNER=$(call run_corner,$*) \
+	  SDC_FUNC=$(HANDOFF)/$*.sdc SDC_SHIFT=$(HANDOFF)/$*.sdc MODE=$(call session_mode,$*) CORNER=$(call run_corner,$*) \
 	  PORT_SLACK=$(HANDOFF_CHECK)/$*.handoff PORT_REFERENCE=$< PORT_COMPARISON=$(HANDOFF_CHECK)/$*.ports)
 	@grep -E "^PASS port timing" $(HANDOFF_CHECK)/logs/handoff_$*.log > $@
 
@@ -165,8 +185,9 @@ READBACK_GROUPS_lane := samples {in_*} coefficients {coef_*} outputs {out_*} sca
 $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_CHECK)/$(run).readback): $(HANDOFF_CHECK)/%.readback: \
   $(HANDOFF_CHECK)/%.committed $(HANDOFF)/manifest.txt flow/lib/readback.tcl
 	$(call handoff_session,$(HANDOFF_CHECK),flow/lib/readback.tcl,readback_$*, \
-	  BLOCK=$(call handoff_level,$*) MODE=$(call run_mode,$*) CORNER=$(call run_corner,$*) VIEW_MODE=func \
-	  VIEW_LEF=$(HANDOFF)/$(call handoff_level,$*).lef VIEW_LIB=$(HANDOFF)/$(call handoff_level,$*)_$(call run_corner,$*).lib \
+	  BLOCK=$(call handoff_level,$*) MODE=$(call session_mode,$*) CORNER=$(call run_corner,$*) VIEW_MODE=func \
+	  VIEW_LEF=$(HANDOFF)/$(call handoff_level,$*).lef \
+	  VIEW_LIB=$(HANDOFF)/$(call handoff_level,$*)$(if $(filter 150,$(call run_grade,$*)),_150)_$(call run_corner,$*).lib \
 	  SDC=$(HANDOFF)/$*.sdc ARRIVALS=$(HANDOFF)/$(call handoff_level,$*)_clock_arrivals.txt \
 	  WRAPPER=$(HANDOFF_CHECK)/$(call handoff_level,$*)_wrapper.v READBACK_SDC=$(HANDOFF_CHECK)/$*.readback.sdc \
 	  PORT_SLACK=$(HANDOFF_CHECK)/$*.readback.ports FLAT_SLACK=$< READBACK_GROUPS="$(READBACK_GROUPS_$(call handoff_level,$*))" \

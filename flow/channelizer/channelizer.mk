@@ -50,7 +50,7 @@ $(TOP)/floorplan.odb: $(STAMPS)/channelizer-floorplan.hash
 	$(call top_picture,$(TOP)/floorplan.def,$(TOP)/reports/floorplan.png)
 
 $(STAMPS)/channelizer-place.hash: $(TOP)/floorplan.odb FORCE
-	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/place_regions.tcl flow/lib/spares.tcl flow/lib/ties.tcl flow/lib/fanout_tree.tcl flow/lib/revision_code.tcl flow/lib/report_timing.tcl \
+	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/place_regions.tcl flow/lib/macro_captures.tcl flow/lib/spares.tcl flow/lib/ties.tcl flow/lib/fanout_tree.tcl flow/lib/revision_code.tcl flow/lib/report_timing.tcl \
 	  flow/lib/report_congestion.tcl $(PNR_INPUTS) $(call pnr_hooks,place report_timing) -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
 
 $(TOP)/placed.odb: $(STAMPS)/channelizer-place.hash
@@ -62,7 +62,7 @@ $(TOP)/placed.odb: $(STAMPS)/channelizer-place.hash
 
 $(STAMPS)/channelizer-cts.hash: $(TOP)/placed.odb FORCE
 	@$(STAMP) $@ $< $(TOP_SDC) $(TOP_VIEWS) $(TOP_FLOW) flow/lib/cts.tcl flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/ties.tcl flow/channelizer/pre_cts.tcl flow/channelizer/scan.tcl \
-	  flow/channelizer/clock.tcl flow/channelizer/matching.tcl flow/lib/clock_subtrees.tcl flow/lib/repair_hold.tcl flow/lib/report_timing.tcl $(PNR_INPUTS) $(call pnr_hooks,cts cts_options report_timing) \
+	  flow/channelizer/clock.tcl flow/channelizer/matching.tcl flow/lib/clock_subtrees.tcl flow/lib/macro_captures.tcl flow/lib/repair_hold.tcl flow/lib/report_timing.tcl $(PNR_INPUTS) $(call pnr_hooks,cts cts_options report_timing) \
 	  -- "$(PNR_VERSION)" "$(KIT_SETTINGS)"
 
 $(TOP)/cts.odb: $(STAMPS)/channelizer-cts.hash

@@ -1,5 +1,6 @@
 source flow/channelizer/matching.tcl
 source flow/lib/clock_subtrees.tcl
+source flow/lib/macro_captures.tcl
 set block [ord::get_db_block]
 
 # gated subtrees first, so that the core domain's gates hang on the taps like registers
@@ -190,24 +191,9 @@ foreach iterm [$pin_net getITerms] {
 }
 match_shift_clocks placement clock
 
-# The tree builder clocks the coefficient macro ahead of the registers by the macro's own insertion. Buffers ahead
-# of its clock pin bring it to within the lead of the setup of the mean of its group, because the skew limit counts
-# macro pins, while some lead keeps hold into the macro's inputs.
-foreach iterm $top_sinks {
-  set inst [$iterm getInst]
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-  set group [expr {4 + [quarter_of $inst]}]
-  for {set step 0} {$step < $matching_steps} {incr step} {
-    set early [expr {[lindex [group_arrivals placement] $group] - [pin_arrival $pin slow]}]
-    if {$early <= $macro_clock_lead} break
-    set source [$iterm getNet]
-    lassign [inst_center [driver_of $source]] x y
-    $iterm disconnect
-    $iterm connect [trunk_buffer clock_macro_match_${step}_[$inst getName] [microns $x] [microns $y] $source]
-  }
-  puts [format "clock: %s %.3f ns ahead of its group" [get_full_name $pin] $early]
-}
+# coefficient macro ahead of the registers that capture its reads
+lead_macro_clocks $macro_captures $macro_clock_lead $macro_clock_tolerance $macro_clock_delay \
+  [lmap net $tree_roots {$net getName}]
 legalize
 foreach inst $trunk_cells {
   set_dont_touch [get_cells [$inst getName]]

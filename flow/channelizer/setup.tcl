@@ -105,7 +105,12 @@ set clock_keep_tree_latency 1
 set matching_steps 12
 set matching_step 0.094
 set matching_tolerance 0.1
-set macro_clock_lead 0.25
+# The coefficient macro's read leaves about 0.9 ns at 150 MHz after its 5.15 ns clock-to-output, so its clock pin
+# leads the registers that capture its reads by 0.1 to 0.2 ns, and those registers stand at its pins.
+set macro_captures {u_coef_store.*}
+set macro_clock_delay sg13g2_buf_1
+set macro_clock_lead 0.1
+set macro_clock_tolerance 0.1
 # After routing, the taps' trees came out about 0.1 ns faster than on global routes (flat skew check), so the top's
 # groups are matched to one buffer later than the lanes.
 set top_group_bias 0.1

@@ -1,4 +1,5 @@
 source flow/lib/clock_subtrees.tcl
+source flow/lib/macro_captures.tcl
 
 # The gates are the kit's, instantiated in the RTL, and keep their size.
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
@@ -13,8 +14,8 @@ clock_tree_synthesis -clk_nets [get_nets $clock_port] -root_buf $clock_root_buff
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$cts_tool_options
 legalize
 
-# macro clock pins to the registers' mean
+# macro clock pins ahead of the registers that capture their reads
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 propagate_clocks
-balance_macro_clocks $macro_clock_delay $macro_clock_tolerance 3
+lead_macro_clocks $macro_captures $macro_clock_lead $macro_clock_tolerance $macro_clock_delay [list $clock_port]

@@ -73,8 +73,12 @@ set clock_port core_clk
 set gate_driver sg13g2_buf_8
 set gate_leaf sg13g2_buf_4
 set gate_leaf_size 8
+# A macro's read leaves about 0.9 ns at 150 MHz after its 5.15 ns clock-to-output, so each macro's clock pin leads
+# the registers that capture its reads by 0.1 to 0.2 ns, and those registers stand at its pins.
+set macro_captures {u_history.*}
 set macro_clock_delay sg13g2_buf_1
-set macro_clock_tolerance 0.06
+set macro_clock_lead 0.1
+set macro_clock_tolerance 0.1
 # Hold margins (specification, Hold margins). Repair after the tree and on global routes only clears what misses, since
 # the routed hold ECO pads every endpoint on the extraction to the margin that its class needs at sign-off: pairs of
 # flow and sign-off slack at the fast corner on release 1.4's lane gave sign-off at most 0.017 ns below the flow at

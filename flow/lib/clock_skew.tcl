@@ -11,10 +11,14 @@ foreach {clock skew insertion} $::env(CLOCK_LIMITS) {
 # part, which is the credit that the timer gives a path for the clock path that its two ends share.
 # A subtree is summed up as {late late_pin early early_pin skew {late_pin early_pin}}.
 proc clock_walk {driver clock} {
-  global sinks reached
+  global sinks reached left_out
   set children {}
   foreach load [net_loads [get_nets -of_objects $driver]] {
     set name [get_full_name $load]
+    if {[dict exists $left_out $name]} {
+      dict incr reached $name
+      continue
+    }
     if {[dict exists $sinks $name]} {
       lassign [dict get $sinks $name] early late
       lappend children [list $late $name $early $name -1e9 {}]
@@ -67,6 +71,9 @@ proc clock_walk {driver clock} {
   return [list {*}[lrange $latest 0 1] {*}[lrange $earliest 2 3] {*}$best]
 }
 
+set scheduled_patterns [expr {[info exists ::env(SCHEDULED_SINKS)] ? $::env(SCHEDULED_SINKS) : {}}]
+set scheduled_limit [expr {[info exists ::env(SCHEDULED_SKEW_LIMIT)] ? $::env(SCHEDULED_SKEW_LIMIT) : 0.0}]
+
 set macro_cells [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *]
 set macro_pins {}
 foreach cell $macro_cells {
@@ -80,8 +87,8 @@ set spare_flop_tolerance 0.010
 set spare_flops_found 0
 set spare_lines {}
 
-set lines [list [format "%-10s %7s %6s %9s %9s %9s %9s %9s %9s %11s  %s" \
-  clock sinks macros earliest mean insertion limit skew limit skew_nocrpr verdict]]
+set lines [list [format "%-10s %7s %6s %9s %9s %9s %9s %9s %9s %9s %9s %9s %11s  %s" \
+  clock sinks macros earliest mean insertion limit balanced limit scheduled skew limit skew_nocrpr verdict]]
 set details {}
 set failures 0
 set macros_found 0
@@ -128,6 +135,7 @@ foreach clock [all_clocks] {
     error "$clock_name has [llength $sources] sources"
   }
   set reached {}
+  set left_out {}
   set tree [clock_walk [lindex $sources 0] $clock_name]
   set missed {}
   foreach sink [dict keys $sinks] {
@@ -144,13 +152,47 @@ foreach clock [all_clocks] {
     set skew 0.0
   }
   set mean [expr {$mid_sum / [dict size $sinks]}]
-  set verdict [expr {$skew <= $skew_limit && $latest <= $insertion_limit ? "PASS" : "FAIL"}]
+
+  # Sinks that the flow schedules off the balanced tree on purpose, such as macro clock pins that lead the registers
+  # capturing their reads, are listed with their offsets from the other sinks' mean. The balanced tree's skew is
+  # judged without them against the clock's limit, and the skew with them against the scheduled limit.
+  set scheduled {}
+  foreach sink [dict keys $sinks] {
+    foreach pattern $scheduled_patterns {
+      if {[string match $pattern $sink]} {
+        dict set scheduled $sink 1
+      }
+    }
+  }
+  set balanced_skew $skew
+  set scheduled_lines {}
+  if {[dict size $scheduled] && [dict size $scheduled] < [dict size $sinks]} {
+    set reached {}
+    set left_out $scheduled
+    set balanced_skew [lindex [clock_walk [lindex $sources 0] $clock_name] 4]
+    set left_out {}
+    set balanced_sum 0.0
+    foreach sink [dict keys $sinks] {
+      if {![dict exists $scheduled $sink]} {
+        lassign [dict get $sinks $sink] early late
+        set balanced_sum [expr {$balanced_sum + ($early + $late) / 2}]
+      }
+    }
+    set balanced_mean [expr {$balanced_sum / ([dict size $sinks] - [dict size $scheduled])}]
+    foreach sink [lsort [dict keys $scheduled]] {
+      lassign [dict get $sinks $sink] early late
+      lappend scheduled_lines [format "%s scheduled %+.3f from the balanced mean %.3f: %s" \
+        $clock_name [expr {($early + $late) / 2 - $balanced_mean}] $balanced_mean $sink]
+    }
+  }
+  set verdict [expr {$balanced_skew <= $skew_limit && $skew <= $scheduled_limit && $latest <= $insertion_limit ? "PASS" : "FAIL"}]
   if {$verdict ne "PASS"} {
     incr failures
   }
-  lappend lines [format "%-10s %7d %6d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %11.3f  %s" \
-    $clock_name [dict size $sinks] $macros $earliest $mean $latest $insertion_limit $skew $skew_limit \
-    [expr {$latest - $earliest}] $verdict]
+  lappend lines [format "%-10s %7d %6d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9d %9.3f %9.3f %11.3f  %s" \
+    $clock_name [dict size $sinks] $macros $earliest $mean $latest $insertion_limit $balanced_skew $skew_limit \
+    [dict size $scheduled] $skew $scheduled_limit [expr {$latest - $earliest}] $verdict]
+  lappend details {*}$scheduled_lines
   # Spare flops: each must sit inside the spread of the other sinks of its leaf, within a tolerance, so that an ECO
   # that takes one as a register finds it clocked like its neighbours.
   foreach sink [lsort [dict keys $sinks]] {

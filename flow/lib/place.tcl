@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/macro_captures.tcl
 source flow/lib/scan_swap.tcl
 source flow/lib/spares.tcl
 source flow/lib/ties.tcl
@@ -25,6 +26,11 @@ global_connect
 # where the design rule repair below buffers for the limits alone and setup repair after the tree for timing.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 estimate_parasitics -placement
+
+# SRAM read captures at the macro pins
+if {[info exists macro_captures]} {
+  place_macro_captures $macro_captures $macro_halo
+}
 
 # spare cells
 # They come in after global placement, fixed, so that the legalizer makes room around them, and after the scan swap,

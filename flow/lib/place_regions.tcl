@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/macro_captures.tcl
 source flow/lib/spares.tcl
 source flow/lib/revision_code.tcl
 source flow/lib/ties.tcl
@@ -22,6 +23,11 @@ global_connect
 run_hook place
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 estimate_parasitics -placement
+
+# SRAM read captures at the macro pins
+if {[info exists macro_captures]} {
+  place_macro_captures $macro_captures $macro_halo
+}
 
 # spare cells
 # Fixed and in no region, they stand in the bands as obstacles to the legalizer.
