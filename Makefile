@@ -318,7 +318,7 @@ revision-check-final:
 	$(MAKE) REVISION_NETLIST=$(SIGNOFF_OUT)/channelizer/layout/final.v revision-check
 
 # the flat checks at both grades, side by side
-FLAT_CHECKS := lane-clock-skew clock-skew gray-spread flat-timing power-groups netlist-bench
+FLAT_CHECKS := lane-clock-skew clock-skew gray-spread flat-timing boundary-hold power-groups netlist-bench
 .PHONY: $(addprefix flat-checks-,$(GRADES))
 flat-checks:
 	$(MAKE) -k -j 2 $(addprefix flat-checks-,$(GRADES))

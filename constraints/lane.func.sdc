@@ -35,7 +35,11 @@ set core_arrival [at_mean_arrival core_clk]
 set data_inputs [get_ports {in_* coef_* scan_in[*]}]
 set data_outputs [get_ports {out_* scan_out[*]}]
 set_input_delay {*}$core_arrival -max $half_period $data_inputs
-set_input_delay {*}$core_arrival -min 0.0 $data_inputs
+# The top delivers input data no earlier than 0.05 ns after the mean clock arrival at the lane's registers, so the
+# lane repairs its inputs' hold against that and the top's flat check holds it to the budget (specification,
+# Boundary hold budget).
+set input_hold_budget 0.05
+set_input_delay {*}$core_arrival -min $input_hold_budget $data_inputs
 set_output_delay {*}$core_arrival -max $half_period $data_outputs
 set_output_delay {*}$core_arrival -min 0.0 $data_outputs
 

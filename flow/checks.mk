@@ -78,6 +78,12 @@ $(CLOCK_SKEW_RUNS): clock-skew-%: $(FLAT_TOP_INPUTS)
 $(GRAY_SPREAD_RUNS): gray-spread-%: $(FLAT_TOP_INPUTS)
 	$(call flat_check,channelizer,flow/lib/gray_spread.tcl,gray_spread_$*,$(call FLAT_TOP,$*) MODE=func CORNER=$* $(GRAY_LIMITS))
 
+# the top's earliest data at the lanes' inputs against the lanes' input hold budget, flat at the fast corner
+LANE_INPUT_HOLD_BUDGET := 0.05
+.PHONY: boundary-hold
+boundary-hold: $(FLAT_TOP_INPUTS)
+	$(call flat_check,channelizer,flow/lib/boundary_hold.tcl,boundary_hold_fast,$(call FLAT_TOP,fast) MODE=func CORNER=fast LANE_INPUT_HOLD_BUDGET=$(LANE_INPUT_HOLD_BUDGET))
+
 $(LANE_CLOCK_SKEW_RUNS): lane-clock-skew-%: $(FLAT_LANE_INPUTS)
 	$(call flat_check,lane,flow/lib/clock_skew.tcl,clock_skew_$*,$(call FLAT_LANE,$*) MODE=func CORNER=$* CLOCK_LIMITS="$(LANE_CLOCK_LIMITS)" SPARE_FLOPS=$(LANE_SPARE_FLOPS) SCHEDULED_SINKS="$(SCHEDULED_SINKS)" SCHEDULED_SKEW_LIMIT=$(SCHEDULED_SKEW_LIMIT))
 

@@ -11,9 +11,10 @@ vars = { CORE_PERIOD = "6.6667", CORE_UNCERTAINTY = "0.2" }
 name = "shift"
 sdc = ["constraints/lane.shift.sdc"]
 
-# half of the period on each side of a lane port, which is registered on both sides
+# half of the period on each side of a lane port, which is registered on both sides; the inputs' hold budget of
+# 0.05 ns is the top's to keep, which the flat boundary hold check shows
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 3.3333]
+input_ns = [0.05, 3.3333]
 output_ns = [0.0, 3.3333]

@@ -108,6 +108,7 @@ set matching_tolerance 0.1
 # The coefficient macro's read leaves about 0.9 ns at 150 MHz after its 5.15 ns clock-to-output, so its clock pin
 # leads the registers that capture its reads by 0.1 to 0.2 ns, and those registers stand at its pins.
 set macro_captures {u_coef_store.*}
+set macro_capture_places $macro_captures
 set macro_clock_delay sg13g2_buf_1
 set macro_clock_lead 0.1
 set macro_clock_tolerance 0.1

@@ -6,7 +6,7 @@ set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 set_dont_touch $gates
 
 # subtrees behind the gates, then one tree from the clock pin over the gates, the other registers and the macros
-build_gate_trees sg13g2_slgcp_1 $gate_driver $gate_leaf $gate_leaf_size
+build_gate_trees sg13g2_slgcp_1 $gate_driver $gate_leaf $gate_leaf_size $gate_leaf_span
 legalize
 set cts_tool_options {}
 run_hook cts_options

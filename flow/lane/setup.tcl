@@ -67,12 +67,18 @@ set synchronizer_first_stage {*.stage1$*}
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
-set clock_cluster_diameter 60
+# The gated subtrees take 2,503 of the 3,528 registers, so the tree builder's own leaves need this span to reach the
+# cluster size: eight neighbouring ungated registers lie within 70 um (median) to 86 um (three quarters) of half
+# perimeter, and 60 um gave leaves of 3.6 registers.
+set clock_cluster_diameter 100
 set clock_max_skew 0.05
 set clock_port core_clk
 set gate_driver sg13g2_buf_8
 set gate_leaf sg13g2_buf_4
 set gate_leaf_size 8
+# No gate leaf spans more than this, as at the top: leaves along the reorder words and FFT delay lines reached 390 um
+# and a 166 ps clock edge, and set the latest gated subtrees.
+set gate_leaf_span 150.0
 # A macro's read leaves about 0.9 ns at 150 MHz after its 5.15 ns clock-to-output, so each macro's clock pin leads
 # the registers that capture its reads by 0.1 to 0.2 ns, and those registers stand at its pins.
 set macro_captures {u_history.*}

@@ -169,8 +169,12 @@ foreach clock [all_clocks] {
   if {[dict size $scheduled] && [dict size $scheduled] < [dict size $sinks]} {
     set reached {}
     set left_out $scheduled
-    set balanced_skew [lindex [clock_walk [lindex $sources 0] $clock_name] 4]
+    set balanced_tree [clock_walk [lindex $sources 0] $clock_name]
     set left_out {}
+    set balanced_skew [lindex $balanced_tree 4]
+    lassign [lindex $balanced_tree 5] late_pin early_pin
+    lappend scheduled_lines [format "%s balanced skew %.3f from %s (late) to %s (early)" $clock_name $balanced_skew \
+      $late_pin $early_pin]
     set balanced_sum 0.0
     foreach sink [dict keys $sinks] {
       if {![dict exists $scheduled $sink]} {

@@ -64,6 +64,42 @@ proc place_macro_captures {patterns halo} {
   puts "macro captures: $moved registers placed at their pins"
 }
 
+# The tree builder counts a macro's own insertion and clocks the leaf that holds the macro early, its capture
+# registers with it. The macro clock pins are therefore left off the tree while it is built, and each then joins the
+# leaf of most of its capture registers.
+proc detach_macro_clocks {patterns} {
+  set detached {}
+  foreach macro [matching_macros $patterns] {
+    set iterm [$macro findITerm A_CLK]
+    lappend detached [list $macro [$iterm getNet]]
+    $iterm disconnect
+  }
+  return $detached
+}
+
+proc attach_macro_clocks {detached} {
+  foreach entry $detached {
+    lassign $entry macro fallback
+    set counts {}
+    foreach pair [macro_capture_flops $macro] {
+      set net [[[lindex $pair 1] findITerm CLK] getNet]
+      if {$net ne "NULL"} {
+        dict incr counts [$net getName]
+      }
+    }
+    set leaf ""
+    set most 0
+    dict for {name count} $counts {
+      if {$count > $most} {
+        set leaf $name
+        set most $count
+      }
+    }
+    set net [expr {$leaf eq "" ? $fallback : [[ord::get_db_block] findNet $leaf]}]
+    [$macro findITerm A_CLK] connect $net
+  }
+}
+
 proc mean_arrival {pins} {
   set total 0.0
   set count 0

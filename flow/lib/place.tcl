@@ -28,8 +28,8 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_de
 estimate_parasitics -placement
 
 # SRAM read captures at the macro pins
-if {[info exists macro_captures]} {
-  place_macro_captures $macro_captures $macro_halo
+if {[info exists macro_capture_places]} {
+  place_macro_captures $macro_capture_places $macro_halo
 }
 
 # spare cells

@@ -25,8 +25,8 @@ global_placement -timing_driven -density $place_density -keep_resize_below_overf
 estimate_parasitics -placement
 
 # SRAM read captures at the macro pins
-if {[info exists macro_captures]} {
-  place_macro_captures $macro_captures $macro_halo
+if {[info exists macro_capture_places]} {
+  place_macro_captures $macro_capture_places $macro_halo
 }
 
 # spare cells
