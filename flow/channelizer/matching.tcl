@@ -97,8 +97,13 @@ proc group_arrivals {parasitics} {
     estimate_parasitics -$parasitics
   }
   if {![info exists ::lane_insertion]} {
-    set ::lane_insertion [view_insertion]
-    puts [format "clock: insertion inside a lane %.3f ns from its slow view" $::lane_insertion]
+    set view [view_insertion]
+    if {abs($view - $::lane_insertion_budget) > $::lane_insertion_tolerance} {
+      error [format "clock: the lane's slow view gives %.3f ns of insertion, outside its budget of %.3f +- %.3f ns" \
+        $view $::lane_insertion_budget $::lane_insertion_tolerance]
+    }
+    set ::lane_insertion $::lane_insertion_budget
+    puts [format "clock: insertion inside a lane %.3f ns by its budget, %.3f ns from its slow view" $::lane_insertion $view]
   }
   set arrivals {}
   foreach iterm [lane_clock_iterms] {

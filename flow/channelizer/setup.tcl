@@ -115,6 +115,11 @@ set macro_clock_tolerance 0.1
 # After routing, the taps' trees came out about 0.1 ns faster than on global routes (flat skew check), so the top's
 # groups are matched to one buffer later than the lanes.
 set top_group_bias 0.1
+# The top matches its groups to the lane's insertion budget rather than to whatever the lane's view gives, so that a
+# lane whose view stays within the tolerance leaves the top's trees, and the hold cells that follow from them, as they
+# are; the flow stops on a view outside it (specification, Boundary hold budget).
+set lane_insertion_budget 1.02
+set lane_insertion_tolerance 0.06
 # On the routed layout the lanes count by their views, which the lane's own extraction gives at nominal wires. In flat
 # timing on sign-off's extraction the lanes' registers came out 0.06 ns later against the top's groups than that
 # (run C2, layout of run S2), so the top's groups aim that much later.

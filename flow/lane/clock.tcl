@@ -12,6 +12,7 @@ set cts_tool_options {}
 run_hook cts_options
 clock_tree_synthesis -clk_nets [get_nets $clock_port] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$cts_tool_options
+trim_gate_trees sg13g2_slgcp_1 $gate_drivers $gate_leaves
 legalize
 
 # macro clock pins ahead of the registers that capture their reads

@@ -79,6 +79,9 @@ set gate_leaf_size 8
 # No gate leaf spans more than this, as at the top: leaves along the reorder words and FFT delay lines reached 390 um
 # and a 166 ps clock edge, and set the latest gated subtrees.
 set gate_leaf_span 150.0
+# sizes for trimming the gate subtrees behind the built tree, the built size first
+set gate_drivers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16}
+set gate_leaves {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_8}
 # A macro's read leaves about 0.9 ns at 150 MHz after its 5.15 ns clock-to-output, so each macro's clock pin leads
 # the registers that capture its reads by 0.1 to 0.2 ns, and those registers stand at its pins.
 set macro_captures {u_history.*}

@@ -193,3 +193,103 @@ proc balance_macro_clocks {delay_master tolerance rounds} {
   }
   puts "balance: $added delay cells at macro clock pins"
 }
+
+proc register_pin_arrival {inst pin} {
+  return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+}
+
+# middle of the latest and earliest register arrival behind each cell
+proc sink_middles {cells} {
+  set middles {}
+  foreach cell $cells {
+    set front [list [[$cell findITerm X] getNet]]
+    set arrivals {}
+    while {[llength $front]} {
+      set next {}
+      foreach net $front {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set load [$iterm getInst]
+          if {[[$load getMaster] isSequential]} {
+            lappend arrivals [register_pin_arrival $load [[$iterm getMTerm] getName]]
+          } else {
+            lappend next [[$load findITerm X] getNet]
+          }
+        }
+      }
+      set front $next
+    }
+    dict set middles [$cell getName] [expr {([tcl::mathfunc::max {*}$arrivals] + [tcl::mathfunc::min {*}$arrivals]) / 2}]
+  }
+  return $middles
+}
+
+# Each cell takes the size, of those given, whose registers' middle arrival lies nearest the target. Every size is
+# timed on all cells at once, so where cells share a driver (shared 1) each cell counts its own stage from its input
+# arrival with the first size, which its neighbours' sizes would otherwise shift.
+proc size_to_target {cells masters target shared} {
+  set db [ord::get_db]
+  set options {}
+  foreach master $masters {
+    foreach cell $cells {
+      $cell swapMaster [$db findMaster $master]
+    }
+    estimate_parasitics -placement
+    set middles [sink_middles $cells]
+    foreach cell $cells {
+      set name [$cell getName]
+      if {$master eq [lindex $masters 0]} {
+        dict set inputs $name [register_pin_arrival $cell A]
+      }
+      set middle [dict get $middles $name]
+      if {$shared} {
+        set middle [expr {$middle - [register_pin_arrival $cell A] + [dict get $inputs $name]}]
+      }
+      dict lappend options $name $middle
+    }
+  }
+  set sizes {}
+  foreach cell $cells {
+    set arrivals [dict get $options [$cell getName]]
+    set pick 0
+    for {set index 1} {$index < [llength $arrivals]} {incr index} {
+      if {abs([lindex $arrivals $index] - $target) < abs([lindex $arrivals $pick] - $target)} {
+        set pick $index
+      }
+    }
+    $cell swapMaster [$db findMaster [lindex $masters $pick]]
+    dict incr sizes [lindex $masters $pick]
+  }
+  return $sizes
+}
+
+# The builder times each gate subtree as one fixed delay and makes up differences only in whole levels, so gated
+# registers landed up to 0.1 ns apart. Behind the built tree each gate driver, then each gate leaf, takes the size
+# that brings its registers nearest the registers' mean arrival. The gates' clock pins keep their load, so the tree
+# above keeps its timing. Smaller leaves are slower only under a load of several registers; a leaf of one or two
+# runs faster on buf_2 or buf_1 than on buf_4.
+proc trim_gate_trees {gate_master driver_masters leaf_masters} {
+  set block [ord::get_db_block]
+  set drivers {}
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $gate_master && [$block findInst [$inst getName]_driver] ne "NULL"} {
+      lappend drivers [$block findInst [$inst getName]_driver]
+    } elseif {[regexp {^(.*)_leaf_[0-9]+$} [$inst getName] -> base] && [$block findInst ${base}_driver] ne "NULL"} {
+      lappend leaves $inst
+    }
+  }
+
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin is_register_clock] && [get_property $pin arrival_max_rise] ne ""} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+  set driver_sizes [size_to_target $drivers $driver_masters $target 0]
+  set leaf_sizes [size_to_target $leaves $leaf_masters $target 1]
+  puts [format "gate trees: trimmed to %.3f ns, drivers %s, leaves %s" $target $driver_sizes $leaf_sizes]
+}
