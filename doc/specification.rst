@@ -1343,3 +1343,85 @@ levels (run record P9). In a lane, a setup margin that keeps sign-off's +0.30 ns
 nothing, and 0.15 ns saved 1,771 um2 (0.4%) but the lane's new views then cost the top 553 more hold cells. At the
 top, 0.3 ns took out 573 buffers and added 200, but the design rule repair after it cost 1.3 ns of setup that the
 repair on global routes bought back with more cells than it had saved. No recovery stage is kept.
+
+Release 1.6
+===========
+
+Release 1.6 is one new layout of both levels, built and repaired against the 150 MHz speed grade and signed off at
+150 MHz and at 137.5 MHz on the same GDS and netlists. At 137.5 MHz it is a drop-in replacement for release 1.5:
+the same function cycle for cycle at the ports, register map, ``ID`` (0x43484E03), outlines, LEF pins, pin order,
+macro places, spare clusters and revision code.
+
+Speed grades
+------------
+
+===========================  ===========================  ===========================
+Clock                        137.5 MHz grade              150 MHz grade
+===========================  ===========================  ===========================
+``core_clk``                 7.2727 ns, setup 0.2182 ns   6.6667 ns, setup 0.2 ns
+``rx0_clk`` to ``rx2_clk``   14.5454 ns, setup 0.4364 ns  13.3333 ns, setup 0.4 ns
+``apb_pclk``, ``shift``      40 ns, setup 1.2 ns          40 ns, setup 1.2 ns
+===========================  ===========================  ===========================
+
+Port budgets are absolute and the same at both grades, as are the hold uncertainty, OCV, the Gray pointer spread
+and its 1.2 ns bound, the skew and insertion limits and the hold margins by class. The crossing bounds of one
+period of the faster clock and the resets' settling bound take the grade's core period, and the APB to rx bound its
+rx period. A lane port keeps half the core period on each side.
+
+The functional constraints take the grade from four variables, ``CORE_PERIOD``, ``CORE_UNCERTAINTY``,
+``RX_PERIOD`` and ``RX_UNCERTAINTY``, and stop when one is missing. The sign-off configurations ``lane`` and
+``channelizer`` set them in their ``func`` mode at 137.5 MHz, ``lane_150`` and ``channelizer_150`` at 150 MHz, and
+every layout session gets the 150 MHz values from the Makefile. The 150 MHz configurations read
+``designs/lane_150.json`` and ``designs/channelizer_150.json``, which ``flow/lib/grade_designs.py`` writes from the
+137.5 MHz ones with the clocks' periods changed, so that their bench runs take ``+period_ns=6.6667``.
+``channelizer_150`` reads the lanes' power and verdict from ``lane_150``'s run. The lane's Liberty views are written
+at 150 MHz and serve both grades. They differ from views at 137.5 MHz only in the ``minimum_period`` of ``core_clk``
+(6.105 ns against 6.123 ns on the same layout), which both periods meet.
+
+SRAM read paths
+---------------
+
+The macro's clock-to-output is 5.15 ns at the slow corner, so a read leaves about 0.9 ns at 150 MHz for the wire,
+the capture register's setup, skew and uncertainty. On release 1.5's layout at 150 MHz the coefficient read to
+``u_coef_store.word[45]`` lost 0.32 ns to skew, because its capture register stood 600 um west of the macro's pin,
+on another quarter's tree, and the macro's clock pin hung on a leaf of its own tree 0.32 ns after the register.
+The lane's history reads had their capture registers at the pins but their macros' clock pins 0.15 ns after them.
+
+Two rules hold. The coefficient store's capture registers are placed just outside the halo in front of their
+macro pins after global placement (``place_macro_captures`` in ``flow/lib/macro_captures.tcl``), so that the read
+path carries no long wire. Every macro's clock pin is moved up its tree, a buffer level at a time, until it leads
+the mean arrival of its capture registers by at least 0.1 ns, and delay cells take back a lead of more than 0.2 ns
+(``lead_macro_clocks``); one level served every macro of this release. A lead of 0.1 to 0.2 ns costs the
+macro's input paths that much setup, and the address and data inputs have over 4 ns to spare. It eases the hold
+into the macro's inputs. In the lane the history's capture registers stay where global placement puts them, at the
+pins, since placing them by rule raised the lane's balanced skew from 0.189 to 0.216 ns and more (run record P10).
+
+Scheduled clock offsets
+-----------------------
+
+The macros' leads are the only clock offsets that the flow schedules on purpose. The skew report
+(``flow/lib/clock_skew.tcl``) lists every macro clock pin with its offset from the mean of the other sinks, judges
+the balanced tree's skew without them against the clock's limit (0.2 ns in a lane, 0.7 ns flat), and the skew with
+them against the requirements' 0.7 ns at both levels.
+
+Boundary hold budget
+--------------------
+
+A lane's inputs take a hold budget of 0.05 ns: the top delivers input data no earlier than 0.05 ns after the mean
+clock arrival at the lane's registers, so the lane's functional constraints give its data inputs a minimum input
+delay of 0.05 ns, and the lane repairs hold at its inputs against that alone. The budget is half of the top's
+earliest measured arrival, +0.100 ns at ``u_lane2/in_strobe`` at the fast corner on the flow's extraction. The flat
+boundary check (``make boundary-hold``, ``flow/lib/boundary_hold.tcl``) holds the top to it on the sign-off
+extraction.
+
+Lane clock tree
+---------------
+
+The gated subtrees of a lane hold 2,503 of its 3,528 registers and get the same cells (``sg13g2_buf_8`` drivers and
+``buf_4`` leaves) whatever their span, so their delays ran from 0.50 to 0.65 ns, and the tree builder, which takes
+each as a fixed delay, offsets them only by whole levels. The other 1,025 registers are thinly spread, and a cluster
+diameter of 60 um gave the builder leaves of 3.6 registers. Gate leaves are now bounded at 150 um, as at the top,
+and the builder's clusters at 100 um, the half perimeter within which eight neighbouring ungated registers lie at
+the third quartile (86 um). On release 1.5's placement the builder's level-4 nets were long (517 um on average
+against 272 um in release 1.4), and it drove them with 40 ``sg13g2_buf_8`` where release 1.4 had ``buf_4``, which is
+the lane's 0.70 mW of extra clock power.
