@@ -75,8 +75,9 @@ foreach row $rows {
 close $report
 
 set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
-set summary [format "%s port timing, %s, %s, %s: %d ports, largest difference setup %s ns, hold %s ns" $verdict \
-  $level $mode $corner [llength $ports] [dict get $worst setup] [dict get $worst hold]]
+set summary [format "%s port timing, %s, %s with core_clk at %.4f ns, %s: %d ports, largest difference setup %s ns, hold %s ns" \
+  $verdict $level $mode [get_property [get_clocks core_clk] period] $corner [llength $ports] [dict get $worst setup] \
+  [dict get $worst hold]]
 puts $summary
 if {[llength $faults]} {
   puts "differences over $limit ns (port, check, reference, this run):"

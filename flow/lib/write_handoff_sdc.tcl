@@ -66,7 +66,17 @@ if {[llength $found] != 1} {
 }
 set text [string replace $text {*}[lindex $found 0] $table]
 regsub -all {\[at_mean_arrival\s+([^]\s]+)\]} $text {$mean_arrival(\1)} text
+# The speed grade's variables are written in as numbers, so that the hand-off constraints stand alone at this grade.
+regsub {foreach name \{[A-Z_ ]+\} \{\n[^\n]*info exists ::env[^\n]*\n\}\n} $text {} text
+foreach name {CORE_PERIOD CORE_UNCERTAINTY RX_PERIOD RX_UNCERTAINTY} {
+  if {[info exists ::env($name)]} {
+    set text [string map [list "\$::env($name)" $::env($name)] $text]
+  }
+}
 set commands [regsub -all -line {^\s*#.*$} $text {}]
+if {[regexp {::env\(} $commands call]} {
+  error "$sdc keeps a variable of the environment that the hand-off constraints cannot carry"
+}
 if {[regexp {at_mean_arrival|mean_clock_arrival|(^|\n|\[|;)\s*source\s} $commands call]} {
   error "$sdc keeps a call ($call) that the hand-off constraints cannot carry"
 }
