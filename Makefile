@@ -195,6 +195,20 @@ $(LANE)/lane.lef: $(LANE)/views.sdc
 $(LANE)/lane_%.lib: $(LANE)/views.sdc
 	$(call layout,lane,flow/lib/write_views.tcl,views_$*,$(LANE_SESSION) VIEW=$*)
 
+# The lane's budget views, which the top's layout reads, are written again only when a release takes a new lane.
+BUDGET_RELEASE ?= 1.6
+.PHONY: lane-budget-views
+lane-budget-views: lane-abstract
+	@python3 flow/lib/budget_views.py $(LANE) flow/channelizer/lane_budget $(BUDGET_RELEASE)
+
+# The lane as built must keep the insertion of its budget views within the tolerance that the top's latency matching
+# allows (flow/channelizer/setup.tcl); sign-off and the flat checks hold the rest of the lane's boundary.
+LANE_INSERTION_TOLERANCE := 0.06
+.PHONY: lane-budget-check
+lane-budget-check: lane-abstract
+	@echo "lane: insertion against the budget views"
+	@python3 flow/lib/budget_views.py --check $(LANE) flow/channelizer/lane_budget $(LANE_INSERTION_TOLERANCE)
+
 # pin order of the lane's edges, from the placed lane
 .PHONY: lane-pin-order
 lane-pin-order: $(LANE)/pin_order.csv
@@ -259,7 +273,7 @@ eco-scripts-check:
 	@echo "eco: cone, LEF pin, bench cause, splice, antenna and mask scripts on small inputs"
 	@python3 -m unittest discover -s flow/eco -p 'test_eco_scripts.py' -q
 	@$(PYTHON_EXE) -m unittest discover -s flow/eco -p 'test_compare_masks.py' -q
-	@echo "layout reports: buffer trees, cell area, scan leaves and hold correlation scripts on small inputs"
+	@echo "layout reports: buffer trees, cell area, scan leaves, hold correlation, budget view and path class scripts on small inputs"
 	@python3 -m unittest discover -s flow/lib -p 'test_lib_scripts.py' -q
 
 # The 150 MHz configurations run the bench at that grade's period on the same RTL, whose mutants and coverage the
@@ -311,7 +325,7 @@ release14-equiv: channelizer-route
 # The flat checks are a prerequisite of their own, so that make -k runs them when another check fails.
 own-checks: lane-scan-check channelizer-scan-check sync-exception-check latency-check xcheck gate-test-check shadow-check \
   rotation-check channelizer-check-place lane-check-cts channelizer-check-cts revision-check-final pins-check \
-  hold-buffer-modes layout-report flat-checks
+  hold-buffer-modes layout-report lane-budget-check flat-checks
 
 .PHONY: revision-check-final
 revision-check-final:

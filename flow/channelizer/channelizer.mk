@@ -1,9 +1,13 @@
 # channelizer top level
 TOP := $(BUILD)/channelizer
 
-# The lane is a hardened block here: synthesis and layout read its LEF and Liberty views, never its RTL.
-# LANE_VIEWS may name another folder with lane.lef and lane_CORNER.lib.
-LANE_VIEWS ?= $(LANE)
+# The lane is a hardened block here: synthesis and layout read its LEF and Liberty views, never its RTL. They read the
+# lane's budget views (flow/channelizer/lane_budget, written by make lane-budget-views from a release's routed lane),
+# not the views of the lane as built, so that a lane change within its budgets leaves the top's layout as it is; the
+# sign-off configurations and the flat checks time the top with the lane as built. LANE_VIEWS may name another folder
+# with lane.lef and lane_CORNER.lib.
+LANE_BUDGET := flow/channelizer/lane_budget
+LANE_VIEWS ?= $(LANE_BUDGET)
 TOP_RTL := $(filter-out rtl/lane.sv,$(shell python3 flow/lib/rtl_files.py channelizer rtl))
 TOP_SDC := constraints/channelizer.func.sdc constraints/channelizer.shift.sdc
 TOP_FLOW := flow/channelizer/setup.tcl flow/lib/common.tcl

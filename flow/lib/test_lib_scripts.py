@@ -151,6 +151,69 @@ class Scripts(unittest.TestCase):
         result = run("hold_correlation.py", flow, signoff)
         self.assertNotEqual(result.returncode, 0)
 
+    def write_lane_views(self, folder, insertion):
+        folder.mkdir()
+        (folder / "lane.lef").write_text("# generated-by: a tool\nVERSION 5.8 ;\nEND LIBRARY\n")
+        for corner in ("slow", "typ", "fast"):
+            (folder / f"lane_{corner}.lib").write_text(textwrap.dedent(f"""\
+                /* generated-by: a tool */
+                library (lane_{corner}) {{
+                  /* a remark */
+                  timing() {{ timing_type : min_clock_tree_path; cell_rise(scalar) {{ values("{insertion - 0.1}"); }} }}
+                  timing() {{ timing_type : max_clock_tree_path; cell_rise(scalar) {{ values("{insertion + 0.1}"); }} }}
+                }}
+                """))
+
+    def test_budget_views(self):
+        self.write_lane_views(self.dir / "built", 1.0)
+        result = run("budget_views.py", self.dir / "built", self.dir / "budget", "1.6")
+        self.assertEqual(result.returncode, 0, result.stdout)
+        text = (self.dir / "budget" / "lane_slow.lib").read_text()
+        self.assertNotIn("a tool", text)
+        self.assertNotIn("a remark", text)
+        self.assertIn("release 1.6", text.splitlines()[0])
+        self.write_lane_views(self.dir / "near", 1.05)
+        result = run("budget_views.py", "--check", self.dir / "near", self.dir / "budget", 0.06)
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertIn("+0.050 ns apart", result.stdout)
+
+    def test_budget_views_outside_tolerance(self):
+        self.write_lane_views(self.dir / "built", 1.0)
+        run("budget_views.py", self.dir / "built", self.dir / "budget", "1.6")
+        self.write_lane_views(self.dir / "far", 1.1)
+        result = run("budget_views.py", "--check", self.dir / "far", self.dir / "budget", 0.06)
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("FAIL lane insertion", result.stdout)
+
+    def test_budget_views_missing(self):
+        result = run("budget_views.py", self.dir / "none", self.dir / "budget", "1.6")
+        self.assertNotEqual(result.returncode, 0)
+
+    def test_path_classes(self):
+        tsv = self.dir / "sta.tsv"
+        tsv.write_text("sdc\tcreate_clock\n"
+                       "slack\tmax\tsetup\t0\t0.010000\tu_fft.g_multiply.product_q[1]$_DFF_P_/D\tu_fft.entry_q[2]$_DFF_P_/Q\n"
+                       "slack\tmax\tsetup\t0\t0.020000\tu_coef_store.word[4]$_DFF_P_/D\tu_coef_store.u_sram.u_macro/A_DOUT[4]\n"
+                       "slack\tmax\tsetup\t0\t0.900000\tother$_DFF_P_/D\tstart$_DFF_P_/Q\n"
+                       "slack\tmin\thold\t0\t-0.100000\tother$_DFF_P_/D\tstart$_DFF_P_/Q\n")
+        result = run("path_classes.py", tsv)
+        self.assertEqual(result.returncode, 0, result.stdout)
+        self.assertIn("below +0.050 ns: 2", result.stdout)
+        self.assertIn("multiplier      1 endpoints, worst +0.010 ns", result.stdout)
+        self.assertIn("SRAM read       1 endpoints, worst +0.020 ns", result.stdout)
+
+    def test_path_classes_without_setup_rows(self):
+        tsv = self.dir / "sta.tsv"
+        tsv.write_text("slack\tmin\thold\t0\t0.1\ta/D\tb/Q\n")
+        result = run("path_classes.py", tsv)
+        self.assertNotEqual(result.returncode, 0)
+
+    def test_path_classes_bad_slack(self):
+        tsv = self.dir / "sta.tsv"
+        tsv.write_text("slack\tmax\tsetup\t0\tmany\ta/D\tb/Q\n")
+        result = run("path_classes.py", tsv)
+        self.assertNotEqual(result.returncode, 0)
+
 
 if __name__ == "__main__":
     unittest.main()
