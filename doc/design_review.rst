@@ -4,7 +4,7 @@ Design review
 
 Each finding below is a fault, in the plan or in the block as built, shown with a failing case. The first two
 tables hold the findings on the plan, before design work, and the next two those raised on the routed block at
-closure and at hand-off. The last three hold the findings on the plans of releases 1.1, 1.2 and 1.3, each raised
+closure and at hand-off. The next three hold the findings on the plans of releases 1.1, 1.2 and 1.3, and the last those on the plan of release 1.6, each raised
 before that release's design work. The fix is in the specification unless the row says otherwise, and every figure names the
 run in ``runs/`` that made it.
 
@@ -249,4 +249,39 @@ S4    A revision code written as an RTL constant is folded   medium    The ``rev
                                                                                                                               and ``make eco-revision-check`` read
                                                                                                                               0x03 on the ECO's netlist and failed
                                                                                                                               on release 1.3's
+====  =====================================================  ========  =====================================================  ====================================
+
+Speed grade review
+==================
+
+These findings were raised on the plan of release 1.6, the 150 MHz speed grade on release 1.5's block, before its
+design work. Q2 was checked against the released specification and not taken.
+
+====  =====================================================  ========  =====================================================  ====================================
+ID    Failing case                                           Severity  Fix                                                    Covering test or run
+====  =====================================================  ========  =====================================================  ====================================
+Q1    The 150 MHz grade allowed 108,700 placed cells, while  high      One size and area figure for each level, for both      the layout report of the release
+      release 1.5's targets at 137.5 MHz capped the same               grades: at most 3% above release 1.5's (22,750 a       run P11 beside release 1.5's classes
+      netlist at 103,100 and its area at 97% of release                lane, 17,650 at the top, 108,650 for the block;        (run P9): 22,454, 17,278 and 107,094
+      1.4's, so a layout that used the allowance passed one            422,400 and 437,750 um2). It supersedes release 1.5's  placed cells of the function;
+      grade and failed the other on the same GDS.                      open size and area rows.                               412,448 and 426,297 um2
+Q2    A 16-entry elastic buffer with up to 7 samples of      not       None. The skew is held in the core-domain deskew       the locked bench at
+      skew, 2 of wander and a start of 4 would be seen as    taken     lines, not in the buffers (Elastic buffers, Occupancy  ``+period_ns=6.6667`` on the RTL
+      16 to 17.5 entries by the write side once both                   budget): the reader sees 1 to 9 entries, and the       (``lane_150`` and ``channelizer_150``
+      pointer lags count, and the full flag would drop a               writer at most about 12.5 of 16. The lags and the      bench groups, CI and run P11) and on
+      port.                                                            wander bound are in samples, the same at both          the final netlists (``make
+                                                                       grades.                                                netlist-bench`` at 150 MHz, run P11),
+                                                                                                                              every ``ALIGN_LOST`` read as the
+                                                                                                                              model expects
+Q3    A flat core skew target of 0.45 ns left 0.02 ns for    medium    The flat target is 0.50 ns for the balanced tree.      ``make clock-skew`` and ``make
+      matching the top to the lanes, and clock offsets                 Scheduled offsets are listed apart with sink and       lane-clock-skew`` at both corners
+      scheduled toward capture flops in a lane would count             value, and the requirements' 0.7 ns is judged with     (run P11), balanced skew and the
+      against the lane's 0.18 ns.                                      them (specification, Scheduled clock offsets).         macros' scheduled offsets reported
+                                                                                                                              apart
+Q4    Paths whose bounds do not move with the core period    medium    Those paths keep +0.30 ns of setup slack at 150 MHz    sign-off at both grades and flat
+      (shift at 40 ns, APB, the 1.2 ns Gray pointer bound)             too. Paths bound by the core or rx period need +0.05   timing (run P11): Gray pointers
+      gain nothing at 137.5 MHz, so a Gray pointer bit                 ns at 150 MHz and +0.30 ns at 137.5 MHz.               +0.446 ns, APB +14.59 ns, shift
+      repaired to +0.12 ns passes at 150 MHz and misses                                                                       +11.25 ns or more; the worst slack
+      release 1.5's +0.30 ns at 137.5 MHz on the same                                                                         by path group is in the run record
+      layout.
 ====  =====================================================  ========  =====================================================  ====================================

@@ -5,14 +5,16 @@ Integration notes
 The channelizer sits between the converter-interface block along its north edge and the subchannel router along its
 south edge. The processor carries two of them, one per polarization. Ports and registers are in
 ``doc/interface.rst``. This note covers what the level above needs to place, connect, power and time the block.
-Figures name the run in ``runs/`` that made them; run P9 is the release run of release 1.5, run P7 that of release
-1.4, run P6 that of release 1.3, run P4 that of release 1.2, run P3 that of release 1.1, and run P2 that of release
+Figures name the run in ``runs/`` that made them; run P11 is the release run of release 1.6, run P9 that of release
+1.5, run P7 that of release 1.4, run P6 that of release 1.3, run P4 that of release 1.2, run P3 that of release 1.1, and run P2 that of release
 1.0. Release 1.3 is a new
 layout of both levels with release 1.2's function, outlines, pins, pin order and macro placement, and adds spare
 cells and a revision code (Spare cells and revision code, below). Release 1.4 is a metal-only revision of release
 1.3's top, made on its spares: it changes Metal2 to Metal5 and Via1 to Via4 of the top, and no other mask of either
 level (Release 1.4, below). Release 1.5 is a new layout of both levels with release 1.4's function, outlines, pins,
 pin order, macro places, spares and revision code, a drop-in replacement for release 1.4 (Release 1.5, below).
+Release 1.6 is a new layout of both levels signed off at 150 MHz and at 137.5 MHz, a drop-in replacement for
+release 1.5 at 137.5 MHz (Release 1.6, below).
 
 Outline and pins
 ================
@@ -56,10 +58,12 @@ coefficient SRAM has a Metal5 grid of its own joined to TopMetal1.
 The static IR-drop limit of 3% per rail is shared out between the levels, because their drops add:
 
 ===========  ======  ==========================================  ==========================================
-Level        Share   Drop, run P9                                Fed at
+Level        Share   Drop, run P11, 137.5 and 150 MHz            Fed at
 ===========  ======  ==========================================  ==========================================
-lane         2%      VDD 0.025%, VSS 0.025%                      its 52 TopMetal1 pin shapes per rail
-top          1%      VDD 0.155%, VSS 0.139%                      the 30 TopMetal2 straps per rail
+lane         2%      VDD 0.027% and 0.029%, VSS 0.026% and       its 52 TopMetal1 pin shapes per rail
+                     0.028%
+top          1%      VDD 0.176% and 0.191%, VSS 0.154% and       the 30 TopMetal2 straps per rail
+                     0.167%
 chip         0%      the rest is not budgeted here               the level above
 ===========  ======  ==========================================  ==========================================
 
@@ -67,38 +71,41 @@ No bump map is given, so each level is fed over all of its supply pins (``[power
 above must keep its own drop up to these straps out of the 3%.
 
 Power on the workload run (``test=workload``, func, typical corner, activity from the bench without cell delays, so
-glitch power is left out) was 46.4 mW for a lane alone and 227.6 mW for the whole block, of which the four
-lanes take 185.8 mW, the top's coefficient SRAM 2.6 mW and the spare cells of both levels 0.8 mW, mostly the spare
-flops' clock pins (run P9; release 1.4 gave 227.0 mW in run P7, release 1.3 226.9 mW in run P6, release 1.2 225.3 mW in run P4, release 1.1
+glitch power is left out) was 46.3 mW for a lane alone and 226.9 mW for the whole block at 137.5 MHz, of which the four
+lanes take 185.0 mW, the top's coefficient SRAM 2.6 mW and the spare cells of both levels 0.8 mW, mostly the spare
+flops' clock pins, and 50.1 and 245.7 mW at 150 MHz (run P11; release 1.5 gave 227.6 mW in run P9, release 1.4 gave 227.0 mW in run P7, release 1.3 226.9 mW in run P6, release 1.2 225.3 mW in run P4, release 1.1
 224.9 mW in run P3 and release 1.0 279.0 mW in run P2), the clock gates having cut the clock pins' power of the
 registers that load on a condition.
 
 Clocks and resets
 =================
 
-``core_clk`` (137.5 MHz) is the reference clock of the block. ``rx0_clk`` to ``rx2_clk`` (68.75 MHz) are recovered
+``core_clk`` (150 MHz or 137.5 MHz, by the grade) is the reference clock of the block. ``rx0_clk`` to ``rx2_clk`` (at
+half of it) are recovered
 per link and are asynchronous to the core clock and to each other. ``apb_pclk`` (25 MHz) is asynchronous too. In
 scan shift ``test_mode`` selects ``core_clk`` for every domain.
 
 The core clock reaches the registers through a trunk of placed buffers from the west pin to a balanced split, with
 one branch into each lane and a tap beside it for the top's registers over and under that lane. The rx and APB clocks
 each have a tree of their own behind their clock mux. Latency from the pin to the registers, flat, on the sign-off
-extraction (run P9). The lanes' clock gates, their drivers and leaf buffers count in the core clock's latency:
+extraction (run P11), is the same at both grades. The lanes' clock gates, their drivers and leaf buffers count in the
+core clock's latency, and its skew counts the SRAMs' clock pins, which lead their capture registers by 0.12 to 0.19
+ns (0.449 and 0.192 ns without them):
 
 ===========================  ==========================  ==========================  ==========================
 Clock (ns)                   slow, max RC: mean (max)    fast, min RC: mean (max)    skew slow / fast
 ===========================  ==========================  ==========================  ==========================
-``core_clk``                 3.479 (3.825)               1.554 (1.711)               0.514 / 0.226
-``rx0_clk``                  1.288 (1.424)               0.520 (0.570)               0.222 / 0.081
-``rx1_clk``                  1.244 (1.333)               0.502 (0.537)               0.141 / 0.053
-``rx2_clk``                  1.182 (1.276)               0.500 (0.538)               0.117 / 0.048
-``apb_pclk``                 1.050 (1.114)               0.445 (0.474)               0.038 / 0.020
+``core_clk``                 3.287 (3.539)               1.458 (1.566)               0.494 / 0.221
+``rx0_clk``                  1.263 (1.355)               0.518 (0.558)               0.153 / 0.063
+``rx1_clk``                  1.232 (1.320)               0.516 (0.551)               0.112 / 0.046
+``rx2_clk``                  1.196 (1.279)               0.504 (0.539)               0.115 / 0.046
+``apb_pclk``                 1.120 (1.187)               0.464 (0.491)               0.047 / 0.019
 ===========================  ==========================  ==========================  ==========================
 
 Release 1.4 gave a core clock skew of 0.609 and 0.288 ns and a latest arrival of 3.998 and 1.797 ns (run P7), where
 one of the ECO's wires ran for 0.9 mm beside the root net of the tree that clocks the top's registers over and under
 lane 0; release 1.3 gave 0.555 and 0.259 ns (run P6). Release 1.5 routes the core clock's trunk and root nets at
-twice the spacing.
+twice the spacing, and gave 0.514 and 0.226 ns (run P9).
 
 The timing views carry these latencies, so the level above balances its own clocks against the views rather than
 against the pins.
@@ -163,7 +170,9 @@ Constraints
 =======================================  =====  ==================================================
 File                                     Mode   Use
 =======================================  =====  ==================================================
-``constraints/channelizer.func.sdc``     func   ``test_mode`` and ``scan_en`` at 0
+``constraints/channelizer.func.sdc``     func   ``test_mode`` and ``scan_en`` at 0, the grade's
+                                                periods from ``CORE_PERIOD``, ``CORE_UNCERTAINTY``,
+                                                ``RX_PERIOD`` and ``RX_UNCERTAINTY``
 ``constraints/channelizer.shift.sdc``    shift  ``test_mode`` and ``scan_en`` at 1, every clock from
                                                 ``core_clk`` at 40 ns
 =======================================  =====  ==================================================
@@ -202,11 +211,14 @@ File                                             Contents
 ``LEVEL.gds``                                    the routed level with fill, cells and SRAMs, and at the top the
                                                  lanes, merged in
 ``LEVEL.lef``                                    abstract, with the signal layers closed over the die
-``LEVEL_slow.lib``, ``_typ``, ``_fast``          timing views at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C
+``LEVEL_slow.lib``, ``_typ``, ``_fast``          timing views at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C,
+                                                 written at 137.5 MHz
+``LEVEL_150_slow.lib``, ``_typ``, ``_fast``      the same written at 150 MHz
 ``LEVEL.v``                                      routed netlist; the top's holds the lanes as instances of ``lane``
 ``LEVEL_maxrc_slow.spef``, ``_nominal_typ``,     the sign-off extractions, for flat timing of the level above
 ``_minrc_fast``
-``LEVEL.MODE.CORNER.sdc``                        stand-alone constraints of each mode (func, shift) and corner
+``LEVEL.MODE.CORNER.sdc``                        stand-alone constraints of each mode (func at 137.5 MHz, func_150 at
+                                                 150 MHz, shift) and corner
 ``LEVEL_clock_arrivals.txt``                     reference register of each clock with its early and late arrival
 ``LEVEL_pin_order.csv``                          pin-order file, from the placed layout
 ===============================================  ===================================================================
@@ -339,6 +351,34 @@ x = 139.20 um at y = 1,039.50 um, bit 0 at the west end, the tiehi west of the t
 move a bit, cut the net from the one cell's output and join it to the other's, a few microns away on Metal1 or
 Metal2; ``ID`` then reads the new value. The cells and nets are dont_touch in the layout, so no repair has merged or
 moved them.
+
+Release 1.6
+===========
+
+Release 1.6 is signed off at two speed grades on one layout: ``core_clk`` at 150 MHz (6.6667 ns, rx clocks at 75
+MHz) and at 137.5 MHz (7.2727 ns, rx clocks at 68.75 MHz). At 137.5 MHz it is a drop-in replacement for release
+1.5: the same function cycle for cycle at the ports, the same registers and ``ID`` (0x43484E03), outline, LEF pins,
+pin order, macro and lane places, spare clusters and revision code (``make pins-check``, run P11). Every delivered
+file but the pin-order files changes, because the layout of both levels is new, and test patterns must be made
+again (Scan).
+
+The level above selects a grade by the constraints and views it reads. Port budgets, hold uncertainty, OCV and the
+APB and shift clocks are the same at both grades.
+
+=================  =============================================  =============================================
+Grade              Constraints                                    Timing views
+=================  =============================================  =============================================
+137.5 MHz          ``LEVEL.func.CORNER.sdc``                      ``LEVEL_CORNER.lib``
+150 MHz            ``LEVEL.func_150.CORNER.sdc``                  ``LEVEL_150_CORNER.lib``
+both               ``LEVEL.shift.CORNER.sdc``                     either set
+=================  =============================================  =============================================
+
+The hand-off constraints carry each grade's periods and uncertainties as numbers. The committed constraints take them
+from the variables ``CORE_PERIOD``, ``CORE_UNCERTAINTY``, ``RX_PERIOD`` and ``RX_UNCERTAINTY`` (specification, Speed
+grades) and stop when one is missing. The two sets of views differ only in each block's ``minimum_period`` of
+``core_clk``, which follows the period of the constraints they were written from. ``make handoff`` gives 46 files, and
+``make -k handoff-check`` times both levels flat under the committed and the hand-off constraints in all three modes
+(``func`` at both grades and ``shift``) at three corners (run P11).
 
 Release 1.5
 ===========

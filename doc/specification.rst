@@ -44,6 +44,9 @@ Clock                       Frequency    Period       Registers
 ``apb_pclk``                25 MHz       40 ns        APB slave and reset-control register
 ==========================  ===========  ===========  ======================================
 
+From release 1.6 the block is also signed off at a 150 MHz grade, with the rx clocks at 75 MHz and the APB clock
+unchanged (Release 1.6, Speed grades).
+
 The rx clocks are frequency-locked to the core clock but have no fixed phase,
 so every rx and APB crossing is asynchronous. There is no divided or generated
 clock. The core runs at one sample per two cycles by a sample strobe.
@@ -838,7 +841,7 @@ Timing budgets
 =========================  ===================================================
 Item                       Budget
 =========================  ===================================================
-setup uncertainty          3% of each period: 0.2182, 0.4364 and 1.2 ns
+setup uncertainty          3% of each period: 0.2182, 0.4364 and 1.2 ns; 0.2 and 0.4 ns at 150 MHz
 hold uncertainty           50 ps
 beam inputs                5.8 ns max, 0.8 ns min, from the rx clock
 stream outputs             3.3 ns, to the core clock at the port registers
@@ -1376,7 +1379,7 @@ every layout session gets the 150 MHz values from the Makefile. The 150 MHz conf
 137.5 MHz ones with the clocks' periods changed, so that their bench runs take ``+period_ns=6.6667``.
 ``channelizer_150`` reads the lanes' power and verdict from ``lane_150``'s run. The lane's Liberty views are written
 at 150 MHz and serve both grades. They differ from views at 137.5 MHz only in the ``minimum_period`` of ``core_clk``
-(6.105 ns against 6.123 ns on the same layout), which both periods meet.
+(5.965 ns against 5.983 ns on release 1.6's lane), which both periods meet.
 
 SRAM read paths
 ---------------
@@ -1394,7 +1397,7 @@ the mean arrival of its capture registers by at least 0.1 ns, and delay cells ta
 (``lead_macro_clocks``); one level served every macro of this release. A lead of 0.1 to 0.2 ns costs the
 macro's input paths that much setup, and the address and data inputs have over 4 ns to spare. It eases the hold
 into the macro's inputs. In the lane the history's capture registers stay where global placement puts them, at the
-pins, since placing them by rule raised the lane's balanced skew from 0.189 to 0.216 ns and more (run record P10).
+pins, since placing them by rule raised the lane's balanced skew from 0.189 to 0.216 ns and more (run record P11).
 
 Scheduled clock offsets
 -----------------------

@@ -86,6 +86,25 @@ P9     53fe066  lane, top    sign-off,      +0.361    0    +0.120      0        
                              hand-off                                                  top; every project check passes;
                                                                                        105,503 placed cells of the
                                                                                        function; release 1.5
+W1     53fe066  lane, top    timing at 150  +0.018,   <0   +0.075,     --        --    release 1.5's layout of run P9 at
+                             MHz            -0.226         +0.120                      150 MHz: lane multipliers, the
+                                                                                       top's address counter fails
+R6     53fe066  lane, top    sign-off       +0.606    0    +0.075      0         0     release 1.5 rebuilt from its commit:
+                                                                                       every check passes but lock, and
+                                                                                       levels and record after it
+Y3     5d30a83  top          timing at      +0.210    0    +0.101      0         --    the top unchanged over the budget
+                             both grades                                               views with a changed lane: passes
+P10    c4b3b13  lane, top    sign-off,      +0.210    0    +0.101      0         0     SIGNOFF PASS for the four
+                             hand-off                                                  configurations, every project check
+                                                                                       at both grades; hand-off check
+                                                                                       fails at 137.5 MHz (grade variables)
+P11    940dc21  lane, top    sign-off,      +0.210    0    +0.101      0         0     SIGNOFF PASS for the four
+                             hand-off                                                  configurations, every project check
+                                                                                       at both grades, hand-off and check;
+                                                                                       release 1.6
+D5     c4b3b13  lane         density DRC    --        --   --          --        12    density rules fail (no fill)
+D6     c4b3b13  top          density DRC    --        --   --          --        --    density rules fail (no fill)
+D7     c4b3b13  top          extra DRC      --        --   --          --        --    862 rules with the kit's extra ones
 =====  =======  ===========  =============  ========  ===  ==========  ========  ====  =====================================
 
 Function
@@ -127,6 +146,9 @@ K1     53fe066  top          equivalence tool     the final top against the RTL,
 M8     53fe066  both         mutants, coverage    release 1.5 in run P9: lane 28 of 30 and 18 of 20, top 30
                                                   of 30 and 16 of 20: passed; lines 100%, branches 98.75%
                                                   lane, 99.39% top
+M9     940dc21  both         mutants, coverage    release 1.6 in run P11: lane 28 of 30 and 18 of 20, top 30
+                                                  of 30 and 16 of 20: passed; lines 100%, branches 98.8% lane,
+                                                  99.4% top
 =====  =======  ===========  ===================  ============================================================
 
 Records: ``L1_lane_first_placement.rst``, ``T1_top_first_placement.rst``, ``B1_bench_and_mutants.rst`` (B1, M1 and
@@ -135,5 +157,6 @@ M2), ``L2_lane_routed_signoff.rst``, ``T2_top_routed.rst``, ``S1_top_signoff.rst
 ``P2_release.rst``, ``D1_top_drc_extra_rules.rst``, ``P3_release.rst`` (P3, Q1, G4, M4 and D2),
 ``V1_shadow_eco.rst`` (V1 to V3 and M5), ``P4_release.rst``, ``P6_release.rst`` (P5, R1, R2, P6 and M6),
 ``H1_lane_hold_buffers.rst``, ``P7_release.rst`` (P7, D3, D4, R3, R4, M7 and F1) and ``P9_release.rst`` (P9, P8,
-R5, A1, K1, M8 and the layout trials L3 to L8 and T3 to T11). ``signoff.csv``
+R5, A1, K1, M8 and the layout trials L3 to L8 and T3 to T11) and ``P11_release.rst`` (P11, P10, W1, R6, D5 to D7, M9
+and the layout trials W2 to W5 and Y1 to Y3). ``signoff.csv``
 holds the main figures that the sign-off command writes with ``--record``.
