@@ -32,7 +32,7 @@ shadow-counter bench                     pass (``tb/shadow_tb.sv``)
 floorplan check of the placed top        0 failed
 pins against release 1.1                 pin order and 285 LEF pins equal
 release 1.1's bench on the netlist       20 failing checks, each traced to a register change
-equivalence checker on the top          FAIL: INCONCLUSIVE after its 900 s budget, no relation found
+equivalence checker on the top           FAIL: INCONCLUSIVE after its 900 s budget, no relation found
                                          between the registers (open, ``signoff/pending``)
 flat timing, skew, Gray spread, power    PASS at both corners
 =======================================  =====================================================================
