@@ -346,9 +346,22 @@ figures, since run P9's were committed after it. Signed off again with ``--recor
 DRC extra and density rules (runs D5 to D7)
 ===========================================
 
-Runs D5 and D6 are ``make drc-density`` on the lane and the top, and run D7 is ``make drc-extra`` on the top, each
-on run P10's streams, which equal run P11's. The density rules fail for want of fill, as in run D4: the block
-carries no fill, which chip integration adds.
+Runs D5 and D6 are ``make drc-density`` on the lane (574 s) and the top (1,934 s), and run D7 is ``make drc-extra``
+on the top, each on run P10's streams. Every rule of the main deck passes, and the 12 density rules fail for want of
+fill at both levels, as in run D4: the block carries no fill, which chip integration adds.
+
+=============  ==================================================  =========  =========
+Rule           What                                                Lane (D5)  Top (D6)
+=============  ==================================================  =========  =========
+AFil.g         global Activ density at least 35%                   34.05%     33.42%
+M1.j           global Metal1 density at least 35%                  27.25%     26.54%
+M2.j to M5.j   global Metal2 to Metal5 density at least 35%        11.41% to  10.39% to
+                                                                   18.43%     18.05%
+TM1.c, TM2.c   global TopMetal1 and TopMetal2 density at least     20.15%,    17.50%,
+               25%                                                 0.00%      21.13%
+M2Fil.h to     Metal2 to Metal5 with filler at least 25% in each   3 windows  22 windows
+M5Fil.h        800 x 800 um window                                 each       each
+=============  ==================================================  =========  =========
 
 What failed on the way
 ======================

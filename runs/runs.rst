@@ -102,8 +102,10 @@ P11    940dc21  lane, top    sign-off,      +0.210    0    +0.101      0        
                              hand-off                                                  configurations, every project check
                                                                                        at both grades, hand-off and check;
                                                                                        release 1.6
-D5     c4b3b13  lane         density DRC    --        --   --          --        12    density rules fail (no fill)
-D6     c4b3b13  top          density DRC    --        --   --          --        --    density rules fail (no fill)
+D5     c4b3b13  lane         density DRC    --        --   --          --        12    density rules fail (no fill); main
+                                                                                       deck clean
+D6     c4b3b13  top          density DRC    --        --   --          --        12    density rules fail (no fill); main
+                                                                                       deck clean
 D7     c4b3b13  top          extra DRC      --        --   --          --        --    862 rules with the kit's extra ones
 =====  =======  ===========  =============  ========  ===  ==========  ========  ====  =====================================
 
