@@ -1417,6 +1417,15 @@ earliest measured arrival, +0.100 ns at ``u_lane2/in_strobe`` at the fast corner
 boundary check (``make boundary-hold``, ``flow/lib/boundary_hold.tcl``) holds the top to it on the sign-off
 extraction.
 
+The top's layout reads the lane's budget views (``flow/channelizer/lane_budget``), copies of release 1.6's routed
+lane views that ``make lane-budget-views`` writes, and not the views of the lane as built. Timing-driven placement,
+the trees and every repair at the top follow the views they read, so with the lane's own views a lane placed at a
+density of 0.62 against 0.60 moved the top's hold cells from 316 to 642; over the budget views the top stayed equal
+by sha256 (run record P11, trials Y1 to Y3). The top's latency matching takes the lane's insertion as 1.02 ns, and
+the lane as built must keep the insertion of its budget views within 0.06 ns at every corner (``make
+lane-budget-check``), about half a matching step. The sign-off configurations time the top with the lane's own views
+and the flat checks with its netlist, so a lane that leaves its budgets elsewhere fails there.
+
 Lane clock tree
 ---------------
 
@@ -1425,6 +1434,9 @@ The gated subtrees of a lane hold 2,503 of its 3,528 registers and get the same 
 each as a fixed delay, offsets them only by whole levels. The other 1,025 registers are thinly spread, and a cluster
 diameter of 60 um gave the builder leaves of 3.6 registers. Gate leaves are now bounded at 150 um, as at the top,
 and the builder's clusters at 100 um, the half perimeter within which eight neighbouring ungated registers lie at
-the third quartile (86 um). On release 1.5's placement the builder's level-4 nets were long (517 um on average
+the third quartile (86 um). Behind the built tree each gate's driver, then each gate leaf, takes the size of
+``sg13g2_buf_1`` to ``buf_16`` that brings its registers' middle arrival nearest the mean of all registers
+(``trim_gate_trees`` in ``flow/lib/clock_subtrees.tcl``); the gates' clock pins keep their load, so the tree above
+keeps its timing. On release 1.5's placement the builder's level-4 nets were long (517 um on average
 against 272 um in release 1.4), and it drove them with 40 ``sg13g2_buf_8`` where release 1.4 had ``buf_4``, which is
 the lane's 0.70 mW of extra clock power.
