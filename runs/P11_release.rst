@@ -348,7 +348,10 @@ DRC extra and density rules (runs D5 to D7)
 
 Runs D5 and D6 are ``make drc-density`` on the lane (574 s) and the top (1,934 s), and run D7 is ``make drc-extra``
 on the top, each on run P10's streams. Every rule of the main deck passes, and the 12 density rules fail for want of
-fill at both levels, as in run D4: the block carries no fill, which chip integration adds.
+fill at both levels, as in run D4: the block carries no fill, which chip integration adds. Run D7 ran all 862 rules,
+the kit's extra ones included, on the top in 4,045 s, and none gave a marker (``PASS  drc  3 of 3 items passed``);
+the lanes were read as black boxes, as in every top run, and the lane's own sign-off runs the extra rules on the
+lane.
 
 =============  ==================================================  =========  =========
 Rule           What                                                Lane (D5)  Top (D6)

@@ -106,7 +106,8 @@ D5     c4b3b13  lane         density DRC    --        --   --          --       
                                                                                        deck clean
 D6     c4b3b13  top          density DRC    --        --   --          --        12    density rules fail (no fill); main
                                                                                        deck clean
-D7     c4b3b13  top          extra DRC      --        --   --          --        --    862 rules with the kit's extra ones
+D7     c4b3b13  top          extra DRC      --        --   --          --        0     862 rules with the kit's extra ones,
+                                                                                       4,045 s
 =====  =======  ===========  =============  ========  ===  ==========  ========  ====  =====================================
 
 Function
