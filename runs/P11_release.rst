@@ -2,13 +2,15 @@
 P11: release run of release 1.6
 ===============================
 
-Run P11 is ``make -k signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``940dc21`` with ``build/`` empty,
-then ``make handoff`` and ``make -k handoff-check``. It built both levels against the 150 MHz grade, signed off the
+Run P11 is ``make -k signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``940dc21`` with ``build/`` empty
+(4,522 s on four threads a configuration, exit 0), then ``make handoff`` (150 s) and ``make -k handoff-check`` (157 s,
+exit 0). It built both levels against the 150 MHz grade, signed off the
 four configurations ``lane``, ``lane_150``, ``channelizer`` and ``channelizer_150`` two at a time, and ran every
 project check at both grades. The sign-off runs wrote their figures to ``runs/signoff.csv``.
 
 Run P10 was the first release run, on commit ``c4b3b13`` (5,044 s): SIGNOFF PASS for all four configurations and
-every project check at both grades, with the same layouts as run P11 (both routed DEFs equal by sha256). Its
+every project check at both grades, with the same layouts as run P11 (both routed DEFs and both streams equal by
+sha256, and every figure of the four sign-off runs equal). Its
 ``make -k handoff-check`` failed on the 137.5 MHz functional files: the hand-off constraints had kept the
 constraints' grade variables, which the check's session set to 150 MHz, so the lane's ports came out 0.588 ns apart
 (``FAIL port timing, lane, func, slow: 118 ports, largest difference setup 0.5878 ns``). Commit ``16ae043`` writes

@@ -1,19 +1,34 @@
 name,figure,value
 channelizer,bench_cycles_per_sample,2
-channelizer,cell_area_um2,425001
+channelizer,cell_area_um2,426297
 channelizer,core_area_um2,5.14468e+06
 channelizer,die_area_um2,5.18791e+06
 channelizer,die_aspect_ratio,4.03429
 channelizer,excepted_endpoints,998
 channelizer,exceptions,21
-channelizer,hold_slack_ns,0.120104
+channelizer,hold_slack_ns,0.100673
 channelizer,max_delays_ns,23.0181
 channelizer,period_ns,7.2727
-channelizer,power_mw,227.551
-channelizer,setup_slack_ns,0.361466
-channelizer,synth_cells,11897
+channelizer,power_mw,226.899
+channelizer,setup_slack_ns,0.435449
+channelizer,synth_cells,11857
 channelizer,timed_endpoints,21236
-channelizer,wire_length_um,2.02823e+06
+channelizer,wire_length_um,2.06072e+06
+channelizer_150,bench_cycles_per_sample,2
+channelizer_150,cell_area_um2,426297
+channelizer_150,core_area_um2,5.14468e+06
+channelizer_150,die_area_um2,5.18791e+06
+channelizer_150,die_aspect_ratio,4.03429
+channelizer_150,excepted_endpoints,998
+channelizer_150,exceptions,21
+channelizer_150,hold_slack_ns,0.100673
+channelizer_150,max_delays_ns,21.2
+channelizer_150,period_ns,6.6667
+channelizer_150,power_mw,245.7
+channelizer_150,setup_slack_ns,0.210443
+channelizer_150,synth_cells,11857
+channelizer_150,timed_endpoints,21236
+channelizer_150,wire_length_um,2.06072e+06
 channelizer_eco,bench_cycles_per_sample,2
 channelizer_eco,cell_area_um2,434333
 channelizer_eco,core_area_um2,5.14468e+06
@@ -30,16 +45,30 @@ channelizer_eco,synth_cells,11887
 channelizer_eco,timed_endpoints,21240
 channelizer_eco,wire_length_um,2.1368e+06
 lane,bench_cycles_per_sample,2
-lane,cell_area_um2,410107
+lane,cell_area_um2,412448
 lane,core_area_um2,1.00279e+06
 lane,die_area_um2,1.01819e+06
 lane,excepted_endpoints,130
 lane,exceptions,8
-lane,hold_slack_ns,0.074765
+lane,hold_slack_ns,0.11846
 lane,max_delays_ns,23.6364
 lane,period_ns,7.2727
-lane,power_mw,46.4381
-lane,setup_slack_ns,0.605513
-lane,synth_cells,19047
+lane,power_mw,46.2613
+lane,setup_slack_ns,1.26234
+lane,synth_cells,19207
 lane,timed_endpoints,14775
-lane,wire_length_um,1.19142e+06
+lane,wire_length_um,1.22115e+06
+lane_150,bench_cycles_per_sample,2
+lane_150,cell_area_um2,412448
+lane_150,core_area_um2,1.00279e+06
+lane_150,die_area_um2,1.01819e+06
+lane_150,excepted_endpoints,130
+lane_150,exceptions,8
+lane_150,hold_slack_ns,0.11846
+lane_150,max_delays_ns,23.3333
+lane_150,period_ns,6.6667
+lane_150,power_mw,50.0982
+lane_150,setup_slack_ns,0.674535
+lane_150,synth_cells,19207
+lane_150,timed_endpoints,14775
+lane_150,wire_length_um,1.22115e+06
