@@ -2,7 +2,7 @@
 SIM_EXTRA := $(BUILD)/sim_extra
 SIM_ONE := tools/sim_one.sh
 
-.PHONY: latency-check xcheck gate-test-check rotation-check
+.PHONY: latency-check xcheck gate-test-check rotation-check excursion-check
 
 latency-check:
 	@echo "bench: coefficient and output latencies in every lane and lane-to-port assignment"
@@ -32,3 +32,14 @@ rotation-check:
 	@echo "bench: STATUS bits 14:13 read in the cycle in which the rotation moves on"
 	@$(SIM_ONE) designs/channelizer.json $(SIM_EXTRA) rotation_port_tb tb/rotation_port_tb.sv; status=$$?; \
 	  grep -E "^(move|held|access|FAIL)" $(SIM_EXTRA)/rotation_port_tb.log | head -20; exit $$status
+
+# Port 0's rx edges drift up to N samples late and back (Specification, Occupancy budget). Excursions of 8, 9 and 10
+# samples leave the buffer's occupancy above the budget and below the flush level once the phase is back; 6 and 12
+# end below the budget and in a flush.
+excursion-check:
+	@echo "bench: port 0 readmitted and stream 0 valid again after a late excursion of its rx clock"
+	@status=0; for n in 8 9 10 6 12; do \
+	  $(SIM_ONE) designs/channelizer.json $(SIM_EXTRA)/excursion_$$n excursion_tb tb/excursion_tb.sv +excursion=$$n \
+	    || status=1; \
+	  grep -E "^(excursion|FAIL)" $(SIM_EXTRA)/excursion_$$n/excursion_tb.log; \
+	done; exit $$status
