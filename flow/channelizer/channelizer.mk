@@ -183,3 +183,15 @@ channelizer-equiv: $(TOP)/final.odb
 	@$(TOP_KIT) EQUIV_REMOVE_PORTS="scan_out" EQUIV_RESET="rst_n=0 apb_presetn=0" $(EQUIV) channelizer $(TOP)/final.v $(TOP_EQUIV)/stages $(TOP_EQUIV)/run \
 	  "$(TOP_CLOCKS)" -- $(TOP_RTL) > $(TOP)/logs/equiv.log 2>&1 || { tail -5 $(TOP)/logs/equiv.log; exit 1; }
 	@grep -h "Verdict" $(TOP)/logs/equiv.log | cut -c1-160
+
+# Reset domains of the top's synthesized netlist (Specification, Resets): no register with an asynchronous reset
+# samples a register that another reset changes at once, except a synchronizer's first stage, and no such register
+# drives the coefficient macro's inputs through logic alone. It reads the netlist before scan insertion, whose
+# registers have their data pins alone; the lanes are blocks whose outputs change with their reset pin's roots.
+.PHONY: reset-domains-check
+reset-domains-check: $(TOP)/synth.v
+	@echo "channelizer: reset domains of $(TOP)/synth.v"
+	@python3 -m unittest discover -s flow/lib -p 'test_reset_domains.py' -q
+	@python3 flow/lib/reset_domains.py $(TOP)/synth.v --top channelizer \
+	  $(addprefix --liberty ,$(LIBS_SLOW) $(LANE_VIEWS)/lane_slow.lib) --static test_mode --static scan_en \
+	  --first-stage '*.stage1' --macro u_coef_store.u_sram.u_macro --macro-clock A_CLK --macro-clock A_BIST_CLK
