@@ -252,7 +252,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 CI_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check function-check early-check sim
-ci: model-check grade-designs-check function-check sim latency-check xcheck gate-test-check shadow-check rotation-check lane-place lane-equiv \
+ci: model-check grade-designs-check function-check sim latency-check xcheck gate-test-check shadow-check rotation-check excursion-check \
+  reset-domains-check lane-place lane-equiv \
   lane-scan-check early-check revision-check eco-scripts-check
 
 # every bench run in the four-state simulator
@@ -324,6 +325,7 @@ release14-equiv: channelizer-route
 
 # The flat checks are a prerequisite of their own, so that make -k runs them when another check fails.
 own-checks: lane-scan-check channelizer-scan-check sync-exception-check latency-check xcheck gate-test-check shadow-check \
+  excursion-check reset-domains-check \
   rotation-check channelizer-check-place lane-check-cts channelizer-check-cts revision-check-final pins-check \
   hold-buffer-modes layout-report lane-budget-check flat-checks
 

@@ -13,7 +13,6 @@ module apb_slave (
   output logic        apb_pslverr,
   output logic        core_soft_reset,
   output logic [2:0]  link_soft_reset,
-  output logic        bus_reset_n,
   output logic        bus_request,
   output logic        bus_write,
   output logic [5:0]  bus_address,
@@ -30,7 +29,6 @@ module apb_slave (
   localparam logic [5:0] CORE_REGISTERS = 6'd13;
 
   logic        core_reset_n;
-  logic        crossing_rst_n;
   logic        core_state;
   logic        acknowledge;
   logic        start;
@@ -54,19 +52,20 @@ module apb_slave (
     .rst_n_out(core_reset_n)
   );
 
-  assign crossing_rst_n = apb_rst_n && core_reset_n;
-  assign bus_reset_n = apb_rst_n;
-
+  // The APB domain's registers are reset by the APB reset alone. The core reset reaches them only through the ready
+  // synchronizer, as data: the core reset synchronizer above stretches a short pulse to at least two APB edges, so
+  // that the core state is seen low for every core reset. No reset clears the ready synchronizer, so that the core
+  // state holds through an APB reset; in reset its input is low, and two APB edges make it known.
   sync_cell u_ready_sync (
     .clk(apb_clk),
-    .rst_n(core_reset_n),
-    .d(core_ready),
+    .rst_n(1'b1),
+    .d(core_ready && core_reset_n),
     .q(core_state)
   );
 
   sync_cell u_acknowledge_sync (
     .clk(apb_clk),
-    .rst_n(crossing_rst_n),
+    .rst_n(apb_rst_n),
     .d(bus_acknowledge),
     .q(acknowledge)
   );
@@ -109,16 +108,17 @@ module apb_slave (
         end
       end
 
+      // a core reset seen before the acknowledge ends the access with an error
       if (waiting) begin
-        if (bus_request && acknowledge) begin
+        if (!core_state) begin
+          waiting <= 1'b0;
+          apb_pready <= 1'b1;
+          apb_pslverr <= 1'b1;
+        end else if (bus_request && acknowledge) begin
           waiting <= 1'b0;
           apb_pready <= 1'b1;
           apb_pslverr <= bus_refused;
           apb_prdata <= bus_refused ? 32'd0 : bus_read_data;
-        end else if (!core_state) begin
-          waiting <= 1'b0;
-          apb_pready <= 1'b1;
-          apb_pslverr <= 1'b1;
         end
       end
     end
@@ -128,8 +128,8 @@ module apb_slave (
   assign link_soft_reset = reset_control[3:1];
 
   // request, raised only after the previous acknowledge has fallen
-  always_ff @(posedge apb_clk or negedge crossing_rst_n) begin
-    if (!crossing_rst_n) begin
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
       bus_request <= 1'b0;
     end else if (!waiting || !core_state || acknowledge) begin
       bus_request <= 1'b0;

@@ -58,6 +58,8 @@ module channelizer (
   logic [2:0] link_soft_reset;
   logic       core_reset_async_n;
   logic       core_rst_n;
+  logic       core_sync_rst_n;
+  logic       core_reset_seen;
   logic       apb_rst_n;
   logic [2:0] unit_reset_n;
 
@@ -80,6 +82,7 @@ module channelizer (
   logic [2:0]       admitted;
   logic             running;
   logic [2:0]       drop_event;
+  logic [2:0]       retime;
 
   // lanes
   logic [3:0]       lane_in_strobe;
@@ -139,7 +142,6 @@ module channelizer (
   logic        remap_start;
   logic        remap_force;
   logic [1:0]  remap_port;
-  logic        bus_reset_n;
   logic        bus_request;
   logic        bus_write;
   logic [5:0]  bus_address;
@@ -189,6 +191,13 @@ module channelizer (
     .rst_n_out(core_rst_n)
   );
 
+  // The core reset again, asserted two edges after the pin. It clears the registers that drive the coefficient macro,
+  // and those that decide its writes, so that a reset changes the macro's inputs only in step with the clock.
+  always_ff @(posedge core_clk) begin
+    core_reset_seen <= core_rst_n;
+    core_sync_rst_n <= core_reset_seen;
+  end
+
   reset_sync u_apb_reset (
     .clk(apb_clk),
     .rst_n(apb_presetn),
@@ -214,6 +223,7 @@ module channelizer (
       .beam_q(beam_q[p]),
       .beam_frame(beam_frame[p]),
       .strobe(strobe),
+      .retime(retime[p]),
       .read_valid(read_valid[p]),
       .read_frame(read_frame[p]),
       .read_i(read_i[p]),
@@ -224,6 +234,7 @@ module channelizer (
   deskew u_deskew (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .sync_rst_n(core_sync_rst_n),
     .scan_en(scan_en),
     .run(ctrl_run),
     .read_valid(read_valid),
@@ -238,7 +249,8 @@ module channelizer (
     .acquired(acquired),
     .admitted(admitted),
     .running(running),
-    .drop_event(drop_event)
+    .drop_event(drop_event),
+    .retime(retime)
   );
 
   input_switch u_input_switch (
@@ -259,8 +271,8 @@ module channelizer (
   );
 
   // half 0 of a branch is read one cycle before its lane strobe, half 1 with it
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!core_sync_rst_n) begin
       read_enable <= 1'b0;
       read_address <= '0;
     end else begin
@@ -276,6 +288,7 @@ module channelizer (
   coef_store u_coef_store (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .sync_rst_n(core_sync_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .running(running),
@@ -491,7 +504,6 @@ module channelizer (
     .apb_pslverr(apb_pslverr),
     .core_soft_reset(core_soft_reset),
     .link_soft_reset(link_soft_reset),
-    .bus_reset_n(bus_reset_n),
     .bus_request(bus_request),
     .bus_write(bus_write),
     .bus_address(bus_address),
@@ -505,8 +517,7 @@ module channelizer (
   core_registers u_core_registers (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .test_mode(test_mode),
-    .bus_reset_n(bus_reset_n),
+    .sync_rst_n(core_sync_rst_n),
     .bus_request(bus_request),
     .bus_write(bus_write),
     .bus_address(bus_address),

@@ -1,6 +1,7 @@
 module coef_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
   input  logic        running,
@@ -83,8 +84,9 @@ module coef_store (
   end
 
   // edge 1, read data register beside the macro
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The registers that decide the macro's writes are cleared in step with the clock (Specification, Resets).
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       word_valid <= 1'b0;
     end else begin
       word_valid <= macro_valid;
@@ -143,8 +145,8 @@ module coef_store (
 
   // one correction is held at a time, and a second one found meanwhile is
   // corrected and counted again at its next read
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       held_valid <= 1'b0;
       held_address <= 6'd0;
     end else if (!running || load_valid) begin

@@ -1,8 +1,7 @@
 module core_registers (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            test_mode,
-  input  logic            bus_reset_n,
+  input  logic            sync_rst_n,
   input  logic            bus_request,
   input  logic            bus_write,
   input  logic [5:0]      bus_address,
@@ -55,11 +54,13 @@ module core_registers (
   localparam logic [5:0] SHADOW_MISMATCH = 6'd11;
   localparam logic [5:0] SHADOW_FRAMES = 6'd12;
 
-  logic        crossing_rst_n;
+  logic        request_seen;
   logic        request;
+  logic        armed;
   logic        access;
   logic        write;
   logic        refuse;
+  logic        load_refuse;
   logic [31:0] read_value;
   logic        remap_start_bit;
   logic        remap_force_bit;
@@ -77,35 +78,35 @@ module core_registers (
   logic [31:0] shadow_frames;
   logic        frames_full;
 
-  // crossing, reset from either side
-  reset_sync u_crossing_reset_sync (
-    .clk(clk),
-    .rst_n(rst_n && bus_reset_n),
-    .test_mode(test_mode),
-    .rst_n_out(crossing_rst_n)
-  );
+  // crossing
+  // The APB reset reaches the core side only through the request synchronizer, which no reset clears at once. The
+  // synchronizer, the acknowledge and the registers that a write sets whole are cleared in step with the clock, two
+  // edges after the core reset asserts. After a reset a request is carried out only once it has been seen low, so
+  // that a request from before the reset is never carried out twice.
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      request_seen <= 1'b0;
+      request <= 1'b0;
+      bus_acknowledge <= 1'b0;
+      armed <= 1'b0;
+    end else begin
+      request_seen <= bus_request;
+      request <= request_seen;
+      bus_acknowledge <= request && armed;
+      if (!request) begin
+        armed <= 1'b1;
+      end
+    end
+  end
 
-  sync_cell u_request_sync (
-    .clk(clk),
-    .rst_n(crossing_rst_n),
-    .d(bus_request),
-    .q(request)
-  );
-
-  assign access = request && !bus_acknowledge;
+  assign access = request && !bus_acknowledge && armed;
   assign write = access && bus_write;
 
-  always_ff @(posedge clk or negedge crossing_rst_n) begin
-    if (!crossing_rst_n) begin
-      bus_acknowledge <= 1'b0;
-      bus_refused <= 1'b0;
-      bus_read_data <= 32'd0;
-    end else begin
-      bus_acknowledge <= request;
-      if (access) begin
-        bus_refused <= refuse;
-        bus_read_data <= bus_write ? 32'd0 : read_value;
-      end
+  // held from the acknowledge to the next access, and read by the APB side only on the synchronized acknowledge
+  always_ff @(posedge clk) begin
+    if (access) begin
+      bus_refused <= refuse;
+      bus_read_data <= bus_write ? 32'd0 : read_value;
     end
   end
 
@@ -121,10 +122,13 @@ module core_registers (
   assign remap_start_bit = bus_write_data[8];
   assign remap_force_bit = bus_write_data[9];
 
+  // A load depends on no register that a reset clears at once, so that it is made whole or not at all.
+  assign load_refuse = ctrl_run || running;
+
   always_comb begin
     refuse = 1'b0;
     if (bus_write && bus_address == COEF_DATA1) begin
-      refuse = ctrl_run || running;
+      refuse = load_refuse;
     end else if (bus_write && bus_address == REMAP) begin
       refuse = remap_start_bit ? remap_busy || bus_write_data[1:0] == 2'd3 : remap_force_bit && !remap_busy;
     end else if (bus_address > SHADOW_FRAMES) begin
@@ -152,35 +156,21 @@ module core_registers (
     endcase
   end
 
-  // control, coefficient and remap writes
+  // control and remap writes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctrl_run <= 1'b0;
       ctrl_rotate <= 1'b0;
       ctrl_hold <= 1'b0;
-      load_valid <= 1'b0;
-      load_address <= 6'd0;
-      coef_data0 <= 32'd0;
-      coef_data1 <= 16'd0;
-      inject0 <= 32'd0;
-      inject1 <= 23'd0;
       remap_start <= 1'b0;
       remap_force <= 1'b0;
       remap_port <= 2'd0;
     end else begin
-      load_valid <= 1'b0;
       remap_start <= 1'b0;
       remap_force <= 1'b0;
-
-      // the address steps on after the load has used it
-      if (load_valid) begin
-        load_address <= load_address + 6'd1;
-      end
 
       if (write && !refuse) begin
         case (bus_address)
           CTRL: begin
-            ctrl_run <= bus_write_data[0];
             ctrl_rotate <= bus_write_data[1];
             ctrl_hold <= bus_write_data[2];
           end
@@ -189,11 +179,43 @@ module core_registers (
             remap_force <= remap_force_bit;
             remap_port <= bus_write_data[1:0];
           end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // run, coefficient load and injection writes
+  // These registers decide and feed the coefficient macro's writes, so they are cleared in step with the clock
+  // (Specification, Resets).
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      ctrl_run <= 1'b0;
+      load_valid <= 1'b0;
+      load_address <= 6'd0;
+      coef_data0 <= 32'd0;
+      coef_data1 <= 16'd0;
+      inject0 <= 32'd0;
+      inject1 <= 23'd0;
+    end else begin
+      load_valid <= 1'b0;
+
+      // the address steps on after the load has used it
+      if (load_valid) begin
+        load_address <= load_address + 6'd1;
+      end
+
+      if (write) begin
+        case (bus_address)
+          CTRL: ctrl_run <= bus_write_data[0];
           COEF_ADDR: load_address <= bus_write_data[5:0];
           COEF_DATA0: coef_data0 <= bus_write_data;
           COEF_DATA1: begin
-            coef_data1 <= bus_write_data[15:0];
-            load_valid <= 1'b1;
+            if (!load_refuse) begin
+              coef_data1 <= bus_write_data[15:0];
+              load_valid <= 1'b1;
+            end
           end
           INJECT0: inject0 <= bus_write_data;
           INJECT1: inject1 <= bus_write_data[22:0];

@@ -1,6 +1,7 @@
 module deskew (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             sync_rst_n,
   input  logic             scan_en,
   input  logic             run,
   input  logic [2:0]       read_valid,
@@ -15,7 +16,8 @@ module deskew (
   output logic             acquired,
   output logic [2:0]       admitted,
   output logic             running,
-  output logic [2:0]       drop_event
+  output logic [2:0]       drop_event,
+  output logic [2:0]       retime
 );
 
   localparam logic [3:0] READ_POINT = 4'd7;
@@ -34,6 +36,7 @@ module deskew (
   logic [2:0][3:0]  age;
   logic [2:0]       found_held;
   logic [2:0][3:0]  age_held;
+  logic [2:0]       full_held;
 
   logic [2:0][3:0]  tap;
   logic [2:0][3:0]  pick;
@@ -110,9 +113,13 @@ module deskew (
     if (!rst_n) begin
       found_held <= '0;
       age_held <= '0;
+      full_held <= '0;
     end else begin
       found_held <= found;
       age_held <= age;
+      for (int p = 0; p < 3; p++) begin
+        full_held[p] <= &line_valid[p];
+      end
     end
   end
 
@@ -149,13 +156,20 @@ module deskew (
     end
   end
 
+  // A dropped port whose full line holds no marker in a branch 0 slot would never be readmitted, so its elastic
+  // buffer is sent back to the flow level.
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      retime[p] = decide && acquired && slot_frame && !admitted[p] && full_held[p] && !found_held[p];
+    end
+  end
+
   // branch resets to 31, so the first slot is branch 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_count <= '0;
       acquired <= 1'b0;
       branch <= '1;
-      running <= 1'b0;
     end else if (decide) begin
       if (!timeout) begin
         slot_count <= slot_count + 8'd1;
@@ -164,9 +178,16 @@ module deskew (
         acquired <= 1'b1;
       end
       branch <= slot_branch;
-      if (slot_frame) begin
-        running <= run;
-      end
+    end
+  end
+
+  // Running refuses loads and ends held corrections, so it is cleared in step with the clock like the registers that
+  // write the coefficient macro (Specification, Resets).
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
+      running <= 1'b0;
+    end else if (decide && slot_frame) begin
+      running <= run;
     end
   end
 

@@ -8,6 +8,7 @@ module elastic_buffer (
   input  logic [11:0] beam_q,
   input  logic        beam_frame,
   input  logic        strobe,
+  input  logic        retime,
   output logic        read_valid,
   output logic        read_frame,
   output logic [11:0] read_i,
@@ -150,9 +151,13 @@ module elastic_buffer (
   assign read_next = read_binary + 5'd1;
   assign entry = storage[read_binary[3:0]];
 
+  // A retime comes from the deskew for a dropped port that flows with its marker outside its line. The read side
+  // then refills or flushes to the flow level, which gives the port the timing it had when it first entered flow.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state <= WAIT;
+    end else if (retime) begin
+      state <= occupancy > FLOW_LEVEL ? FLUSH : WAIT;
     end else begin
       case (state)
         WAIT: begin
@@ -190,11 +195,10 @@ module elastic_buffer (
   end
 
   // one entry per slot towards the deskew line
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      read_valid <= 1'b0;
-      read_frame <= 1'b0;
-    end else if (strobe) begin
+  // The valid and frame bits have no asynchronous reset, because the deskew line that samples them is not reset with
+  // the link. A reset clears them at the next edge through the read side, which shows empty in reset.
+  always_ff @(posedge core_clk) begin
+    if (strobe || !core_rst_n) begin
       read_valid <= take;
       read_frame <= take && entry[24];
     end

@@ -59,8 +59,20 @@ reason = "the elastic buffers' pointers cross in Gray code, one bit changing a s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_slave.bus_request", "u_core_registers.bus_acknowledge", "g_port[*].u_elastic_buffer.read_ready", "u_core_registers.core_ready"]
-reason = "request and acknowledge of the APB crossing, and the ready levels of the elastic buffers and the core, are levels held until the other side has seen them, each through a two-stage synchronizer"
+from = ["u_apb_slave.bus_request"]
+gated_by = ["core_sync_rst_n"]
+reason = "the request of the APB crossing is a level held until the core side has seen it, through a two-stage synchronizer that the core side clears in step with its clock, by the core reset's second synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_registers.core_ready"]
+gated_by = ["u_apb_slave.u_core_reset_sync.stage2"]
+reason = "the core's ready level is held until the APB side has seen it, through a two-stage synchronizer with no reset; the core reset as the APB domain's synchronizer gives it clears the ready level at the synchronizer's input, so that the APB side sees the core go into reset only at its own clock edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_registers.bus_acknowledge", "g_port[*].u_elastic_buffer.read_ready"]
+reason = "the acknowledge of the APB crossing and the ready levels of the elastic buffers are levels held until the other side has seen them, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
