@@ -125,7 +125,9 @@ link soft reset P    elastic buffer ``P``, both sides, by ``RESET_CTRL`` bit    
                      ``P + 1``                                                  port is readmitted at a frame marker
 ===================  ========================================================  ==========================================
 
-The coefficient SRAM keeps its contents through every reset, so a reset needs no reload.
+The coefficient SRAM keeps its contents through every reset, so a reset needs no reload. The registers that drive it
+are cleared in step with ``core_clk``, two edges after the core reset asserts, so that a reset changes its inputs only
+at clock edges (specification, Resets).
 
 Scan
 ====

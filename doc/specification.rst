@@ -61,7 +61,8 @@ Resets
 ------
 
 Every reset is asserted asynchronously and released through a two-stage
-synchronizer (``reset_sync``) in each domain it reaches.
+synchronizer (``reset_sync``) in each domain it reaches. The registers that
+drive the coefficient macro or decide its writes are the exception below.
 
 ======================  ==========================================================
 Reset                   What it resets
@@ -76,7 +77,15 @@ link soft reset ``p``   elastic buffer ``p``, both sides
 ======================  ==========================================================
 
 The coefficient macro keeps its contents through every reset, so a reset
-needs no reload.
+needs no reload. Its enable, write enable, address and data change only in
+step with ``core_clk``: the registers that drive them, and those that decide
+its writes (``CTRL.run`` and running, the load registers, the injection mask,
+the held correction and the read enable and address), have no asynchronous
+reset. A second two-stage synchronizer of the core reset clears them at the
+third ``core_clk`` edge after the core reset asserts and releases them two
+edges after the rest of the core domain. A register among them that samples
+the core domain in the two edges before has a cycle to settle before the macro
+or another of them takes its value, as the first stage of a synchronizer has.
 
 The soft-reset bits live in the APB domain (register ``RESET_CTRL``), so that
 the write that clears them never depends on the logic they reset. They are
@@ -89,13 +98,23 @@ either side is in reset, both pointers are held at zero, the read side shows
 empty and the write side accepts no sample. The write side starts writing only
 once it also sees, through a synchronizer, that the read side is out of reset.
 
-The APB crossing is one reset unit in the same way. Its unit reset is the core
-reset (``rst_n`` or the core soft reset) together with ``apb_presetn``. An
-access to a core-side register while the core side is in reset, or when the
-core side enters reset during the access, completes with ``apb_pslverr`` and
-has no effect. No port accepts a transfer while the logic behind it is in
-reset: the APB slave holds ``apb_pready`` low while the APB domain is in reset,
-and a beam port discards samples while its buffer is in reset.
+The APB crossing has no reset of its own. Each side is reset with its
+domain, and each reset reaches the other side only through a synchronizer: the
+core reset reaches the APB side through the synchronizer of the core's ready
+level (``CORE_STATE``), as data, and ``apb_presetn`` reaches the core side
+through the request synchronizer, which the core side clears with the
+coefficient macro's registers. After its reset the core side carries out a
+request only once it has seen the request low.
+
+An access to a core-side register while the core side is in reset completes
+with ``apb_pslverr`` and has no effect. One that the core side's reset meets
+before it is answered completes with ``apb_pslverr`` and may have taken
+effect, unless the core side carried it out before the reset and its
+acknowledge crosses first, when it completes as answered, with read data from
+before the reset. One already answered completes as answered. No port accepts
+a transfer while the logic behind it is in reset: the APB slave holds
+``apb_pready`` low while the APB domain is in reset, and a beam port discards
+samples while its buffer is in reset.
 
 Each lane synchronizes its own reset input. A lane holds no free-running
 state. Every counter and pipeline in it advances only on the broadcast sample
@@ -137,6 +156,9 @@ flow          one read per slot, at the strobe, into the deskew line; an
 flush         one entry discarded per cycle until the occupancy is 4 or less,
               then flow; the deskew line takes empty entries meanwhile
 ============  ===============================================================
+
+A retime from the deskew (Admitted ports) moves the read side to flush if the
+occupancy is above 4, and to wait otherwise.
 
 Occupancy budget
 ----------------
@@ -185,7 +207,12 @@ slipped marker all end this way.
 
 A dropped port feeds zeros flagged invalid. It is readmitted in a slot with
 ``b == 0`` in which its line holds a valid marker at some age; its tap becomes
-that age and the slot's entry is its first valid sample. Each drop of an
+that age and the slot's entry is its first valid sample. A dropped port whose
+line holds 16 valid entries and no marker in a slot with ``b == 0`` is
+retimed: its buffer's read side returns to the flow level (Elastic buffers),
+which gives the port the timing at which it first entered flow, so that its
+marker falls in its line at a later slot with ``b == 0`` whatever excursion
+left it outside. Each drop of an
 admitted port adds one to that port's count in ``ALIGN_LOST``. A port that was
 not admitted at acquisition has not been dropped and adds nothing.
 
