@@ -55,7 +55,8 @@ in the core domain. An access to them crosses by a request and acknowledge
 handshake and completes after a few APB cycles. An access to any other
 address (0x00C to 0x0FF and 0x134 to 0xFFF) completes at once with
 ``apb_pslverr``, reads 0 and has no effect. Reserved bits read 0 and ignore
-writes.
+writes. A write to ``ID``, ``CORE_STATE`` or ``STATUS`` completes without
+``apb_pslverr`` and has no effect.
 
 Changes in release 1.2
 ----------------------
@@ -116,8 +117,9 @@ Offset   Name            Type  Reset       Fields
                                            accesses
 =======  ==============  ====  ==========  ==================================================
 
-``RESET_CTRL`` is reset by ``apb_presetn`` only. A soft reset stays asserted
-as long as its bit is 1.
+``RESET_CTRL`` is reset by ``apb_presetn`` only. A write takes effect at the
+edge that ends its setup phase. A soft reset stays asserted as long as its bit
+is 1.
 
 Core domain
 -----------
@@ -129,10 +131,11 @@ Offset   Name                 Type  Reset  Fields
 =======  ===================  ====  =====  ===========================================
 0x100    ``CTRL``             RW    0      bit 0 ``run``; bit 1 ``rotate``; bit 2
                                            ``hold`` (release 1.2)
-0x104    ``STATUS``           RO    0      bit 0 acquired; bits 3:1 ports admitted;
-                                           bits 5:4 spare lane; bits 7:6, 9:8, 11:10
-                                           lane of stream 0, 1, 2; bit 12 running;
-                                           bits 14:13 rotation port (release 1.4)
+0x104    ``STATUS``           RO    0x930  bit 0 acquired; bits 3:1 ports 0 to 2
+                                           admitted (bit 1 + p); bits 5:4 spare lane;
+                                           bits 7:6, 9:8, 11:10 lane of stream 0, 1,
+                                           2; bit 12 running; bits 14:13 rotation
+                                           port (release 1.4)
 0x108    ``REMAP``            RW    0      write: bits 1:0 port, bit 8 ``start``,
                                            bit 9 ``force``; read: bits 1:0 port, bits
                                            6:4 state, bit 8 busy, bit 9 ``failed``,
@@ -147,11 +150,12 @@ Offset   Name                 Type  Reset  Fields
                                            write clears
 0x124    ``ECC_DOUBLE``       RO    0      bits 15:0 uncorrectable events, saturating;
                                            bits 21:16 last address; bit 31 any; a write
-                                           clears
+                                           clears every field
 0x128    ``ALIGN_LOST``       RO    0      bits 7:0, 15:8, 23:16 drops of port 0, 1, 2,
                                            saturating; a write clears
 0x12C    ``SHADOW_MISMATCH``  RO    0      bits 15:0 frames that disagreed, saturating;
-                                           bits 17:16 last port; a write clears; both
+                                           bits 17:16 last port; a write clears every
+                                           field; both
                                            fields hold while ``SHADOW_FRAMES`` reads
                                            0xFFFFFFFF (release 1.2)
 0x130    ``SHADOW_FRAMES``    RO    0      bits 31:0 frames compared in rotation,
@@ -270,13 +274,23 @@ write to ``COEF_DATA1`` while ``run`` or running       ``apb_pslverr``; nothing 
 write to ``REMAP`` with ``start`` while busy           ``apb_pslverr``; no effect
 write to ``REMAP`` with ``start`` and port 3           ``apb_pslverr``; no effect
 write to ``REMAP`` with only ``force``, not busy       ``apb_pslverr``; no effect
+write to ``REMAP`` with only ``force``, busy           accepted; the running remap switches at its next
+                                                       compare decision without agreement
+write to ``REMAP`` with neither ``start`` nor          accepted; no effect
+``force``
 write to ``REMAP`` with ``start`` during rotation      accepted; the rotation stops, the remap fills, and
                                                        the rotation resumes from its port when the remap
                                                        ends (Rotation and hold)
 core-domain access while the core side is in reset     ``apb_pslverr`` at once; no effect
 core side enters reset during a core-domain access     ``apb_pslverr`` within 4 APB cycles; the access
                                                        took effect or not, and ``RESET_CTRL`` is always
-                                                       reachable to end the reset
+                                                       reachable to end the reset; unless
+                                                       ``apb_pready`` is already high, or the core side
+                                                       carried the access out before the reset and its
+                                                       acknowledge crosses first, when the access
+                                                       completes as answered
+``apb_presetn`` during a core-domain access            the transfer ends; a write took effect whole or
+                                                       not at all
 core-domain access in the first cycle after a core     ``apb_pslverr`` and no effect until
 reset ends                                             ``CORE_STATE`` bit 0 reads 1 (at most 5 APB cycles
                                                        after the core reset synchronizer releases), then

@@ -174,6 +174,11 @@ and 9 as the reader sees it, clear of both empty (0) and the flush level
 dropped, counted in ``ALIGN_LOST`` and readmitted once it flows again. Skew
 between ports is not held in the elastic buffers, but in the deskew lines.
 
+An rx clock that stops empties its buffer and the port is dropped. The sample
+taken at the last edge before the stop is written at the first edge after it,
+and the port is readmitted at the first marker that then reaches its line,
+which can be that sample.
+
 Deskew
 ======
 
@@ -243,7 +248,9 @@ check bit ``k`` (0 to 5) is the even parity of the data bits whose codeword
 position has bit ``k`` set, with data bits placed in ascending order at the
 codeword positions 1 to 54 that are not powers of two, and check bit 6 is the
 even parity of the other 54 bits. Codeword bit ``i`` of the stored word is
-position ``i + 1`` for ``i`` < 54; bit 54 is the overall parity.
+position ``i + 1`` for ``i`` < 54; bit 54 is the overall parity. A word with
+odd overall parity whose syndrome names no codeword bit (55 to 63) counts as
+uncorrectable.
 
 While running, the macro is read in every cycle, half 0 of a branch in the
 cycle before the strobe of that branch's sample at the lane ports and half 1
@@ -257,9 +264,13 @@ coefficient is loaded. A double-bit error passes the data bits as read and
 records the address in ``ECC_DOUBLE``.
 
 Each single-bit correction adds one to ``ECC_SINGLE``. Because the word is
-written back, one upset is counted once. A correction that is discarded before
-its write is counted again when the address is read next. Each address counts
-at most once in ``ECC_DOUBLE`` until it is loaded again (a flag per address).
+written back, one upset is counted once while no other correction is held.
+Only one correction is held at a time, so a word corrected while another is
+held is counted again at each read until its own write-back: k words in error
+in one frame count k(k + 1)/2 before all are written back. A correction that
+is discarded before its write is counted again when the address is read next.
+Each address counts at most once in ``ECC_DOUBLE`` until it is loaded again (a
+flag per address). The flags are cleared by ``rst_n`` and the core soft reset.
 
 Coefficients are loaded from the register file only while ``CTRL.run`` is 0.
 A load while running is refused with ``apb_pslverr`` and writes nothing. The
@@ -400,7 +411,8 @@ A remap of port ``p`` (``REMAP`` register) moves the port from its lane ``k``
 to the spare lane ``s``:
 
 1. Lane ``s`` selects port ``p``, which now feeds both lanes.
-2. Fill: the sequencer waits ``TAPS + 4`` output frame boundaries.
+2. Fill: the sequencer waits ``TAPS + 4`` output frame boundaries after the
+   cycle in which the request is taken.
 3. Compare: each output frame of lane ``s`` is compared with that of lane
    ``k``. The first frame that agrees in all 32 slots, with both valid, is
    followed by the switch.
@@ -480,6 +492,10 @@ core soft reset or ``rst_n`` during remap  remap abandoned, default mapping rest
 link soft reset of the remapped port       the compare cannot agree; the remap fails by
                                            time-out or is forced
 coefficient load while running             refused with ``apb_pslverr``, no write
+remap start in the cycle of a rotation     the remap goes first; the decision is not
+compare decision                           taken, its frame counts nowhere, and the
+                                           fill counts the output frame boundaries
+                                           after that cycle
 CTRL.run cleared with a correction held    the correction is discarded
 ``STATUS`` read in the cycle in which the  the port that the rotation leaves; a read
 rotation moves on (release 1.4)            taken a cycle later gives the new port
