@@ -31,7 +31,7 @@ reason = "each lane releases its reset input through its own two-stage synchroni
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "apb_presetn", "u_apb_reset.stage2", "u_apb_slave.reset_control"]
+from = ["rst_n", "apb_presetn", "u_apb_slave.reset_control"]
 modes = ["func"]
 reason = "both resets are asynchronous and released by a two-stage synchronizer in each domain they reach"
 
