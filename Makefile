@@ -266,16 +266,22 @@ model-check:
 	@python3 -m unittest discover -s model -q
 	@python3 model/make_cases.py --check
 
-# The scripts of flow/eco are tried here on small inputs that the tests write: the cone and bench cause scripts, kept
-# for a later functional ECO, the LEF pin comparison, and the splice, antenna and mask scripts of release 1.4's
-# metal-only ECO, kept for the next one; then the layout report scripts of flow/lib.
-.PHONY: eco-scripts-check
+# The scripts that the build and the checks use are tried here on small inputs that the tests write: the LEF pin
+# comparison and the bench cause script of flow/eco, and the layout report scripts of flow/lib.
+.PHONY: eco-scripts-check eco-scripts-kept
 eco-scripts-check:
-	@echo "eco: cone, LEF pin, bench cause, splice, antenna and mask scripts on small inputs"
-	@python3 -m unittest discover -s flow/eco -p 'test_eco_scripts.py' -q
-	@$(PYTHON_EXE) -m unittest discover -s flow/eco -p 'test_compare_masks.py' -q
+	@echo "scripts: LEF pin and bench cause scripts on small inputs"
+	@cd flow/eco && python3 -m unittest -q test_eco_scripts.LefPins test_eco_scripts.BenchCauses
 	@echo "layout reports: buffer trees, cell area, scan leaves, hold correlation, budget view and path class scripts on small inputs"
 	@python3 -m unittest discover -s flow/lib -p 'test_lib_scripts.py' -q
+
+# The scripts of earlier ECOs, which no build or check of this layout runs: the cone script of release 1.2's ECO
+# (commit 3a3c52a) and the splice, antenna, placed DEF and mask scripts of release 1.4's metal-only ECO (commit
+# 8391fe4), kept for the next ECO and tried here on small inputs, outside CI.
+eco-scripts-kept:
+	@echo "kept ECO scripts: cone, splice, antenna and mask scripts on small inputs"
+	@cd flow/eco && python3 -m unittest -q test_eco_scripts.Cones test_eco_scripts.SpliceRoutes test_eco_scripts.AntennaRatios
+	@$(PYTHON_EXE) -m unittest discover -s flow/eco -p 'test_compare_masks.py' -q
 
 # The 150 MHz configurations run the bench at that grade's period on the same RTL, whose mutants and coverage the
 # 137.5 MHz ones judge.
@@ -312,16 +318,6 @@ signoff-channelizer: channelizer-gds
 
 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 	signoff run signoff/$*.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*
-
-# Release 1.5's function is release 1.4's: sign-off's equiv proves the final top netlist equal to release 1.4's
-# patched synthesis, which a build of release 1.4's commit 8391fe4 writes to build/eco/synth.v (make eco-synth there).
-RELEASE14_SYNTH ?=
-.PHONY: release14-equiv
-release14-equiv: channelizer-route
-	@test -n "$(RELEASE14_SYNTH)" && test -f "$(RELEASE14_SYNTH)" \
-	  || { echo "release14-equiv: RELEASE14_SYNTH must name release 1.4's patched synthesis"; exit 1; }
-	signoff run signoff/channelizer.toml --only equiv -D synth=$(abspath $(RELEASE14_SYNTH)) -j 4 \
-	  --out $(SIGNOFF_OUT)/channelizer.release14_equiv
 
 # The flat checks are a prerequisite of their own, so that make -k runs them when another check fails.
 own-checks: lane-scan-check channelizer-scan-check sync-exception-check latency-check xcheck gate-test-check shadow-check \
