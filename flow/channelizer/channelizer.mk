@@ -10,7 +10,7 @@ LANE_BUDGET := flow/channelizer/lane_budget
 LANE_VIEWS ?= $(LANE_BUDGET)
 TOP_RTL := $(filter-out rtl/lane.sv,$(shell python3 flow/lib/rtl_files.py channelizer rtl))
 TOP_SDC := constraints/channelizer.func.sdc constraints/channelizer.shift.sdc
-TOP_FLOW := flow/channelizer/setup.tcl flow/lib/common.tcl
+TOP_FLOW := flow/channelizer/setup.tcl flow/lib/common.tcl flow/channelizer/reset_budget.tcl
 TOP_VIEWS := $(LANE_VIEWS)/lane.lef $(LANE_VIEWS)/lane_slow.lib $(LANE_VIEWS)/lane_fast.lib $(LANE_VIEWS)/lane_typ.lib
 TOP_KIT := MACRO_LEFS="$(MACRO_LEFS) $(LANE_VIEWS)/lane.lef" LIBS_SLOW="$(LIBS_SLOW) $(LANE_VIEWS)/lane_slow.lib" \
   LIBS_FAST="$(LIBS_FAST) $(LANE_VIEWS)/lane_fast.lib" LIBS_TYP="$(LIBS_TYP) $(LANE_VIEWS)/lane_typ.lib"

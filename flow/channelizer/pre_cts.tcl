@@ -1,3 +1,5 @@
+source $::env(BLOCK_DIR)/reset_budget.tcl
+
 # regions
 # The band and unit regions keep the placer from spreading a band's logic over the lane row. Once the cells are
 # placed they are released, because a cell that the trees or the repairs add belongs to no region, and the

@@ -1,3 +1,5 @@
+source $::env(BLOCK_DIR)/reset_budget.tcl
+
 # port buffers
 # An input port that runs straight into a lane, as the lane scan inputs do, gets a buffer beside its pin and
 # repeaters at even steps to the lane's pin, which neither placement nor repair gives it, since case analysis holds

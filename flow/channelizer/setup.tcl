@@ -120,6 +120,11 @@ set top_group_bias 0.1
 # are; the flow stops on a view outside it (specification, Boundary hold budget).
 set lane_insertion_budget 1.02
 set lane_insertion_tolerance 0.06
+
+# A lane's rst_n pin reaches its reset synchronizer's two flops through 0.28 ns of the lane's own buffer and wire,
+# and their recovery time is 0.23 ns, at the slow corner (flat timing of trial Z2). The layout budgets 0.55 ns for
+# both (reset_budget.tcl).
+set lane_reset_inside 0.55
 # On the routed layout the lanes count by their views, which the lane's own extraction gives at nominal wires. In flat
 # timing on sign-off's extraction the lanes' registers came out 0.06 ns later against the top's groups than that
 # (run C2, layout of run S2), so the top's groups aim that much later.

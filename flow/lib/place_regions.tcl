@@ -8,6 +8,9 @@ source flow/lib/fanout_tree.tcl
 read_libraries slow
 read_db $results/floorplan.odb
 read_sdc $::env(SDC_FUNC)
+if {[file exists $::env(BLOCK_DIR)/reset_budget.tcl]} {
+  source $::env(BLOCK_DIR)/reset_budget.tcl
+}
 source $::env(WIRE_RC)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $signal_layers
