@@ -6,10 +6,11 @@ TOP_SCAN_NETLIST ?= $(BUILD)/channelizer/final.v
 LANE_SCAN_OUT ?= $(BUILD)/lane/scan
 TOP_SCAN_OUT ?= $(BUILD)/channelizer/scan
 
-# the scan target of release 1.3: chain lengths in the order of the scan inputs, the top's four chains and then the
-# lanes' (each lane's two chains in one), with the spare flops on no chain
+# the scan target: chain lengths in the order of the scan inputs, the top's four chains and then the lanes' (each
+# lane's two chains in one), with the spare flops on no chain; release 1.3's, with one flop more on each of the top's
+# own chains for the four registers that the top's reset synchronizers and deskew add
 LANE_CHAIN_LENGTHS := 1753 1752
-TOP_CHAIN_LENGTHS := 1143 1143 1143 1140 3505 3505 3505 3505
+TOP_CHAIN_LENGTHS := 1144 1144 1144 1141 3505 3505 3505 3505
 chain_lengths = python3 -c 'import json, sys; lengths = [chain["length"] for chain in json.load(open(sys.argv[1]))["chains"]]; \
   target = [int(word) for word in sys.argv[2].split()]; \
   print(("pass" if lengths == target else "FAIL") + f" chain lengths {lengths}, scan target {target}"); \

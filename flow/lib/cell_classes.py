@@ -38,7 +38,7 @@ ADDED = [
     ("clock tree buffers", r"clkbuf_.+", BUFFER_OR_INVERTER),
     ("clock latency matching buffers",
      r"(clock_match|clock_shift_match|clock_macro_match|route_match|route_shift_match|eco_clock)_.+"
-     r"|.+_clock_delay_\d+", BUFFER_OR_DELAY),
+     r"|.+_clock_(delay|lead)_\d+", BUFFER_OR_DELAY),
     ("clock trunk, branches, taps and shift feeds",
      r"clock_(trunk_\d+|west_\d+|east_\d+|lane\d+_(\d+|pin)|top\d+(_tree)?|shift_.+)", BUFFER),
     ("rebuffering buffers and inverters", r"rebuffer\d+", BUFFER_INVERTER_OR_DELAY),
