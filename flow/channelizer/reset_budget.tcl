@@ -1,5 +1,6 @@
 # reset inputs of the lanes, for the layout alone
-# The constraints bound rst_n with set_max_delay -ignore_clock_latency to the registers that it resets. Over the
+# The constraints bound rst_n, and the core soft reset bit from the APB clock, with set_max_delay
+# -ignore_clock_latency to the registers that they reset. Over the
 # lanes' views the path ends at a lane's rst_n pin, whose setup arc folds in the lane's clock insertion, so that the
 # layout saw about a nanosecond of slack there that flat timing does not give (integration notes, Timing views).
 # Placement, the trees and the route's repairs therefore time the path to a lane's rst_n pin against the period less
@@ -11,4 +12,5 @@ if {[llength $lane_reset_pins] != 4} {
 }
 set lane_reset_budget [expr {$::env(CORE_PERIOD) - $lane_reset_inside}]
 set_max_delay $lane_reset_budget -ignore_clock_latency -from [get_ports rst_n] -to $lane_reset_pins
-puts "reset budget: rst_n to the lanes' rst_n pins within [format %.4f $lane_reset_budget] ns"
+set_max_delay $lane_reset_budget -ignore_clock_latency -from [get_clocks apb_pclk] -to $lane_reset_pins
+puts "reset budget: rst_n and the core soft reset to the lanes' rst_n pins within [format %.4f $lane_reset_budget] ns"
