@@ -54,10 +54,10 @@ global_connect
 # weak drivers of long nets
 # The bands' long nets came out of placement with the smallest buffers and edges near a nanosecond, which the
 # library's limits allow and setup cannot afford. A sharper limit for this repair sizes and buffers them again.
-# The repair also takes the test mode net and the scan inputs' nets to their chains' first flops, which case
-# analysis holds constant and would leave out; they carry edges in shift. The wires are estimated with the case
-# analysis lifted, since the estimate leaves a constant net without wires.
-set held_inputs [get_ports {test_mode scan_in[*]}]
+# The repair also takes the test mode net, the scan enable's port net to its planned tree and the scan inputs' nets
+# to their chains' first flops, which case analysis holds constant and would leave out; they carry edges in shift.
+# The wires are estimated with the case analysis lifted, since the estimate leaves a constant net without wires.
+set held_inputs [get_ports {test_mode scan_en scan_in[*]}]
 unset_case_analysis $held_inputs
 estimate_parasitics -placement
 set_max_transition $repair_slew [current_design]
