@@ -137,12 +137,12 @@ through both of its lane's chains. A chain changes clock domain only through a l
 while its clock is low), and never ends on a synchronizer's first stage.
 
 =======  ================================  ==================================  ============================
-Chain    Ports                             Cells, runs P6, P7 and P9           Lockup latches
+Chain    Ports                             Cells, run P12                      Lockup latches
 =======  ================================  ==================================  ============================
-0        ``scan_in[0]``, ``scan_out[0]``   1,143 flops: APB, rx0, core         2 (APB to rx0, rx0 to core)
-1        ``scan_in[1]``, ``scan_out[1]``   1,143 flops: rx1, core              1
-2        ``scan_in[2]``, ``scan_out[2]``   1,143 flops: rx2, core              1
-3        ``scan_in[3]``, ``scan_out[3]``   1,140 flops: core                   0
+0        ``scan_in[0]``, ``scan_out[0]``   1,144 flops: APB, rx0, core         2 (APB to rx0, rx0 to core)
+1        ``scan_in[1]``, ``scan_out[1]``   1,144 flops: rx1, core              1
+2        ``scan_in[2]``, ``scan_out[2]``   1,144 flops: rx2, core              1
+3        ``scan_in[3]``, ``scan_out[3]``   1,141 flops: core                   0
 4 to 7   ``scan_in[4..7]``,                3,505 flops each, through both      0
          ``scan_out[4..7]``                chains of lane 0 to 3 (1,753 and
                                            1,752 flops)
@@ -158,10 +158,12 @@ and ``scan_en`` is the test enable of every one of them. With ``scan_en`` at 1 e
 register shifts. With ``scan_en`` at 0, in capture cycles as in mission mode, a gated register is clocked only when
 its functional enable is 1. No gate latch lies on a chain.
 ``make channelizer-scan-check`` traces every chain of the routed netlists, shifts a pattern through it in simulation
-and holds the lengths to the scan target (run P9). Release 1.5's chains hold the same flops as release 1.3's and
+and holds the lengths to the scan target (run P12). Release 1.5's chains hold the same flops as release 1.3's and
 1.4's but run in a new order, leaf by leaf over the clock trees (95% of a lane's hops and 97% of the top's on one
 leaf or a neighbouring one), so test patterns made for an earlier release must be made again; release 1.2 had 1,143,
-1,142, 1,142 and 1,142 at the top. The spare flops are on no
+1,142, 1,142 and 1,142 at the top, releases 1.3 to 1.6 1,143, 1,143, 1,143 and 1,140. The top's reset mends after
+release 1.6 add four flops, one on each of the top's own chains, and the new layout orders its chains anew, so test
+patterns must be made again for it too. The spare flops are on no
 chain. Each of chains 0 to 3 crosses the lane row between the bands, and its longest hop is such a crossing (962 to
 1,156 um in release 1.5, 919 to 937 um in release 1.3, the lane row being 903 um high); release 1.2's ECO had joined
 its new flops to chains 1 to 3 with hops of 0.9 to 2.9 mm.

@@ -102,6 +102,19 @@ P11    940dc21  lane, top    sign-off,      +0.210    0    +0.101      0        
                              hand-off                                                  configurations, every project check
                                                                                        at both grades, hand-off and check;
                                                                                        release 1.6
+Z1     da5adc3  top          sign-off       --        --   --          0         0     FAIL on slew at the lanes' test_mode
+                                                                                       pins (test mode net not repaired)
+Z2     3a4e72c  top          sign-off, own  --        --   --          0         0     flat timing -0.811 ns from rst_n to
+                             checks                                                    a lane's reset synchronizer
+Z3     7eb7f7c  top          sign-off, own  --        --   --          0         0     flat -0.064 ns from the core soft
+                             checks                                                    reset bit at 150 MHz
+Z4     acd4e73  top          sign-off, own  +0.343    0    --          0         0     FAIL on a scan input's load in shift;
+                             checks                                                    flat skew 0.731 ns with offsets
+Z5     f17c89d  top          sign-off       --        --   --          0         0     FAIL on slew at the scan enable
+                                                                                       tree's roots
+P12    ae7f1d8  lane, top    sign-off,      +0.480    0    +0.119      0         0     the top's three RTL mends laid out:
+                             own checks                                                PASS lane, lane_150, channelizer;
+                                                                                       OPEN channelizer_150 (one bench run)
 D5     c4b3b13  lane         density DRC    --        --   --          --        12    density rules fail (no fill); main
                                                                                        deck clean
 D6     c4b3b13  top          density DRC    --        --   --          --        12    density rules fail (no fill); main
@@ -152,6 +165,12 @@ M8     53fe066  both         mutants, coverage    release 1.5 in run P9: lane 28
 M9     940dc21  both         mutants, coverage    release 1.6 in run P11: lane 28 of 30 and 18 of 20, top 30
                                                   of 30 and 16 of 20: passed; lines 100%, branches 98.8% lane,
                                                   99.4% top
+M10    ae7f1d8  both         mutants, coverage    the mended top in run P12: top 30 of 30 and 17 of 20, lines
+                                                  99.8%, branches 98.5%; lane as in run P11: passed
+E1     a2c8071  top          reset domains        the synthesized top of commit 344cf28: 602 violations of
+                                                  rule 1, 136 of rule 2; the mended top: none
+E2     7cf17f7  top          phase excursion      commit 344cf28: N = 8, 9, 10 never readmitted; the mended
+                                                  RTL: all five pass
 =====  =======  ===========  ===================  ============================================================
 
 Records: ``L1_lane_first_placement.rst``, ``T1_top_first_placement.rst``, ``B1_bench_and_mutants.rst`` (B1, M1 and
@@ -161,5 +180,5 @@ M2), ``L2_lane_routed_signoff.rst``, ``T2_top_routed.rst``, ``S1_top_signoff.rst
 ``V1_shadow_eco.rst`` (V1 to V3 and M5), ``P4_release.rst``, ``P6_release.rst`` (P5, R1, R2, P6 and M6),
 ``H1_lane_hold_buffers.rst``, ``P7_release.rst`` (P7, D3, D4, R3, R4, M7 and F1) and ``P9_release.rst`` (P9, P8,
 R5, A1, K1, M8 and the layout trials L3 to L8 and T3 to T11) and ``P11_release.rst`` (P11, P10, W1, R6, D5 to D7, M9
-and the layout trials W2 to W5 and Y1 to Y3). ``signoff.csv``
+and the layout trials W2 to W5 and Y1 to Y3) and ``P12_top_mends.rst`` (P12, Z1 to Z5, M10, E1 and E2). ``signoff.csv``
 holds the main figures that the sign-off command writes with ``--record``.

@@ -1,34 +1,34 @@
 name,figure,value
 channelizer,bench_cycles_per_sample,2
-channelizer,cell_area_um2,426297
+channelizer,cell_area_um2,431631
 channelizer,core_area_um2,5.14468e+06
 channelizer,die_area_um2,5.18791e+06
 channelizer,die_aspect_ratio,4.03429
-channelizer,excepted_endpoints,998
+channelizer,excepted_endpoints,997
 channelizer,exceptions,21
-channelizer,hold_slack_ns,0.100673
+channelizer,hold_slack_ns,0.120208
 channelizer,max_delays_ns,23.0181
 channelizer,period_ns,7.2727
-channelizer,power_mw,226.899
-channelizer,setup_slack_ns,0.435449
-channelizer,synth_cells,11857
-channelizer,timed_endpoints,21236
-channelizer,wire_length_um,2.06072e+06
+channelizer,power_mw,227.972
+channelizer,setup_slack_ns,0.480357
+channelizer,synth_cells,12012
+channelizer,timed_endpoints,20916
+channelizer,wire_length_um,2.17031e+06
 channelizer_150,bench_cycles_per_sample,2
-channelizer_150,cell_area_um2,426297
+channelizer_150,cell_area_um2,431631
 channelizer_150,core_area_um2,5.14468e+06
 channelizer_150,die_area_um2,5.18791e+06
 channelizer_150,die_aspect_ratio,4.03429
-channelizer_150,excepted_endpoints,998
+channelizer_150,excepted_endpoints,997
 channelizer_150,exceptions,21
-channelizer_150,hold_slack_ns,0.100673
+channelizer_150,hold_slack_ns,0.120208
 channelizer_150,max_delays_ns,21.2
 channelizer_150,period_ns,6.6667
-channelizer_150,power_mw,245.7
-channelizer_150,setup_slack_ns,0.210443
-channelizer_150,synth_cells,11857
-channelizer_150,timed_endpoints,21236
-channelizer_150,wire_length_um,2.06072e+06
+channelizer_150,power_mw,246.861
+channelizer_150,setup_slack_ns,0.480357
+channelizer_150,synth_cells,12012
+channelizer_150,timed_endpoints,20916
+channelizer_150,wire_length_um,2.17031e+06
 channelizer_eco,bench_cycles_per_sample,2
 channelizer_eco,cell_area_um2,434333
 channelizer_eco,core_area_um2,5.14468e+06
