@@ -126,8 +126,8 @@ link soft reset P    elastic buffer ``P``, both sides, by ``RESET_CTRL`` bit    
 ===================  ========================================================  ==========================================
 
 The coefficient SRAM keeps its contents through every reset, so a reset needs no reload. The registers that drive it
-are cleared in step with ``core_clk``, two edges after the core reset asserts, so that a reset changes its inputs only
-at clock edges (specification, Resets).
+are cleared in step with ``core_clk``, at the third ``core_clk`` edge after the core reset asserts, so that a reset
+changes its inputs only at clock edges (specification, Resets).
 
 Scan
 ====

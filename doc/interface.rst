@@ -114,7 +114,8 @@ Offset   Name            Type  Reset       Fields
 0x004    ``RESET_CTRL``  RW    0           bit 0 core soft reset; bits 3:1 link soft reset of
                                            ports 0 to 2
 0x008    ``CORE_STATE``  RO    0           bit 0 the core side is out of reset and accepts
-                                           accesses
+                                           accesses; falls within 2 APB cycles after the
+                                           core reset asserts
 =======  ==============  ====  ==========  ==================================================
 
 ``RESET_CTRL`` is reset by ``apb_presetn`` only. A write takes effect at the
@@ -281,7 +282,9 @@ write to ``REMAP`` with neither ``start`` nor          accepted; no effect
 write to ``REMAP`` with ``start`` during rotation      accepted; the rotation stops, the remap fills, and
                                                        the rotation resumes from its port when the remap
                                                        ends (Rotation and hold)
-core-domain access while the core side is in reset     ``apb_pslverr`` at once; no effect
+core-domain access while the core side is in reset     ``apb_pslverr`` at once from 2 APB cycles after
+                                                       the core reset asserts; an earlier access is one
+                                                       that the reset meets; no effect
 core side enters reset during a core-domain access     ``apb_pslverr`` within 4 APB cycles; the access
                                                        took effect or not, and ``RESET_CTRL`` is always
                                                        reachable to end the reset; unless

@@ -199,8 +199,8 @@ marker age. A port without a marker is dropped, and comes in through
 readmission. The read point of 7 leaves room for a port that later returns up
 to six samples later in time than the latest port at acquisition, with one
 sample more for the phase of its rx clock against the core clock. A port that
-returns six samples earlier than the earliest reaches an age of at most 14, so
-the line's 16 entries hold it.
+returns six samples earlier than the latest port at acquisition reaches an age
+of at most 14, so the line's 16 entries hold it.
 
 Admitted ports
 --------------
