@@ -5,7 +5,8 @@ Integration notes
 The channelizer sits between the converter-interface block along its north edge and the subchannel router along its
 south edge. The processor carries two of them, one per polarization. Ports and registers are in
 ``doc/interface.rst``. This note covers what the level above needs to place, connect, power and time the block.
-Figures name the run in ``runs/`` that made them; run P11 is the release run of release 1.6, run P9 that of release
+Figures name the run in ``runs/`` that made them; run P13 signs off and hands off the top as mended after release
+1.6 (Release 1.6, below), run P11 is the release run of release 1.6, run P9 that of release
 1.5, run P7 that of release 1.4, run P6 that of release 1.3, run P4 that of release 1.2, run P3 that of release 1.1, and run P2 that of release
 1.0. Release 1.3 is a new
 layout of both levels with release 1.2's function, outlines, pins, pin order and macro placement, and adds spare
@@ -58,12 +59,12 @@ coefficient SRAM has a Metal5 grid of its own joined to TopMetal1.
 The static IR-drop limit of 3% per rail is shared out between the levels, because their drops add:
 
 ===========  ======  ==========================================  ==========================================
-Level        Share   Drop, run P11, 137.5 and 150 MHz            Fed at
+Level        Share   Drop, run P13, 137.5 and 150 MHz            Fed at
 ===========  ======  ==========================================  ==========================================
 lane         2%      VDD 0.027% and 0.029%, VSS 0.026% and       its 52 TopMetal1 pin shapes per rail
                      0.028%
-top          1%      VDD 0.176% and 0.191%, VSS 0.154% and       the 30 TopMetal2 straps per rail
-                     0.167%
+top          1%      VDD 0.162% and 0.176%, VSS 0.173% and       the 30 TopMetal2 straps per rail
+                     0.187%
 chip         0%      the rest is not budgeted here               the level above
 ===========  ======  ==========================================  ==========================================
 
@@ -71,9 +72,9 @@ No bump map is given, so each level is fed over all of its supply pins (``[power
 above must keep its own drop up to these straps out of the 3%.
 
 Power on the workload run (``test=workload``, func, typical corner, activity from the bench without cell delays, so
-glitch power is left out) was 46.3 mW for a lane alone and 226.9 mW for the whole block at 137.5 MHz, of which the four
+glitch power is left out) was 46.3 mW for a lane alone and 228.0 mW for the whole block at 137.5 MHz, of which the four
 lanes take 185.0 mW, the top's coefficient SRAM 2.6 mW and the spare cells of both levels 0.8 mW, mostly the spare
-flops' clock pins, and 50.1 and 245.7 mW at 150 MHz (run P11; release 1.5 gave 227.6 mW in run P9, release 1.4 gave 227.0 mW in run P7, release 1.3 226.9 mW in run P6, release 1.2 225.3 mW in run P4, release 1.1
+flops' clock pins, and 50.1 and 246.9 mW at 150 MHz (run P13; release 1.6 gave 226.9 and 245.7 mW in run P11, release 1.5 gave 227.6 mW in run P9, release 1.4 gave 227.0 mW in run P7, release 1.3 226.9 mW in run P6, release 1.2 225.3 mW in run P4, release 1.1
 224.9 mW in run P3 and release 1.0 279.0 mW in run P2), the clock gates having cut the clock pins' power of the
 registers that load on a condition.
 
@@ -88,24 +89,24 @@ scan shift ``test_mode`` selects ``core_clk`` for every domain.
 The core clock reaches the registers through a trunk of placed buffers from the west pin to a balanced split, with
 one branch into each lane and a tap beside it for the top's registers over and under that lane. The rx and APB clocks
 each have a tree of their own behind their clock mux. Latency from the pin to the registers, flat, on the sign-off
-extraction (run P11), is the same at both grades. The lanes' clock gates, their drivers and leaf buffers count in the
-core clock's latency, and its skew counts the SRAMs' clock pins, which lead their capture registers by 0.12 to 0.19
-ns (0.449 and 0.192 ns without them):
+extraction (run P13), is the same at both grades. The lanes' clock gates, their drivers and leaf buffers count in the
+core clock's latency, and its skew counts the SRAMs' clock pins, which lead the registers' mean arrival by 0.133 to
+0.224 ns at the slow corner (0.622 and 0.265 ns without them):
 
 ===========================  ==========================  ==========================  ==========================
 Clock (ns)                   slow, max RC: mean (max)    fast, min RC: mean (max)    skew slow / fast
 ===========================  ==========================  ==========================  ==========================
-``core_clk``                 3.287 (3.539)               1.458 (1.566)               0.494 / 0.221
-``rx0_clk``                  1.263 (1.355)               0.518 (0.558)               0.153 / 0.063
-``rx1_clk``                  1.232 (1.320)               0.516 (0.551)               0.112 / 0.046
-``rx2_clk``                  1.196 (1.279)               0.504 (0.539)               0.115 / 0.046
-``apb_pclk``                 1.120 (1.187)               0.464 (0.491)               0.047 / 0.019
+``core_clk``                 3.500 (3.930)               1.563 (1.728)               0.678 / 0.274
+``rx0_clk``                  1.217 (1.328)               0.495 (0.535)               0.170 / 0.065
+``rx1_clk``                  1.298 (1.387)               0.518 (0.554)               0.149 / 0.057
+``rx2_clk``                  1.178 (1.267)               0.496 (0.531)               0.111 / 0.043
+``apb_pclk``                 1.102 (1.173)               0.464 (0.490)               0.045 / 0.016
 ===========================  ==========================  ==========================  ==========================
 
 Release 1.4 gave a core clock skew of 0.609 and 0.288 ns and a latest arrival of 3.998 and 1.797 ns (run P7), where
 one of the ECO's wires ran for 0.9 mm beside the root net of the tree that clocks the top's registers over and under
 lane 0; release 1.3 gave 0.555 and 0.259 ns (run P6). Release 1.5 routes the core clock's trunk and root nets at
-twice the spacing, and gave 0.514 and 0.226 ns (run P9).
+twice the spacing, and gave 0.514 and 0.226 ns (run P9), and release 1.6 gave 0.494 and 0.221 ns (run P11).
 
 The timing views carry these latencies, so the level above balances its own clocks against the views rather than
 against the pins.
@@ -383,6 +384,12 @@ grades) and stop when one is missing. The two sets of views differ only in each 
 ``core_clk``, which follows the period of the constraints they were written from. ``make handoff`` gives 46 files, and
 ``make -k handoff-check`` times both levels flat under the committed and the hand-off constraints in all three modes
 (``func`` at both grades and ``shift``) at three corners (run P11).
+
+The top as mended after release 1.6 (specification, Resets, Elastic buffers and Admitted ports) is a new layout of
+the top over release 1.6's lane, with release 1.6's ports, registers, ``ID``, outline, LEF pins, pin order and macro
+and lane places (``make pins-check``, run P13). Its hand-off holds the same 46 files. The lane's layout is release
+1.6's; of the top's files every one but the pin-order file changes, and test patterns must be made again (Scan).
+``make -k handoff-check`` passed on it at both grades (run P13).
 
 Release 1.5
 ===========
