@@ -115,12 +115,23 @@ Z5     f17c89d  top          sign-off       --        --   --          0        
 P12    ae7f1d8  lane, top    sign-off,      +0.480    0    +0.119      0         0     the top's three RTL mends laid out:
                              own checks                                                PASS lane, lane_150, channelizer;
                                                                                        OPEN channelizer_150 (one bench run)
+P13    f921b82  lane, top    sign-off, own  +0.480    0    +0.119      0         0     the mended top with the corrected
+                             checks,                                                   locked bench: SIGNOFF PASS for the
+                             hand-off                                                  four configurations, every project
+                                                                                       check at both grades, hand-off and
+                                                                                       its check
 D5     c4b3b13  lane         density DRC    --        --   --          --        12    density rules fail (no fill); main
                                                                                        deck clean
 D6     c4b3b13  top          density DRC    --        --   --          --        12    density rules fail (no fill); main
                                                                                        deck clean
 D7     c4b3b13  top          extra DRC      --        --   --          --        0     862 rules with the kit's extra ones,
                                                                                        4,045 s
+D8     f921b82  lane         density DRC    --        --   --          --        12    density rules fail (no fill); main
+                                                                                       deck clean
+D9     f921b82  top          density DRC    --        --   --          --        12    density rules fail (no fill); main
+                                                                                       deck clean
+D10    f921b82  top          extra DRC      --        --   --          --        0     862 rules with the kit's extra ones,
+                                                                                       4,003 s
 =====  =======  ===========  =============  ========  ===  ==========  ========  ====  =====================================
 
 Function
@@ -171,6 +182,9 @@ E1     a2c8071  top          reset domains        the synthesized top of commit 
                                                   rule 1, 136 of rule 2; the mended top: none
 E2     7cf17f7  top          phase excursion      commit 344cf28: N = 8, 9, 10 never readmitted; the mended
                                                   RTL: all five pass
+M11    f921b82  both         mutants, coverage    the corrected locked bench in run P13: top 30 of 30 and 17
+                                                  of 20 at both grades, lines 99.8%, branches 98.5%; lane 28
+                                                  of 30 and 18 of 20 (17 of 20 at 150 MHz): passed
 =====  =======  ===========  ===================  ============================================================
 
 Records: ``L1_lane_first_placement.rst``, ``T1_top_first_placement.rst``, ``B1_bench_and_mutants.rst`` (B1, M1 and
@@ -180,5 +194,6 @@ M2), ``L2_lane_routed_signoff.rst``, ``T2_top_routed.rst``, ``S1_top_signoff.rst
 ``V1_shadow_eco.rst`` (V1 to V3 and M5), ``P4_release.rst``, ``P6_release.rst`` (P5, R1, R2, P6 and M6),
 ``H1_lane_hold_buffers.rst``, ``P7_release.rst`` (P7, D3, D4, R3, R4, M7 and F1) and ``P9_release.rst`` (P9, P8,
 R5, A1, K1, M8 and the layout trials L3 to L8 and T3 to T11) and ``P11_release.rst`` (P11, P10, W1, R6, D5 to D7, M9
-and the layout trials W2 to W5 and Y1 to Y3) and ``P12_top_mends.rst`` (P12, Z1 to Z5, M10, E1 and E2). ``signoff.csv``
-holds the main figures that the sign-off command writes with ``--record``.
+and the layout trials W2 to W5 and Y1 to Y3) and ``P12_top_mends.rst`` (P12, Z1 to Z5, M10, E1 and E2) and
+``P13_top_signoff_handoff.rst`` (P13, D8 to D10 and M11). ``signoff.csv`` holds the main figures that the sign-off
+command writes with ``--record``.
